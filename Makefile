@@ -15,9 +15,10 @@ FORCE:
 
 # Input hashes
 # A stage reruns when the content of its inputs changes, so its hash file is rewritten only then.
+# Only the digests are kept, so that a copy of the partition's views in another folder counts as the same input.
 %.hash: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 
 # Run one flow stage script, logged
@@ -205,4 +206,4 @@ part-images: $(PART)/2_1_floorplan.png $(PART)/2_3_pdn.png $(PART)/3_3_detail_pl
 
 # Top stages from the floorplan on
 include mk/top.mk
-include mk/checks.mk mk/ci.mk
+include mk/checks.mk mk/ci.mk mk/signoff.mk

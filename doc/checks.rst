@@ -45,6 +45,13 @@ error, a time-out or an undecided proof) exits non-zero.
    * - ``make ir-sum``
      - Static IR drop of the partition and the top added
      - At most 2% at 1.25 times full-load power
+   * - ``make utilization``
+     - Cells and macros over the core of the routed partition
+     - 53%, within one point
+   * - ``make top-tm2-spacing``
+     - TopMetal2 spacing of wide lines in the top's layout (the kit's TM2.bR)
+     - 5 um where a line is over 5 um wide and runs beside another for over
+       50 um
 
 The results are kept in ``build/checks/`` and ``build/checks2/`` and are not
 committed.
@@ -440,6 +447,17 @@ the two levels add and follow the current, the sum times 1.25 must be at
 most 2%, which is 1.6% at full load. A missing report, a report of another
 design, a run without the ``ir`` check or a missing figure fails.
 
+Routed utilization
+~~~~~~~~~~~~~~~~~~
+
+``scripts/utilization.tcl`` reads the partition's ``6_final.odb`` and adds
+the area of every cell and macro except the fill cells, which only close
+the rows after routing. The sum over the core area must lie within one
+point of the 53% that sized the partition. ``make utilization-case`` runs
+the same script on the partition's floorplan database, which holds no scan
+flops, clock tree or repair buffers, and expects it to fail (48.2%). CI
+runs that case.
+
 Clock-path slew
 ~~~~~~~~~~~~~~~
 
@@ -566,3 +584,15 @@ worst drop, wherever it lies, so the sum is an upper bound.
 
 Every sign-off run empties its folder first, so run ``make signoff-own``
 only after the sign-off runs of both levels have finished.
+
+Whole sign-off
+--------------
+
+``make signoff`` builds both levels from the committed files to GDS, runs
+``signoff run --record`` on the partition and then on the top (the top's IR
+drop takes each partition's power from the partition's own run), and then
+runs ``utilization``, ``utilization-case``, ``top-tm2-spacing``,
+``gated-flops``, ``probe`` and ``signoff-own``. It goes on past a failure,
+prints each verdict, and exits non-zero unless both levels end in SIGNOFF
+PASS and every own check passes. It takes several hours and runs outside
+CI.

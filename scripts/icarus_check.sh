@@ -30,7 +30,7 @@ fi
 sram=$kit/sg13g2_sram/verilog
 rm -f "$work/$check.vvp"
 echo "[$check] compiling $rtl"
-iverilog -g2012 -DFUNCTIONAL -o "$work/$check.vvp" -s ${check}_tb \
+iverilog -g2012 -DFUNCTIONAL -I "$root/tests" -o "$work/$check.vvp" -s ${check}_tb \
     "$root/tests/${check}_tb.v" "$rtl"/*.v \
     "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
