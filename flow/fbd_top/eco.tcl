@@ -6,6 +6,14 @@ source flow/fbd_top/views.tcl
 set odb $::env(ODB)
 read_db $odb
 read_top_timing
+
+# Time on the wires as sign-off extracts them
+# The wires come ahead of the constraints, because the port budgets count from the register nearest the mean
+# clock arrival as the constraints find it. Read the other way round, the reference of det_sol was a register
+# 0.3 ns earlier than sign-off's, and a path from det_sol that passed here failed sign-off by 0.12 ns.
+foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $odb]_$corner.spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/fbd_top.func.sdc
 set_routing_model fbd_top
@@ -18,10 +26,6 @@ unset_case_analysis [get_ports scan_en]
 # path into hclk flops is no crossing between the clocks.
 set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
 
-# Time on the wires as sign-off extracts them
-foreach corner {slow fast} {
-    read_spef -corner $corner [file rootname $odb]_$corner.spef
-}
 puts "== before repair, $odb extracted"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
@@ -91,6 +95,11 @@ foreach pin_name [dict keys $over] {
     puts "buffered $pin_name at ($x, $y)"
 }
 
+# Hold the scan enable, as the functional mode does, for the setup work below
+# The session times scan_en at the core period, which no mode applies to it (shift runs at 40 ns), and
+# repairing those paths stopped the third round on a rerouted fanout net (RSZ-0074).
+set_case_analysis 0 [get_ports scan_en]
+
 # Shorten hold delay cells on paths with little setup slack
 # Hold repair after the tree put delay cells on SRAM input paths that also carry the labeler's longest setup
 # paths. Each cell on a path with under 0.5 ns of setup slack becomes the shortest of a buffer and the kit's
@@ -149,9 +158,13 @@ foreach pin_name [dict keys $slow_drivers] {
 }
 puts "$wire_buffers long wires buffered"
 
-# Repair setup at the slow corner, then hold at both
+# Repair setup at the slow corner
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 1000
 
+# Free the scan enable again, so that shift paths get hold repair
+unset_case_analysis [get_ports scan_en]
+
+# Repair hold at both corners
 # Hold repair keeps 0.5 ns of setup slack on each path that it delays, because delay cells on the long
 # det_sol net came out up to 0.53 ns slower once legalized, routed and extracted than this session's estimate.
 repair_timing -hold -hold_margin 0.04 -setup_margin 0.5 -max_buffer_percent 5
