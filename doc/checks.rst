@@ -470,10 +470,10 @@ tree at each corner and mode has to be added.
 Results on the routed levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from the first routed views of both levels, as the
-sign-off command exported them (``layout/final.v`` and
-``parasitics/*.spef`` of each level). The top's own sign-off run had not
-finished, so the comparisons with its report could not be made.
+These figures come from the signed-off views of both levels, as the
+sign-off command exported them in the partition's run S5 and the top's run
+S7 (``layout/final.v``, ``parasitics/*.spef`` and ``report.json`` of each
+level). The top's later run S8 is on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -492,51 +492,55 @@ finished, so the comparisons with its report could not be made.
      - Traced length
      - Pass
    * - Flat timing, ``func``, slow
-     - Setup -1.420 ns (347 endpoints, worst
-       ``u_label.u_runs_a.u_macro/B_ADDR[0]``), hold -0.084 ns (1 endpoint)
+     - Setup +0.064 ns, hold +0.049 ns
      - 0
-     - Fail
+     - Pass
    * - Flat timing, ``func``, fast
-     - Setup +1.768 ns, hold -0.020 ns (3 endpoints)
+     - Setup +1.722 ns, hold +0.010 ns
      - 0
-     - Fail
+     - Pass
    * - Flat timing, ``shift``, slow and fast
-     - Setup +0.731 ns and +5.419 ns, hold -0.084 ns and -0.020 ns
+     - Setup +0.952 ns and +5.681 ns, hold +0.049 ns and +0.010 ns
      - 0
-     - Fail
+     - Pass
    * - Power, standard cells
-     - Full load 133.3 mW, partial 40.5 mW (30.4%), idle 9.3 mW (7.0%)
+     - Full load 133.3 mW, partial 40.6 mW (30.4%), idle 9.5 mW (7.1%)
      - 40%, 15%
      - Pass
    * - Power, SRAMs (not judged)
      - Full load 139.2 mW, partial 2.5 mW, idle 0.006 mW
      -
      -
-   * - Power, ``u_part0`` against its own sign-off run
-     - 42.08 mW against 42.19 mW for the whole workload run (-0.3%)
+   * - Power, top against its sign-off run
+     - 180.28 mW against 180.64 mW for the whole workload run (-0.2%)
      - 10%
      - Pass
-   * - Power, top against its sign-off run
-     - No sign-off report of the top
+   * - Power, ``u_part0`` against its own sign-off run
+     - 42.07 mW against 42.19 mW (-0.3%)
      - 10%
-     - Fail
+     - Pass
    * - Summed IR drop
-     - Partition 0.160%, no sign-off report of the top (a later top run on
-       T11 gave 0.109% without the partitions' power, summed 0.336% at 1.25
-       times)
+     - Partition 0.160%, top 0.490% with the partitions' power, 0.650% at
+       full load and 0.813% at 1.25 times
      - 2% at 1.25 times
-     - Fail, then pending
+     - Pass
+   * - Routed utilization
+     - 53.91% of the partition's core (P18)
+     - 53%, within one point
+     - Pass
+   * - TopMetal2 spacing
+     - No line within 5 um of a wide line over more than 50 um (T23)
+     - 5 um
+     - Pass
 
-All but four of the negative flat slacks lie in the top's own paths,
-between the labeler and its SRAMs (``u_label.runs_a_q[3]`` for hold). The
-four were one endpoint in each partition (``u_lane0/difference_s3[21]``,
--0.055 ns at the slow corner), the miss that the partition's routed repair
-has since closed (+0.150 ns in its signed-off run). These results were read
-on the partition of that time and on the top's T11, so they are to be taken
-again on the rebuilt top. Of the 9.3 mW at
-idle, 8.5 mW is clock power in the top, whose tree runs on the free clock,
-and each partition draws under 0.01 mW. With the placed top, before its
-tree was built, idle came to 0.9 mW.
+The worst flat paths are the top's own, as at the top's sign-off. Setup
+binds from ``u_cdc.core_address[10]`` to ``u_cdc.busy`` (+0.064 ns flat,
++0.063 ns at sign-off), and hold at the fast corner from ``det_data[35]`` to
+``u_ingress.g_lane[1].lane_data[3]`` (+0.010 ns flat, +0.026 ns at sign-off), so no path through a partition's
+edge is worse. The flat session reads that hold path 0.016 ns tighter than
+sign-off does, and the cause has not been traced. Of the 9.5 mW at idle,
+8.7 mW is clock power in the top, whose tree runs on the free clock, and
+each partition draws under 0.01 mW.
 
 Each check was also run on a broken input in the build folder, and failed
 as follows.
@@ -566,6 +570,9 @@ as follows.
    * - Summed IR drop
      - Reports of 0.55% for the partition and 1.20% for the top
      - ``FAIL: 2.188% over the limit of 2.00%``
+   * - Routed utilization
+     - The partition's floorplan database (``make utilization-case``)
+     - ``FAIL  utilization 48.18% against 53% +/- 1 points``
 
 Limits of the routed-level checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

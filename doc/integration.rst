@@ -598,6 +598,13 @@ the die, across the other rail's bands, so the script blocks TopMetal1 in the
 channels and the zones while the grid is built. The bands are laid after the
 grid and joined to the straps in a second pass over the existing wiring.
 
+The kit wants a slit in TopMetal1 wider than 30 um (Slt.c.TM1), and the grid
+stage draws each band 40 um wide without one. A stage on the routed
+database (``flow/fbd_top/band_slits.tcl``) splits each band into two 17.5 um
+strips with a 5 um gap, inside the band's outline, and joins them to the
+TopMetal2 straps again. The next rebuild from the floorplan should draw the
+strips in the grid stage and drop that stage.
+
 TopMetal2 lines wider than 5 um must keep 5 um from a neighbour that runs
 beside them for over 50 um. The straps of the two rails are 27.8 um apart,
 and the grid script measures every pair of TopMetal2 lines and stops on a
@@ -907,11 +914,21 @@ partitions and SRAMs.
 The top's floorplan copies the partition's abstract into the top's database,
 and the top's tree balances to the insertion delay in the partition's views.
 Rebuild the top from its floorplan when the partition's LEF changes, and from
-its clock tree when only its timing views change. The final layout above was
+its clock tree when only its timing views change. The layout above was
 routed with the abstract from the partition's clock-tree stage, whose
 obstructions begin 10.08 um from the west edge against 0.815 um on the routed
-partition, so sign-off's check of the partition's LEF fails on it until the
-top is rebuilt.
+partition, so the top was then rebuilt from its floorplan with the routed
+partition's views.
+
+On the rebuilt top the repair rounds read the extracted wires before the
+constraints, because the port budgets count from the register nearest the
+mean clock arrival as the constraints find it. Read the other way round, the
+reference of ``det_sol`` was 0.3 ns earlier than sign-off's, and a path from
+``det_sol`` to ``u_ingress.accept_ok`` that passed in the rounds missed by
+0.121 ns at sign-off. The rounds also hold ``scan_en`` while they repair
+setup, and free it for hold repair. The final layout has 0.063 ns of setup
+slack and 0.026 ns of hold slack in its sign-off run S7 (the run record of T16 to T23
+gives each round).
 
 Outlines for the limits
 -----------------------

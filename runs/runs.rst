@@ -191,6 +191,16 @@ the last column.
      - 0
      - 53.9%
      - p11_partition_route
+   * - P18
+     - part
+     - rebuild from detailed placement, identical to P17
+     - +0.150
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 53.9%
+     - p18_partition_rebuild
    * - T1
      - top
      - synthesis
@@ -341,6 +351,86 @@ the last column.
      - 0
      - 90%
      - t12_top_routed_repair
+   * - T16
+     - top
+     - rebuilt from floorplan to detailed route
+     - -1.832
+     - -172.7
+     - -0.018
+     - 0
+     - 0
+     - 90%
+     - t16_top_rebuild
+   * - T17
+     - top
+     - routed repair, round 1
+     - -0.148
+     - -0.235
+     - +0.028
+     - -
+     - 0
+     - 90%
+     - t16_top_rebuild
+   * - T18
+     - top
+     - routed repair, round 2
+     - -0.137
+     - -0.139
+     - +0.046
+     - -
+     - 0
+     - 90%
+     - t16_top_rebuild
+   * - T19
+     - top
+     - routed repair, round 3, final
+     - -0.137
+     - -0.138
+     - +0.046
+     - -
+     - 0
+     - 90%
+     - t16_top_rebuild
+   * - T20
+     - top
+     - routed repair, wires first, round 1
+     - -0.063
+     - -0.063
+     - +0.013
+     - -
+     - 0
+     - 90%
+     - t16_top_rebuild
+   * - T21
+     - top
+     - routed repair, wires first, round 2
+     - +0.063
+     - 0
+     - +0.010
+     - -
+     - 0
+     - 90%
+     - t16_top_rebuild
+   * - T22
+     - top
+     - routed repair, wires first, round 3
+     - +0.063
+     - 0
+     - +0.010
+     - -
+     - 0
+     - 90%
+     - t16_top_rebuild
+   * - T23
+     - top
+     - supply band slits, final
+     - +0.063
+     - 0
+     - +0.010
+     - -
+     - 0
+     - 90%
+     - t16_top_rebuild
    * - V1
      - top
      - bench and mutants
@@ -391,3 +481,43 @@ the last column.
      - main rules 0
      - 90.2%
      - s04_top_signoff
+   * - S5
+     - part
+     - sign-off of P18, PASS
+     - +0.150
+     - -
+     - +0.034
+     - 0
+     - 0
+     - 53.9%
+     - p18_partition_rebuild
+   * - S6
+     - top
+     - sign-off of T19
+     - -0.121
+     - -0.121
+     - +0.046
+     - 0
+     - 4 (Slt.c.TM1)
+     - 90.2%
+     - t16_top_rebuild
+   * - S7
+     - top
+     - sign-off of T23
+     - +0.063
+     - -
+     - +0.026
+     - 0
+     - 0
+     - 90.2%
+     - t16_top_rebuild
+   * - S8
+     - top
+     - sign-off of T23, PASS
+     - +0.063
+     - -
+     - +0.026
+     - 0
+     - 0
+     - 90.2%
+     - t16_top_rebuild
