@@ -601,5 +601,5 @@ drop takes each partition's power from the partition's own run), and then
 runs ``utilization``, ``utilization-case``, ``top-tm2-spacing``,
 ``gated-flops``, ``probe`` and ``signoff-own``. It goes on past a failure,
 prints each verdict, and exits non-zero unless both levels end in SIGNOFF
-PASS and every own check passes. It takes several hours and runs outside
-CI.
+PASS and every own check passes. From an empty build folder it takes
+several hours, and it runs outside CI.

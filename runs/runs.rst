@@ -521,3 +521,23 @@ the last column.
      - 0
      - 90.2%
      - t16_top_rebuild
+   * - S9
+     - part
+     - make signoff, sign-off of P18, PASS
+     - +0.150
+     - -
+     - +0.034
+     - 0
+     - 0
+     - 53.9%
+     - t16_top_rebuild
+   * - S10
+     - top
+     - make signoff, sign-off of T23, PASS
+     - +0.063
+     - -
+     - +0.026
+     - 0
+     - 0
+     - 90.2%
+     - t16_top_rebuild

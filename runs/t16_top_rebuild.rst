@@ -150,6 +150,26 @@ with the same figures, and ended::
     SIGNOFF PASS fbd_top: 30 passed; not applicable: frozen, rebuilt,
     faults, record
 
+``make signoff`` then ran on the same build folder. It found every flow stage
+of both levels up to date by the content of its inputs, so it reran no
+stage, and in 46 minutes it ran the partition's whole sign-off (S9), the
+top's (S10) and every own check::
+
+    SIGNOFF PASS fbd_part: 28 passed; not applicable: frozen, rebuilt,
+    levels, goals, faults, record
+    SIGNOFF PASS fbd_top: 30 passed; not applicable: frozen, rebuilt,
+    faults, record
+    [gated-flops] chip: 10902/11048 gated (98.68%), ... limit 90%
+    [probe] 63 runs measured, worst latency 10 cycles, limit 12
+    [scan] PASS: 4 partition chains and 21 top chains
+    [power] partial 40.587 mW is 30.4% of full load 133.292 mW (limit 40%): pass
+    [power] idle 9.474 mW is 7.1% of full load 133.292 mW (limit 15%): pass
+    [ir] part + top: 0.650% at full load, 0.813% at 1.25 times (limit 2.00%)
+    signoff: PASS
+
+It has not yet run from an empty build folder, which rebuilds both levels
+from synthesis and takes several hours.
+
 Antenna ratios across the partition's edge
 ------------------------------------------
 

@@ -17,6 +17,9 @@ ends its whole `signoff run` in SIGNOFF PASS (run S5, on the same database
 as S3). The top `fbd_top`, rebuilt from its floorplan on the routed
 partition's views, ends its whole run in SIGNOFF PASS (run S8, on the layout
 of T23), and every own check of the project passes on both routed levels.
+`make signoff` on the same build folder reran no flow stage and ended in
+`signoff: PASS` (runs S9 and S10); it has not yet run from an empty build
+folder.
 The limits of the checks and what is still to be done are listed under
 "What is open".
 
