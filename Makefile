@@ -94,7 +94,7 @@ EXTRACT := flow/common/extract.tcl $(COMMON)
 	@mkdir -p $(dir $*)logs
 	ODB=$< $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(dir $*)logs/extract_$(notdir $*).log
 
-$(PART)/timing_1.hash: $(PART)/5_2_antenna.odb $(PART)/5_2_antenna_slow.spef flow/fbd_part/timing_eco.tcl $(COMMON) $(PART_SDC)
+$(PART)/timing_1.hash: $(PART)/5_2_antenna.odb $(PART)/5_2_antenna_slow.spef flow/fbd_part/timing_eco.tcl flow/common/repair.tcl $(COMMON) $(PART_SDC)
 $(PART)/5_3_timing.odb: $(PART)/timing_1.hash
 	SOURCE=$(PART)/5_2_antenna.odb RESULT=$@ $(OPENROAD) flow/fbd_part/timing_eco.tcl 2>&1 | tee $(PART)/logs/5_3_timing.log
 
@@ -102,7 +102,7 @@ $(PART)/antenna_2.hash: $(PART)/5_3_timing.odb flow/fbd_part/antenna_eco.tcl $(C
 $(PART)/5_4_antenna.odb: $(PART)/antenna_2.hash
 	SOURCE=$(PART)/5_3_timing.odb RESULT=$@ $(OPENROAD) flow/fbd_part/antenna_eco.tcl 2>&1 | tee $(PART)/logs/5_4_antenna.log
 
-$(PART)/electrical.hash: $(PART)/5_4_antenna.odb $(PART)/5_4_antenna_slow.spef flow/fbd_part/electrical_eco.tcl flow/common/extract.tcl $(COMMON) $(PART_SDC)
+$(PART)/electrical.hash: $(PART)/5_4_antenna.odb $(PART)/5_4_antenna_slow.spef flow/fbd_part/electrical_eco.tcl flow/common/repair.tcl flow/common/extract.tcl $(COMMON) $(PART_SDC)
 $(PART)/5_5_electrical.odb: $(PART)/electrical.hash
 	$(call stage,flow/fbd_part/electrical_eco.tcl)
 

@@ -16,6 +16,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Transition limits
+set clock_transition_limit 0.4
+set_max_transition -clock_path $clock_transition_limit [all_clocks]
+set_max_transition 1.5 [current_design]
+
 # Drivers and loads of the top
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

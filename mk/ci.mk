@@ -28,4 +28,4 @@ ci-flow: part-place top-synth
 ci-early: part-early top-early
 
 # Run the project's own checks
-ci-checks: proof fourstate probe gated-flops utilization-case
+ci-checks: proof fourstate probe gated-flops utilization-case clock-slew-case

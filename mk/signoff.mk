@@ -1,6 +1,6 @@
 # Whole sign-off
 
-.PHONY: utilization utilization-case signoff signoff-levels
+.PHONY: utilization utilization-case clock-slew clock-slew-case signoff signoff-levels
 
 # Routed utilization of the partition against its 53%
 utilization: $(PART)/6_final.odb
@@ -9,6 +9,20 @@ utilization: $(PART)/6_final.odb
 # The utilization check must fail on the partition's floorplan, which holds no scan flops, tree or repair
 utilization-case: $(PART)/2_1_floorplan.odb
 	! ODB=$< $(OPENROAD) scripts/utilization.tcl
+
+# Clock slew at every pin of both trees, in each mode and at each corner, on the final layouts
+CLOCK_SLEW_DIR := build/checks/clock_slew
+clock-slew: $(PART)/6_final.odb $(PART)/6_final_slow.spef $(TOP)/6_final.odb $(TOP)/6_final_slow.spef
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	for level in fbd_part fbd_top; do for mode in func shift; do for corner in slow typ fast; do \
+	    echo $$level $$mode $$corner; \
+	done; done; done | xargs -P 4 -n 3 sh -c 'report=$(CLOCK_SLEW_DIR)/$$0.$$1.$$2.txt; \
+	    DESIGN=$$0 MODE=$$1 CORNER=$$2 ODB=build/$$0/6_final.odb SPEF=build/$$0/6_final \
+	    openroad -no_init -exit scripts/clock_slew.tcl > $$report 2>&1; status=$$?; tail -n 1 $$report; exit $$status'
+
+# The clock slew check must fail on the placed partition, whose clock nets have no tree yet
+clock-slew-case: $(PART)/3_3_detail_place.odb
+	! DESIGN=fbd_part MODE=func CORNER=slow ODB=$< openroad -no_init -exit scripts/clock_slew.tcl
 
 # Build both levels to GDS and run the sign-off command on each
 # The partition runs first, because the top's IR drop takes each partition's power from the partition's run.
@@ -25,7 +39,7 @@ signoff: signoff-levels
 	    verdict=$$(python3 -c "import json; print(json.load(open('build/signoff/$$config/report.json'))['verdict'])") || verdict=missing; \
 	    echo "signoff: $$config $$verdict"; [ "$$verdict" = PASS ] || status=1; \
 	done; \
-	for check in utilization utilization-case top-tm2-spacing gated-flops probe signoff-own; do \
+	for check in utilization utilization-case clock-slew clock-slew-case top-tm2-spacing gated-flops probe signoff-own; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; exit $$status

@@ -87,7 +87,7 @@ $(TOP)/5_route.odb: $(TOP)/detail_route.hash
 # Three rounds of repair on the routed layout, each timed on the extracted wires of the layout before it
 # The estimates on changed nets fell short of the extracted delays by up to 0.5 ns, and rerouted nets can
 # break the antenna rule again, so each round mends what the one before left.
-ECO_INPUTS := flow/fbd_top/eco.tcl $(TOP_VIEWS) $(TOP_SDC) $(PART_LIBS)
+ECO_INPUTS := flow/fbd_top/eco.tcl flow/common/repair.tcl $(TOP_VIEWS) $(TOP_SDC) $(PART_LIBS)
 $(TOP)/eco_first.hash: $(TOP)/5_route.odb $(TOP)/5_route_slow.spef $(ECO_INPUTS)
 $(TOP)/5_2_eco.odb: $(TOP)/eco_first.hash
 	ODB=$(TOP)/5_route.odb OUT=$@ $(OPENROAD) flow/fbd_top/eco.tcl 2>&1 | tee $(TOP)/logs/5_2_eco.log
@@ -100,12 +100,7 @@ $(TOP)/eco_third.hash: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco_slow.spef $(ECO_INPUTS)
 $(TOP)/5_4_eco.odb: $(TOP)/eco_third.hash
 	ODB=$(TOP)/5_3_eco.odb OUT=$@ $(OPENROAD) flow/fbd_top/eco.tcl 2>&1 | tee $(TOP)/logs/5_4_eco.log
 
-# Slits in the supply bands, which the grid stage draws 40 um wide
-$(TOP)/bands.hash: $(TOP)/5_4_eco.odb flow/fbd_top/band_slits.tcl $(TOP_VIEWS)
-$(TOP)/5_5_bands.odb: $(TOP)/bands.hash
-	ODB=$(TOP)/5_4_eco.odb OUT=$@ $(OPENROAD) flow/fbd_top/band_slits.tcl 2>&1 | tee $(TOP)/logs/5_5_bands.log
-
-$(TOP)/final.hash: $(TOP)/5_5_bands.odb flow/fbd_top/final.tcl $(TOP_VIEWS) $(TOP_SDC) $(PART_LIBS)
+$(TOP)/final.hash: $(TOP)/5_4_eco.odb flow/fbd_top/final.tcl $(TOP_VIEWS) $(TOP_SDC) $(PART_LIBS)
 $(TOP_FINAL) &: $(TOP)/final.hash
 	$(call stage,flow/fbd_top/final.tcl)
 
@@ -143,12 +138,11 @@ top-tm2-spacing-case:
 $(TOP)/6_final.png: $(TOP)/6_final.def flow/common/layout_image.py
 	$(PYTHON_EXE) flow/common/layout_image.py --routing $< $@ $(KIT_LEFS) $(SRAM_LEFS) $(PART_LEF)
 
-.PHONY: top-cts top-global-route top-detail-route top-eco top-bands top-final top-gds top-route top-tm2-spacing
+.PHONY: top-cts top-global-route top-detail-route top-eco top-final top-gds top-route top-tm2-spacing
 top-cts: $(TOP)/4_cts.odb
 top-global-route: $(TOP)/5_1_global_route.odb
 top-detail-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_4_eco.odb
-top-bands: $(TOP)/5_5_bands.odb
 top-final: $(TOP_FINAL) $(TOP)/6_final_slow.spef $(TOP)/reports/final_func.txt $(TOP)/reports/final_shift.txt
 top-gds: $(TOP)/6_final.gds
 top-tm2-spacing: $(TOP)/reports/tm2_spacing.txt top-tm2-spacing-case

@@ -23,8 +23,9 @@ proc remove_buffer_chains {} {
 
 # Route globally, then repair on the global routes
 # Slew and load come first, then setup and hold at both corners, then antenna diodes, and each repair
-# ends with an incremental route of the nets that it changed.
-proc route_and_repair {reports} {
+# ends with an incremental route of the nets that it changed. A ratio margin in percent gives diodes to
+# nets that come near the antenna limit too.
+proc route_and_repair {reports {antenna_margin 0}} {
     file mkdir $reports
     pin_access
     global_route -congestion_iterations 30 -verbose \
@@ -52,7 +53,7 @@ proc route_and_repair {reports} {
     global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
 
     # Add diodes where a wire breaks the antenna rule
-    repair_antennas -iterations 5
+    repair_antennas -iterations 5 -ratio_margin $antenna_margin
     check_placement -verbose
     check_antennas -report_file $reports/grt_antennas.rpt
 
@@ -68,22 +69,29 @@ proc route_and_repair {reports} {
     }
 }
 
-# Route in detail, with one more antenna repair where the routed wires still break the rule
-proc route_detailed {reports level} {
+# Route in detail, with one more antenna repair where the routed wires still break the rule or, given a
+# ratio margin in percent, come near it
+# The diodes need free sites, so the fill is lifted around them and laid again before the reroute.
+proc route_detailed {reports level {antenna_margin 0}} {
     global fill_cells
     set drc_report $reports/5_route_drc.rpt
     detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 5
 
-    # Add diodes where the routed wires still break the antenna rule
-    # The diodes need free sites, so the fill is lifted around them and laid again before the reroute.
-    if {[check_antennas -report_file $reports/drt_antennas.rpt]} {
+    # Add diodes where the routed wires break or near the antenna rule
+    set violations [check_antennas -report_file $reports/drt_antennas.rpt]
+    if {$violations || $antenna_margin > 0} {
+        set diodes [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]]
         remove_fillers
-        repair_antennas
+        repair_antennas -ratio_margin $antenna_margin
         detailed_placement
         filler_placement $fill_cells
         global_connect
-        detailed_route -output_drc $drc_report -verbose 1
-        check_antennas -report_file $reports/drt_antennas.rpt
+        set added [expr {[llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]] - $diodes}]
+        puts "$added diode(s) added after detailed routing"
+        if {$violations || $added > 0} {
+            detailed_route -output_drc $drc_report -verbose 1
+            check_antennas -report_file $reports/drt_antennas.rpt
+        }
     }
 
     if {![design_is_routed]} {
@@ -107,4 +115,104 @@ proc repair_after_tree {} {
     report_worst_slack -max -digits 3
     report_tns -max -digits 3
     report_worst_slack -min -digits 3
+}
+
+# Note every cell's master and place, and every net's pins, so that a routed repair can find what it changed
+namespace eval repair {
+    variable cells {}
+    variable nets {}
+}
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+
+proc note_layout {} {
+    set block [ord::get_db_block]
+    set repair::cells {}
+    foreach inst [$block getInsts] {
+        dict set repair::cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set repair::nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL"} { dict set repair::nets [$net getName] [net_pins $net] }
+    }
+}
+
+proc unchanged {inst} {
+    set name [$inst getName]
+    expr {[dict exists $repair::cells $name]
+        && [dict get $repair::cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}
+}
+
+# Legalize with every unchanged cell held, so that only new and resized cells move, then reroute every net
+# whose pins changed or that touches a new, resized or moved cell
+# The fill goes back before the detailed route, which then routes round it.
+proc legalize_and_reroute {drc_report args} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set name [$net getName]
+        set changed [expr {![dict exists $repair::nets $name] || [dict get $repair::nets $name] ne [net_pins $net]}]
+        if {!$changed} {
+            foreach iterm [$net getITerms] {
+                if {![unchanged [$iterm getInst]]} {
+                    set changed 1
+                    break
+                }
+            }
+        }
+        if {$changed} {
+            incr rerouted
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    puts "$rerouted net(s) rerouted"
+
+    global_route -end_incremental {*}$args
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $drc_report -verbose 1
+    check_placement -verbose
+}
+
+# Size up each clock buffer whose net is slower than the target at any pin
+# Every pin of the net counts, so a long wire behind a buffer is judged at its far end. A net whose driver
+# is no buffer, or already the strongest, is reported.
+proc size_clock_buffers {target} {
+    set sized 0
+    foreach net [sta::find_all_clk_nets] {
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects [get_nets [string map {[ \\[ ] \\]} [$net getName]]]] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $target} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_buf_(\d+)$} $master -> strength] && $strength < 16} {
+                replace_cell [get_cells [$inst getName]] sg13g2_buf_16
+                puts [format "sizing clock buffer %s from %s to sg13g2_buf_16 (%.3f ns)" [$inst getName] $master $worst]
+                incr sized
+            } else {
+                puts [format "clock net %s reaches %.3f ns behind %s" [$net getName] $worst $master]
+            }
+        }
+    }
+    puts [format "%d clock buffer(s) sized up to a target of %.3f ns" $sized $target]
 }

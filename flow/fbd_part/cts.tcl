@@ -38,6 +38,12 @@ read_sdc constraints/fbd_part.func.sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# Size the tree's buffers to three quarters of the clock transition limit
+# The slews are read once the clocks propagate, and the margin is left for the routed wires.
+size_clock_buffers [expr {0.75 * $clock_transition_limit}]
+detailed_placement
+estimate_parasitics -placement
+
 # Record the insertion delay for the top
 foreach corner {slow fast} {
     puts [format "mean clock arrival at the registers, %s corner: %.3f ns" $corner [mean_clock_arrival clk $corner]]

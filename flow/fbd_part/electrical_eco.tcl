@@ -1,6 +1,7 @@
 # Partition routed slew and load repair
 
 source flow/common/kit.tcl
+source flow/common/repair.tcl
 
 read_db build/fbd_part/5_4_antenna.odb
 read_timing RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -20,21 +21,6 @@ read_sdc constraints/fbd_part.func.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffers 0
-
-# Note every cell's master and place, so that changed cells can be found
-proc note_cells {} {
-    global block before
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-}
-
-proc unchanged {inst} {
-    global before
-    set name [$inst getName]
-    return [expr {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
-}
 
 # Gather the drivers of every net over its slew or load limit
 # Repair on these wires reported them repaired and changed nothing, so each driver is named here.
@@ -126,46 +112,8 @@ proc repair_setup {margin} {
     report_worst_slack -min -digits 3
 }
 
-# Legalize with every unchanged cell held, so that only new and resized cells move, and reroute
-# every net that touches a new, resized or moved cell
-proc legalize_and_reroute {drc_report} {
-    global block
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    set nets {}
-    foreach inst [$block getInsts] {
-        if {[unchanged $inst]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
-        }
-    }
-    foreach net [dict values $nets] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "[dict size $nets] net(s) rerouted"
-
-    # Let the detailed router settle local crowding, because the incremental route of this stage
-    # stopped on it (GRT-0232) once the clock buffer beside the variance bank was sized up.
-    global_route -end_incremental -allow_congestion
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route -output_drc $drc_report -verbose 1
-}
-
 # Repair the drivers over a limit
-note_cells
+note_layout
 set drivers [drivers_over_limit]
 remove_fillers
 global_route -start_incremental
@@ -173,33 +121,20 @@ repair_drivers $drivers
 
 # Size up weak buffers in the clock tree
 # Clock repair put a sg13g2_buf_4 on a 1.5 mm trunk to the energy 0 lane beside its variance bank. It drove
-# 0.30 pF at 0.49 ns of slew, and the 25 flops behind it were clocked 0.77 ns after the mean.
-set nets [list [[[$block findInst u_gate.u_cell] findITerm GCLK] getNet]]
-set clock_buffers {}
-while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-        lappend clock_buffers $inst
-        lappend nets [[$inst findITerm X] getNet]
-    }
-}
-foreach inst $clock_buffers {
-    set output [get_pins [$inst getName]/X]
-    if {[get_property $output slew_max] > 0.3 && [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
-        puts "sizing clock buffer [$inst getName] from [[$inst getMaster] getName] to sg13g2_buf_16"
-        replace_cell [get_cells -of_objects $output] sg13g2_buf_16
-    }
-}
+# 0.30 pF at 0.49 ns of slew, and the 25 flops behind it were clocked 0.77 ns after the mean. The target is
+# three quarters of the clock transition limit.
+size_clock_buffers [expr {0.75 * $clock_transition_limit}]
 
 # Repair setup with a margin
 # The read-data registers at the bank pins drive the lane's difference across the channel. Once
 # mean_word[3] alone was sized and its nets rerouted, mean_word[2] missed by 0.055 ns through the same
 # gates, so the gates are sized too and the margin covers the reroute.
 repair_setup 0.08
-legalize_and_reroute build/fbd_part/reports/5_5_electrical_drc.rpt
+
+# Legalize the changed cells and reroute their nets
+# The global route may end congested here and leave local crowding to the detailed router, because it stopped
+# on GRT-0232 once the clock buffer beside the variance bank was sized up.
+legalize_and_reroute build/fbd_part/reports/5_5_electrical_drc.rpt -allow_congestion
 
 # Extract the rerouted wires
 # Legalization moves resized registers in the packed rows at the bank pins by up to 160 um, and the
@@ -215,12 +150,12 @@ foreach corner {slow fast} {
 # Repeat the repair once on those wires, for misses only
 set drivers [drivers_over_limit]
 if {[llength $drivers] || [worst_slack -max] < 0} {
-    note_cells
+    note_layout
     remove_fillers
     global_route -start_incremental
     repair_drivers $drivers
     repair_setup 0
-    legalize_and_reroute build/fbd_part/reports/5_5_electrical_round2_drc.rpt
+    legalize_and_reroute build/fbd_part/reports/5_5_electrical_round2_drc.rpt -allow_congestion
 }
 
 check_antennas -report_file build/fbd_part/reports/5_5_electrical_antennas.rpt

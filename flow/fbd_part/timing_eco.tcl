@@ -1,6 +1,7 @@
 # Partition routed timing repair
 
 source flow/common/kit.tcl
+source flow/common/repair.tcl
 
 # The repair reads the wires extracted from the routed database it starts from.
 set source_odb $::env(SOURCE)
@@ -23,13 +24,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
-# Note every cell's master and place, so that the nets of changed cells can be found
+# Note the layout before repair
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+note_layout
 
 remove_fillers
 global_route -start_incremental
@@ -60,42 +57,8 @@ foreach {iterm net} $diodes {
     $iterm connect $net
 }
 
-# Legalize with every unchanged cell held, so that only new and resized cells move
-proc unchanged {inst} {
-    global before
-    set name [$inst getName]
-    return [expr {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
-}
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Reroute every net that touches a new, resized or moved cell
-set nets {}
-foreach inst [$block getInsts] {
-    if {[unchanged $inst]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
-    }
-}
-foreach net [dict values $nets] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "[dict size $nets] net(s) rerouted"
-global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc build/fbd_part/reports/[file rootname [file tail $result_odb]]_drc.rpt -verbose 1
+# Legalize the changed cells and reroute their nets
+legalize_and_reroute build/fbd_part/reports/[file rootname [file tail $result_odb]]_drc.rpt
 
 check_antennas -report_file build/fbd_part/reports/[file rootname [file tail $result_odb]]_antennas.rpt
 if {![design_is_routed]} {

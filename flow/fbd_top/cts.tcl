@@ -66,6 +66,12 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
 estimate_parasitics -placement
 
+# Size the tree's buffers to three quarters of the clock transition limit
+# The slews are read once the clocks propagate, and the margin is left for the routed wires.
+size_clock_buffers [expr {0.75 * $clock_transition_limit}]
+detailed_placement
+estimate_parasitics -placement
+
 # Mean, earliest and latest clock arrival at a set of clock pins
 proc report_arrivals {label pins {offsets {slow 0.0 fast 0.0}}} {
     foreach corner {slow fast} {

@@ -20,6 +20,6 @@ check_placement -verbose
 # Route signals on Metal1 to TopMetal1
 # TopMetal2 carries only the supply straps.
 set_routing_layers -signal Metal1-TopMetal1
-route_detailed build/fbd_top/reports "the top"
+route_detailed build/fbd_top/reports "the top" 20
 
 write_stage build/fbd_top/5_route.odb

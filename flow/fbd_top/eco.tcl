@@ -1,6 +1,7 @@
 # Top routed ECO
 
 source flow/fbd_top/views.tcl
+source flow/common/repair.tcl
 
 # The stage runs in rounds, each on the layout and extracted wires of the round before.
 set odb $::env(ODB)
@@ -46,30 +47,20 @@ set stem [file rootname [file tail $out]]
 set antenna_nets [check_antennas -report_file build/fbd_top/reports/${stem}_antennas_before.rpt]
 puts "$antenna_nets net(s) break the antenna rule"
 
-# Note every cell's master and place, and every net's pins
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-}
+# Note the layout before repair
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set cells_before {}
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set nets_before {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL"} { dict set nets_before [$net getName] [net_pins $net] }
-}
+note_layout
 
-# Lift the fill and add diodes on the nets over the ratio
+# Lift the fill and add diodes on the nets over or within 20% of the antenna limit
+# The margin is the one of the routing stages, where it is explained.
 remove_fillers
-if {$antenna_nets > 0} {
-    repair_antennas -ratio_margin 10
-}
+repair_antennas -ratio_margin 20
 global_route -start_incremental
 
-# Repair slew, load and fanout
+# Repair slew, load and fanout, and the clock tree's slew
 repair_design -slew_margin 10 -cap_margin 10
+size_clock_buffers [expr {0.75 * $clock_transition_limit}]
 
 # Buffer SRAM outputs over their load limit beside the pin
 # Repair before routing put the first buffer of some read-data nets up to 260 um from the SRAM, and the
@@ -175,53 +166,8 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Legalize with every unchanged cell held, so that only new and resized cells move
-proc unchanged {inst} {
-    global cells_before
-    set name [$inst getName]
-    expr {[dict exists $cells_before $name]
-        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}
-}
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Reroute every net whose pins changed or that touches a new, resized or moved cell
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set name [$net getName]
-    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-    if {!$changed} {
-        foreach iterm [$net getITerms] {
-            if {![unchanged [$iterm getInst]]} {
-                set changed 1
-                break
-            }
-        }
-    }
-    if {$changed} {
-        lappend rerouted $net
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-}
-puts "[llength $rerouted] net(s) rerouted"
-global_route -end_incremental
-detailed_route -output_drc build/fbd_top/reports/${stem}_drc.rpt -verbose 1
-
-# Fill the rows again and join every new cell to the supplies
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
+# Legalize the changed cells and reroute their nets
+legalize_and_reroute build/fbd_top/reports/${stem}_drc.rpt
 
 if {![design_is_routed]} {
     error "the top has unrouted nets"

@@ -67,7 +67,11 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 0.15
 
-route_and_repair build/fbd_top/reports
+# Route and repair, with diodes on nets within 20% of the antenna limit
+# The kit's antenna deck, counting only diodes joined on or below the charged layer, read seven spine gates at
+# 200.3 to 213.8 against 200, where this tool's own count was 196.7 to 199.6. A diode beside each gate of a net
+# that comes near the limit joins it low and keeps the margin under either count.
+route_and_repair build/fbd_top/reports 20
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -scenes slow -group_path_count 2 -fields {slew cap fanout} -digits 3

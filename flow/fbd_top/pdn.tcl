@@ -119,13 +119,31 @@ set bands [list \
     VSS [expr {$south_inner - 2 * $band - $gap}] [expr {$south_inner - $band - $gap}] \
     VSS $north_inner [expr {$north_inner + $band}] \
     VDD [expr {$north_inner + $band + $gap}] [expr {$north_inner + 2 * $band + $gap}]]
+
+# Split each band into strips no wider than the kit allows without a slit
+# TopMetal1 wider than the kit's slit width (Slt.c) must be slotted, so each band is drawn as the fewest
+# equal strips under that width, with the bands' own gap between them. The width is read from the kit's rule
+# values.
+package require json
+set rules_file [open $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json]
+set rules [json::json2dict [read $rules_file]]
+close $rules_file
+set widest [expr {round([dict get $rules drc_rules Slt_c] * $dbu)}]
+set strips [expr {int(ceil(double($band + $gap) / ($widest + $gap)))}]
+set grid [expr {max(1, [$tech getManufacturingGrid])}]
+set strip [expr {($band - ($strips - 1) * $gap) / $strips / $grid * $grid}]
+puts [format "bands of %.2f um in %d strips of %.2f um, %.2f um apart, under the kit's %.2f um" \
+    [um $band] $strips [um $strip] [um $gap] [um $widest]]
 foreach {name y0 y1} $bands {
     set wire [lindex [[$block findNet $name] getSWires] 0]
-    odb::dbSBox_create $wire $top1 $x0 $y0 $x1 $y1 STRIPE
-    puts [format "%s band at %.2f to %.2f um" $name [um $y0] [um $y1]]
+    for {set index 0} {$index < $strips} {incr index} {
+        set bottom [expr {$y0 + $index * ($strip + $gap)}]
+        odb::dbSBox_create $wire $top1 $x0 $bottom $x1 [expr {$bottom + $strip}] STRIPE
+        puts [format "%s strip at %.2f to %.2f um" $name [um $bottom] [um [expr {$bottom + $strip}]]]
+    }
 }
 
-# Join each band to its rail's straps
+# Join each strip to its rail's straps
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name bands -existing
