@@ -7,7 +7,7 @@ a four-state simulation of the reset, a probe of the run latency and the
 SRAM enables, a count of the flops behind clock gates, and a check of each
 placed level against its floorplan and scan targets. On the routed levels,
 a scan shift simulation, flat timing across both levels, the three power
-figures and the summed IR drop follow. Each is a make
+figures, the summed IR drop and the clock-tree slew follow. Each is a make
 target and prints its progress as it runs. The exit status is the verdict,
 and a check that cannot run (a missing tool, file or netlist, a compile
 error, a time-out or an undecided proof) exits non-zero.
@@ -48,6 +48,10 @@ error, a time-out or an undecided proof) exits non-zero.
    * - ``make utilization``
      - Cells and macros over the core of the routed partition
      - 53%, within one point
+   * - ``make clock-slew``
+     - Transition at every pin of both levels' clock trees, each mode and
+       corner
+     - The constraints' clock limit, 0.4 ns
    * - ``make top-tm2-spacing``
      - TopMetal2 spacing of wide lines in the top's layout (the kit's TM2.bR)
      - 5 um where a line is over 5 um wide and runs beside another for over
@@ -461,11 +465,20 @@ runs that case.
 Clock-path slew
 ~~~~~~~~~~~~~~~
 
-No constraint file sets ``set_max_transition -clock_path``, so there is no
-clock-path slew limit of the project's own to measure, and no script is
-written for it. The sign-off command's own limit on clock-pin slew applies.
-If a constraint file gains such a limit, a check of every pin of the clock
-tree at each corner and mode has to be added.
+Both modes' constraints of both levels limit the clock path with
+``set_max_transition -clock_path``. ``scripts/clock_slew.tcl`` reads one
+level's final database with its extracted wires at one corner, with that
+corner's views alone, and the constraints of one mode. It takes every pin of
+every clock net (the clock ports, the buffers, gates and muxes of the tree,
+and the clock pins of flops, SRAMs and partitions), reads the worst rising
+or falling transition at each, and fails where one is over the limit that
+the constraints set. A constraint file without the limit, a design without a
+clock net or a pin without a transition also fails. ``make clock-slew`` runs
+it for both levels, both modes and the slow, typical and fast corners (the
+typical corner on the nominal extraction), four at a time, and keeps a report
+of each in ``build/checks/clock_slew/``. ``make clock-slew-case`` runs it on
+the placed partition, whose clock nets have no tree yet, and expects it to
+fail. CI runs that case.
 
 Results on the routed levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -538,7 +551,16 @@ binds from ``u_cdc.core_address[10]`` to ``u_cdc.busy`` (+0.064 ns flat,
 +0.063 ns at sign-off), and hold at the fast corner from ``det_data[35]`` to
 ``u_ingress.g_lane[1].lane_data[3]`` (+0.010 ns flat, +0.026 ns at sign-off), so no path through a partition's
 edge is worse. The flat session reads that hold path 0.016 ns tighter than
-sign-off does, and the cause has not been traced. Of the 9.5 mW at idle,
+sign-off does because the input delays count from another register. The
+constraints take the register whose clock arrival is nearest the mean over
+all registers. Sign-off reads each partition as its timing view, so the mean
+covers the top's 2,718 flops (2.126 ns at the fast corner) and the reference
+is ``u_label.acc[61]``, clocked at 2.019 ns early. The flat session also
+counts the partitions' 8,224 flops and the SRAMs, so the mean falls to
+2.108 ns and the reference is a partition flop clocked at 2.003 ns. The
+ingress data therefore starts 0.016 ns earlier, and every other delay on the
+path agrees within 0.1 ps. With the reference pinned to sign-off's register,
+the flat session reads the same +0.026 ns. Of the 9.5 mW at idle,
 8.7 mW is clock power in the top, whose tree runs on the free clock, and
 each partition draws under 0.01 mW.
 
@@ -573,6 +595,10 @@ as follows.
    * - Routed utilization
      - The partition's floorplan database (``make utilization-case``)
      - ``FAIL  utilization 48.18% against 53% +/- 1 points``
+   * - Clock-path slew
+     - The placed partition before its tree (``make clock-slew-case``)
+     - ``FAIL  fbd_part func slow: 2067 clock pins, worst 90.710 ns at
+       u_bank_e1_var.u_macro/B_CLK, limit 0.400 ns, 2065 over``
 
 Limits of the routed-level checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -598,7 +624,8 @@ Whole sign-off
 ``make signoff`` builds both levels from the committed files to GDS, runs
 ``signoff run --record`` on the partition and then on the top (the top's IR
 drop takes each partition's power from the partition's own run), and then
-runs ``utilization``, ``utilization-case``, ``top-tm2-spacing``,
+runs ``utilization``, ``utilization-case``, ``clock-slew``,
+``clock-slew-case``, ``top-tm2-spacing``,
 ``gated-flops``, ``probe`` and ``signoff-own``. It goes on past a failure,
 prints each verdict, and exits non-zero unless both levels end in SIGNOFF
 PASS and every own check passes. From an empty build folder it takes

@@ -4,6 +4,8 @@ Bianca-FBD design review
 The plan was read by reviewers who had no part in it and were given only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second reading later added cases D1 to D5.
+Cases L1 to L3 were found by sign-off and probe runs on the layout, and each
+changed the power grid or the constraints of the plan.
 Each row gives the failing case, its severity, the fix in the specification
 or the reason for none, and the test or run that covers it. Bench runs are
 named by their ``+test`` argument.
@@ -153,3 +155,34 @@ named by their ``+test`` argument.
      - A ``det_sol`` in the two cycles after ``det_line_ready`` falls is legal
        and accepted. The merge queues and line bounds allow for it.
      - ``protocol`` run
+   * - L1
+     - The top's 40 um TopMetal1 supply bands have no slit, which the kit
+       requires in TopMetal1 wider than 30 um (Slt.c). Sign-off run S6 marked
+       all four.
+     - Medium
+     - Each band is drawn in the grid stage as two 17.5 um strips with a
+       5 um gap, the strip count and width taken from the band height and
+       the kit's rule.
+     - Sign-off DRC, TopMetal2 spacing and IR-drop checks on the rebuilt top
+   * - L2
+     - Seven spine gates are charged by long Metal3 and Metal4 wires before
+       any diode is joined. The kit's deck, counting only diodes joined on
+       or below the charged layer, read them at 200.3 to 213.8 against 200,
+       while sign-off and the router read them under 200.
+     - Medium
+     - Top nets within 20% of the antenna limit get a diode beside each
+       gate, at global route, after detailed routing and in each routed
+       repair round.
+     - Sign-off antenna check, and the stricter deck run once on the rebuilt
+       top
+   * - L3
+     - The constraints set no transition limit, so clock and data pins are
+       held only to the 2.5 ns edge of the cell tables, about 30% of the
+       period, and an SRAM clock pin could be driven past the 0.595 ns to
+       which it is characterized.
+     - Medium
+     - Clock pins are limited to 0.4 ns and data pins to 1.5 ns in both
+       modes at both levels, and the trees are sized to 0.3 ns at the slow
+       corner.
+     - Sign-off electrical check, and ``make clock-slew`` at every clock-tree
+       pin in each mode and corner

@@ -383,6 +383,24 @@ the synchronizers run on the free clock. At least 90% of all flops are behind
 a clock gate. Every gate is a ``clock_gate`` wrapper around ``sg13g2_slgcp_1``
 with its test enable on ``scan_en``.
 
+Transition limits
+~~~~~~~~~~~~~~~~~
+
+Every clock pin is held to 0.4 ns of transition and every data pin to
+1.5 ns, in both modes at both levels. The SRAM clock pins are characterized
+up to 0.595 ns at the slow corner. A limit of 0.4 ns keeps a third of that
+in hand and stays under 5% of the core period. The clock trees are sized to
+0.3 ns, three quarters of the limit, at the slow corner once each tree is
+built and again in the routed repairs, so that the routed wires stay under
+the limit.
+
+The standard cells are characterized up to 2.51 ns, and their last table
+step runs from 1.26 ns. Before these limits, the worst routed data pins were
+at 2.29 ns in the partition (reset fanout) and 1.75 ns in the top. A limit of
+1.5 ns keeps every data transition near the 1.26 ns point and under 18% of
+the core period. The SRAM data pins keep the 0.595 ns limit of their own
+Liberty views.
+
 Resets
 ------
 
@@ -529,6 +547,18 @@ and eject ports are on the west edge. Top signals use Metal1 to TopMetal1 and
 power uses TopMetal2. Five TopMetal2 taps feed each rail, three on the north
 edge and two on the south edge.
 
+Along the north and south edges each rail has a 40 um TopMetal1 band under
+the TopMetal2 straps. The kit requires a slit in TopMetal1 wider than 30 um
+(rule Slt.c), so each band is drawn as the fewest equal strips under that
+width, two strips of 17.5 um with a 5 um gap, and both strips join every
+strap above them.
+
+A top net whose cumulative antenna ratio comes within 20% of the kit's limit
+of 200 gets a diode beside each gate that it drives. The kit's antenna deck,
+counting only a diode that is joined on or below the charged layer, read
+seven gates in the spine at 200.3 to 213.8 where the router's own count was
+196.7 to 199.6, and a diode beside the gate is joined on the lowest metal.
+
 Sizes
 -----
 
@@ -547,8 +577,6 @@ Sizes
    * - All levels
      - 78,000
      - 9,600
-
-``MERGE_QUEUE_DEPTH`` is 8 until the first synthesis sets it.
 
 RTL freeze
 ----------
