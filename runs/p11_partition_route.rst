@@ -428,6 +428,84 @@ The flow's worst setup and hold slack equal sign-off's, and with the wires
 read ahead of the constraints its port paths count from a register clocked
 within 2 ps of sign-off's.
 
+Stages of the final routing flow
+--------------------------------
+
+After P17 the partition's routing runs as below. Global routing keeps back
+65% of Metal2, which carries most pin access, 50% of Metal3 and 15% of Metal4
+and Metal5. Setup and hold are repaired on the global route's wires, and
+antenna diodes are added where the global route breaks the rule. The rows are
+filled with plain fill cells before detailed routing, because the kit's decap
+cells break M1.b. After detailed routing each stage works on wires extracted
+with the kit's rules and sign-off's capacitance scaling, reroutes only the
+nets that it changed, and legalizes new and resized cells with the unchanged
+ones held.
+
+#. Antenna repair, in a session of its own, repeated up to three rounds until
+   the rule holds.
+#. Timing repair, with the antenna diodes lifted off their nets.
+#. Antenna repair.
+#. Slew and load repair by name, clock buffers over 0.3 ns of slew at the
+   slow corner, and drive 1 cells on paths under 0.08 ns, then one more
+   round of load repair on the extracted result.
+#. Antenna repair.
+
+``make part-route`` then writes ``6_final.odb`` with its DEF, netlist and
+SDC, extracts the wires and streams ``6_final.gds``. KLayout streams the
+layout from the DEF with every LEF path given whole, because it looks for a
+technology file's LEF paths in the DEF's folder and otherwise writes the
+layout without its vias, with only a warning.
+
+The figures of the stages that led to the signed-off layout, in the
+functional mode with 5% derates and the setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placed (P11)
+     - Clock tree (P12)
+     - Global route (P13)
+     - Routed (P17)
+   * - Cells in all
+     - 19,518
+     - 20,318
+     - 21,007
+     - 21,104
+   * - Utilization
+     - 51.9%
+     - 53.4%
+     - 53.8%
+     - 53.9%
+   * - Worst setup slack, slow
+     - -0.008 ns
+     - +0.050 ns
+     - +0.037 ns
+     - +0.150 ns
+   * - Worst setup slack, fast
+     - +2.80 ns
+     - +2.68 ns
+     - +2.59 ns
+     - +2.52 ns
+   * - Worst hold slack, slow
+     - -0.68 ns
+     - +0.065 ns
+     - +0.160 ns
+     - +0.049 ns
+   * - Worst hold slack, fast
+     - -0.28 ns
+     - -0.017 ns
+     - +0.022 ns
+     - +0.034 ns
+
+The synthesized netlist holds 15,015 logic cells and 2,056 flops. At
+placement every hold miss is on a bank's ``B_DIN`` pin, whose hold time is up
+to 1 ns at the slow corner against an ideal clock, and the tree stage pads
+those paths with delay cells. On P17 the worst setup path at the slow corner
+ends on ``u_lane0/high_part0_s4[34]`` with +0.150 ns, and no pin is over its
+slew or capacitance limit. The flow's own fanout report lists 11 drivers over
+8, each only because antenna diodes count as loads there.
+
 What was not checked
 --------------------
 

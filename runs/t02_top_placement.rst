@@ -73,6 +73,52 @@ are at the top SRAMs' data inputs (-0.34 ns) and at the merge-queue entries
 leaves out the partition's clock insertion until clocks are propagated. Both
 are for the clock-tree stage.
 
+The placed figures of T7, in the functional mode with ideal clocks, 5%
+derates and the setup uncertainty, timed with the partition's own views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T7
+   * - Logic cells, buffers and ties aside
+     - 14,936
+   * - Flops, all scan
+     - 2,824
+   * - Clock gates
+     - 50
+   * - Buffers and ties, placed
+     - 4,103 and 1,458
+   * - Cell area, placed
+     - 342,550 um²
+   * - Utilization of the spine rows
+     - 29.6%
+   * - Worst setup slack on ``clk``, slow corner (target -0.42 ns)
+     - +0.12 ns
+   * - Worst setup slack on ``hclk``, slow corner
+     - +7.70 ns
+   * - Worst slack into and out of the partitions, slow corner
+     - +2.11 ns (``u_part2/pix_sol``), +4.07 ns (``scan_out[10]``)
+   * - Worst hold slack, before the tree and hold repair
+     - -0.34 ns (slow), -0.68 ns (fast)
+   * - Chains on ``clk`` and ``hclk``
+     - 680, 680, 680, 678 and 106 flops
+
+Against the budget views the worst setup slack is the same. The worst hold
+misses are ``u_label.u_runs_a.u_macro/B_DIN[14]`` and the merge-queue entries
+behind the partitions' run outputs (``u_mq3.g_entry[*].entry[13]``). These
+figures rest on an abstract of a partition that had not closed, so they are
+estimates.
+
+The grid of these runs was sized by hand from the estimate of 250 mW that
+the plan used until the first power figure. At 1.25 times that power each
+rail carries about 260 mA. If the north taps supply three fifths of it, each
+feeds about 52 mA into about 760 um of band on either side, which drops about
+5 mV (0.43% of 1.2 V) along a 40 um band. A 10 um strap carrying 4.3 mA over
+the die height, fed from both ends, adds about 2 mV (0.14%), which left about
+0.4% of the top's 1.0% in hand. The sign-off drop analysis has since replaced
+these estimates.
+
 The trial global route of T5 and T6 had no overflow. The early sign-off run
 on the T7 database passed lock, sdc, constrained and exceptions, after two
 shift-mode bounds on the released core reset, which match no path while

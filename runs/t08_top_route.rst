@@ -81,6 +81,18 @@ routing ended with no violation. On extracted wires the worst setup paths
 are the top SRAMs' write ports (``u_runs_a`` and ``u_uf``, ``B_ADDR`` and
 ``B_DIN``), and the hold misses are on scan inputs and ingress registers.
 
+With 50% of Metal3 kept back, the logic band overflowed in 290 places, and
+with 30% on Metal3 and 15% on Metal5, 15 places beside the spine straps were
+still one track short. From T10 on global routing keeps back 65% of Metal2,
+which carries most pin access, 25% of Metal3 and 10% of Metal5. The rows are
+filled with plain fill cells before detailed routing, because the kit's decap
+cells break M1.b.
+
+The routed layout is streamed with KLayout against the kit's cells and SRAMs,
+with the partition as an empty cell. A second step puts the partition's own
+layout in its place and keeps the top's copy of every kit cell, so that no
+shape is drawn twice.
+
 The whole sign-off run of T11 found these misses (build/signoff/fbd_top):
 setup -1.42 ns at the slow corner on 343 endpoints (``u_label.uf_q[1]`` to
 ``u_label.u_runs_a`` ``B_ADDR[0]``), read with the routed partition's views

@@ -55,6 +55,52 @@ weak gates on failing paths beside their driver, repairs setup and then hold,
 legalizes the new and resized cells with the others held, and reroutes only
 the nets that changed.
 
+The tree of T12 was balanced to the routed partition's mean insertion. The
+arrivals on the placed tree, with wires estimated from placement, were these
+(a partition's figure is the arrival at its ``clk`` pin plus the mean
+insertion):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Slow, mean (ns)
+     - Fast, mean (ns)
+   * - ``u_part0`` to ``u_part3`` flops
+     - 4.94 to 5.17
+     - 2.21 to 2.30
+   * - ``u_mq0`` to ``u_mq3``
+     - 5.02 to 5.20
+     - 2.23 to 2.30
+   * - All registers of the top (2,718)
+     - 5.08 (4.72 to 5.46)
+     - 2.26 (2.09 to 2.42)
+   * - Top SRAM clock pins
+     - 5.05 (4.82 to 5.17)
+     - 2.26 (2.16 to 2.31)
+
+Each merge queue was clocked within 0.15 ns of the mean at the flops of the
+partition that feeds it, at both corners, with about 200 delay buffers on
+the top's side. After the tree the constraints are read again with
+``clock_tree_built`` set, and setup and hold are repaired at both corners.
+Most hold delay cells went on the paths from ``belt_pos`` and ``det_data`` to
+their first registers, whose minimum input delay of 0 counts from the mean
+arrival while some of those registers are clocked later, and on scan paths
+between neighbouring flops. Some of the padded SRAM input paths also carry
+the labeler's longest setup paths. Before global routing 1,434 diodes were
+placed. The clock-tree stage ended at -0.40 ns of setup slack and hold of
++0.05 ns at both corners, and the global-route stage at -0.01 ns, with hold
+of +0.05 ns (slow) and -0.01 ns (fast). Up to detailed routing the flow left
+``scan_en`` free and timed it into the partitions, which sign-off holds
+constant, so these setup figures are those of the worst other path.
+
+Within a round the antenna check runs before anything else in the session,
+because later in a routing session it returned 0 beside a reported
+violation. Hold delay cells are shortened each to the shortest cell that
+leaves 0.05 ns of hold slack at both corners. The resizer's estimates on
+changed nets fell short of the extracted delays by up to 0.5 ns, so only the
+round after a change shows its true effect.
+
 A first trial of one round on the T11 layout took setup from -1.42 to
 -0.95 ns and hold to +0.04 ns, but its hold repair put a 1.19 ns delay cell
 on ``det_sol``, whose path then failed setup by 0.79 ns, so hold repair

@@ -66,9 +66,11 @@ and south edges, which the power-grid stage draws without a slit. A routed
 stage (``flow/fbd_top/band_slits.tcl``, T23) splits each band into two
 17.5 um strips with a 5 um gap, removes the 240 vias to the TopMetal2 straps
 and lets the grid generator join the strips again (480 vias). The outlines
-of the rails stay the same, so no signal wire moves. The grid stage itself
-still draws whole bands, which the next rebuild from the floorplan should
-change, and then the routed stage can go.
+of the rails stay the same, so no signal wire moves. Those outlines are
+8.28 to 48.28 um (VSS) and 53.28 to 93.28 um (VDD) at the south edge, and
+2,042.42 to 2,082.42 um (VSS) and 2,087.42 to 2,127.42 um (VDD) at the north
+edge. The grid stage itself still draws whole bands, which the next rebuild
+from the floorplan should change, and then the routed stage can go.
 
 Results
 -------
