@@ -1,27 +1,653 @@
 Bianca-FBD integration notes
 ============================
 
-The partition ``fbd_part`` is hardened once and placed four times in a row
-over the top's spine. These notes give the sizes that you need to place it,
-the budgets on its ports, how its clock enters and how it is powered. The
-behaviour behind the ports is in the specification (*Bianca-FBD
-specification*), and the ports themselves are listed in the interface document
+``fbd_top`` is the foreign-body detection block of the X-ray sorter chip, a
+hard block of 4,605.60 x 2,135.70 um in IHP SG13G2. It takes one line of
+2,048 dual-energy pixels every 528 cycles of its 120 MHz core clock and
+issues ejects to the valve sequencer. Software configures it over AHB-Lite
+on a 50 MHz fabric clock. Inside, four copies of the hardened partition
+``fbd_part`` stand in a row over a spine that holds the ingress, the merge
+queues, the blob labeler with its four SRAMs, the eject path and the bus
+slave. The behaviour is given in the specification (*Bianca-FBD
+specification*) and every port and register in the interface document
 (*Bianca-FBD interface*).
 
-Partition floorplan
--------------------
+Unless a figure names another run, it comes from the signed-off layout,
+which is run T23 for the top and run P18 for the partition, or from the
+sign-off runs S10 (top) and S9 (partition) on those layouts, recorded at
+commit 8f8cdb7. The runs
+are listed in *Bianca-FBD runs*.
 
-Size
+Outline and orientation
+-----------------------
+
+The block is a rectangle with its origin at the lower left corner. As drawn
+(``R0``), the ingress, clock, reset and scan pins are on the south edge, and
+the fabric bus, ``hclk``, ``hresetn``, belt position and eject pins are on the
+west edge. The north and east edges have no signal pins. The supply straps
+run from the south edge to the north edge on TopMetal2, and the chip's grid
+lands on them at both of those edges. The coordinates in these notes are in
+the block's own frame, before any rotation or mirroring that you apply in the
+chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 4,605.60 x 2,135.70 um (9,836,180 um²)
+   * - Core (rows and macros)
+     - (35.04, 98.28) to (4,570.56, 2,037.42) um
+   * - Partition row, lower edge
+     - y = 449.82 um
+   * - SRAM row, lower edge
+     - y = 98.28 um
+   * - Utilization of the core, macros included
+     - 90.2%
+
+The four partitions are placed unrotated (``R0``) with 1.44 um channels
+between them, and the four top SRAMs are mirrored (``MX``) so that their pins
+face north. All of the top's own cells lie in the spine between the SRAM row
+and the partitions. No row lies within 10.08 um of a partition or an SRAM,
+and none lies beside the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Lower left (um)
+     - Upper right (um)
+   * - ``u_part0``
+     - ``fbd_part``
+     - R0
+     - 35.04, 449.82
+     - 1,167.84, 2,035.74
+   * - ``u_part1``
+     - ``fbd_part``
+     - R0
+     - 1,169.28, 449.82
+     - 2,302.08, 2,035.74
+   * - ``u_part2``
+     - ``fbd_part``
+     - R0
+     - 2,303.52, 449.82
+     - 3,436.32, 2,035.74
+   * - ``u_part3``
+     - ``fbd_part``
+     - R0
+     - 3,437.76, 449.82
+     - 4,570.56, 2,035.74
+   * - ``u_label.u_blobs.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - MX
+     - 400.32, 98.28
+     - 1,184.80, 217.06
+   * - ``u_label.u_uf.u_macro``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - MX
+     - 1,204.96, 98.28
+     - 1,624.91, 235.25
+   * - ``u_label.u_runs_a.u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - MX
+     - 1,645.07, 98.28
+     - 2,347.90, 235.25
+   * - ``u_label.u_runs_b.u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - MX
+     - 2,368.06, 98.28
+     - 3,070.89, 235.25
+
+Sizes
+~~~~~
+
+The floorplan script (``flow/fbd_top/floorplan.tcl``) sizes the die from the
+partition's abstract and the top's synthesized netlist. The partitions are
+spaced a whole number of their strap pitches apart, so that one grid of
+TopMetal2 straps lies over the straps of all four, and the step is rounded to
+the 0.48 um track pitch to keep every partition pin on the top's Metal4
+tracks. Partition *p* then sits *p* x 0.24 um off the strap grid, which the
+10 um straps cover. The logic band above the SRAM row holds the top's cells
+at 40% average density, because the labeler and the pins of all four SRAMs
+crowd its west half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Partition, from its abstract
+     - 1,132.80 x 1,585.92 um
+   * - Partition strap pitch, each net
+     - 75.60 um
+   * - Partition step (15 strap pitches, on the track grid)
+     - 1,134.24 um
+   * - Synthesized standard cells of the top
+     - 255,379 um²
+   * - Scan twins, extra
+     - 40,991 um²
+   * - Placed cells, with 18% growth for the tree and repair
+     - 349,716 um²
+   * - Logic band at 40% over the core width
+     - 192.77 um
+   * - Spine: SRAM row (136.97 um), band and two 10.08 um keep-outs, in rows
+     - 351.54 um
+   * - Supply zone at the north and south edges
+     - 98.28 um
+   * - Margin at the west and east edges
+     - 35.04 um
+   * - Core
+     - 4,535.52 x 1,939.14 um
+
+A step of 16 strap pitches would leave channels of 76.8 um, over the 40 um
+limit, so the partitions nearly abut. The SRAM row is centred under
+partitions 0 to 2 with 20.16 um between macros, which leaves a pocket of
+about 360 um at the west edge for the bus slave, the handshake, the
+configuration registers and the eject path.
+
+Outlines for the limits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the outlines of both levels at RTL freeze, with the partition at
+its 53% utilization (53.9% of cells and macros over the core on the routed
+partition). They are the figures for the outline to join each level's
+limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um²)
+     - Core (um, lower left to upper right)
+     - Core area (um²)
+   * - ``fbd_part``
+     - 1,132.80 x 1,585.92
+     - 1,796,530
+     - (10.08, 11.34) to (1,122.72, 1,572.48)
+     - 1,736,987
+   * - ``fbd_top``
+     - 4,605.60 x 2,135.70
+     - 9,836,180
+     - (35.04, 98.28) to (4,570.56, 2,037.42)
+     - 8,795,008
+
+Pin map
+-------
+
+Every signal pin is a 0.20 x 0.72 um rectangle on the die edge. On the south
+edge the pins are on Metal4 at a pitch of at least 3.84 um. Each
+``det_data[32q+b]`` pin lies directly under ``pix_data[b]`` of partition *q*,
+and each partition's scan pins lie under its own, so that every lane meets
+its input register within the 2.9 ns that its input delay leaves.
+``scan_mode``, ``scan_en``, ``rst_n``, ``det_sol``, ``clk``, ``det_valid`` and
+``det_line_ready`` stand together at the middle of the south edge, in that
+order from the west. The top's own scan chains come out at the middle of each
+quarter of the core, and the ``hclk`` chain at the west corner. On the west
+edge the pins alternate between Metal3 and Metal5 at a pitch of 1.26 um,
+over the spine between y = 108.36 and 383.04 um, in the order eject, belt
+position, ``hresetn``, ``hclk`` and the AHB-Lite signals from the south.
+
+Every port was signed off with a ``sg13g2_buf_4`` driving each input and
+20 fF on each output, and every switching port meets a buffer beside its pin
+inside the block. The port budgets are those of the top's functional
+constraints, counted from the mean clock arrival at the top's registers (see
+Clocks).
+
+The tables below are written from the final database of T23 by
+``scripts/pin_map.tcl`` (``make pin-map``).
+
+.. include:: pin_map.rst
+
+Routing layers
+--------------
+
+The top routes its signals on Metal1 to TopMetal1, with Metal1 used only for
+pin access, and the partitions route on Metal2 to Metal5. TopMetal2 carries
+only the supply. The lengths below are from the sign-off runs S10 and S9, and
+the partition's are for one copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Preferred direction
+     - Top signal wire (um)
+     - Partition signal wire (um)
+     - Supply
+   * - Metal1
+     - horizontal
+     - 6,426
+     - 0
+     - rails along the rows
+   * - Metal2
+     - vertical
+     - 339,818
+     - 315,905
+     -
+   * - Metal3
+     - horizontal
+     - 989,892
+     - 413,033
+     -
+   * - Metal4
+     - vertical
+     - 232,458
+     - 342,766
+     - SRAM supply pins
+   * - Metal5
+     - horizontal
+     - 998,119
+     - 265,117
+     - straps over every SRAM and bank
+   * - TopMetal1
+     - vertical
+     - 10,167
+     - 0
+     - straps in the spine and the partitions
+   * - TopMetal2
+     - horizontal
+     - 0
+     - 0
+     - the block's supply pins
+
+The SRAMs block Metal1 to Metal4, so the ingress lanes that cross the SRAM
+row use Metal5 and TopMetal1. Each partition's abstract blocks Metal1 to
+TopMetal1 over its full height from x = 0.815 um to 1,122.72 um, and the top
+routes no signal across a partition.
+
+Route no chip signal over the block. Below TopMetal2 the block uses every
+layer, and on TopMetal2 its straps run from edge to edge at a pitch of
+37.8 um, alternating between the rails, with gaps of 27.8 um. A chip wire in
+such a gap would have to keep 5 um from the 10 um straps wherever it runs
+beside them for over 50 um (the kit's TM2.bR), and the block's extraction,
+timing and spacing check saw no such wire. ``make top-tm2-spacing`` passes on
+the layout of T23.
+
+Supply
+------
+
+The block has one supply, ``VDD`` at 1.2 V, and ground ``VSS``. Its only
+supply pins are the TopMetal2 straps in the last table of the pin map, 60 of
+each net, 10 um wide at a 75.60 um pitch for each net. Each strap lies over
+a TopMetal1 strap of the same net, in a partition or in the spine, and is
+joined to it along its length by TopVia2. In the spine, Metal1 rails
+0.44 um wide along the rows join TopMetal1 straps 2.2 um wide on the
+partitions' strap grid, and over each SRAM horizontal Metal5 straps 3 um
+wide at a 20 um pitch cross the macro's Metal4 supply pins and join those
+TopMetal1 straps. The SRAMs' ``VDDARRAY!`` is joined to ``VDD`` inside the
+block.
+
+Taps
 ~~~~
 
-The floorplan script sizes the die from the synthesized netlist, so the
-figures below follow the RTL until it is frozen. The buffers of synthesis are
-dropped first, because placement buffers the nets again. Every flop is
-replaced by its scan twin before placement, and the clock tree, hold padding
-and repair add about 18% to the placed cells. The core is then sized for 53%
-utilization of cells and macros, with a 10.08 um margin at the sides and
-11.34 um (three rows) at the north and south, and the die is 1.4 times as
-tall as wide.
+Land the chip's grid on the straps at five taps a rail, three on the north
+edge and two on the south edge. The sign-off configuration lists these taps
+as the only sources of its static drop analysis and takes each as a
+10 x 10 um square at the end of its strap. Each tap is on the strap nearest
+to its mark at 1/6, 1/2 and 5/6 of the width (north) and at 1/4 and 3/4 of
+the width (south). More taps only lower the drop. Taps elsewhere, or fewer,
+need a new analysis with the sources changed in the sign-off configuration.
+
+The currents are those of each tap in the sign-off drop analysis of S10,
+where the block draws 180.64 mW at full load (the workload at the typical
+corner, each partition counted with the 42.19 mW of its own run S9), which is
+150.5 mA a rail. They are read from the current in every grid resistor
+that the analysis exported, by ``scripts/tap_currents.py``
+(``make tap-currents``), which also checks that the five taps of each rail
+carry the rail's whole current. Static currents scale with power, so the
+last column is the full-load current times 1.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - x (um)
+     - y (um)
+     - Full load (mA)
+     - 1.25 times full load (mA)
+   * - VDD
+     - north
+     - 783.32
+     - 2,134.70
+     - 35.24
+     - 44.05
+   * - VDD
+     - north
+     - 2,295.32
+     - 2,134.70
+     - 38.12
+     - 47.65
+   * - VDD
+     - north
+     - 3,807.32
+     - 2,134.70
+     - 35.04
+     - 43.80
+   * - VDD
+     - south
+     - 1,161.32
+     - 1.00
+     - 22.08
+     - 27.60
+   * - VDD
+     - south
+     - 3,429.32
+     - 1.00
+     - 20.05
+     - 25.06
+   * - VSS
+     - north
+     - 745.52
+     - 2,134.70
+     - 25.49
+     - 31.86
+   * - VSS
+     - north
+     - 2,333.12
+     - 2,134.70
+     - 30.45
+     - 38.06
+   * - VSS
+     - north
+     - 3,845.12
+     - 2,134.70
+     - 24.85
+     - 31.06
+   * - VSS
+     - south
+     - 1,123.52
+     - 1.00
+     - 37.03
+     - 46.29
+   * - VSS
+     - south
+     - 3,467.12
+     - 1.00
+     - 32.72
+     - 40.90
+
+At 1.25 times full load each rail carries 188.2 mA, and no tap more than
+47.7 mA. Size the chip's straps to the taps for these currents.
+
+Static drop
+~~~~~~~~~~~
+
+The limit is 2% of the supply on each rail at 1.25 times full-load power,
+measured from the taps. Because the drops of the two levels add, it is shared
+out as 0.6% in the partition and 1.0% in the top. The analysis holds each tap
+at exactly 1.2 V, so the drop in the chip's grid up to the taps comes on top
+of these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - Partition, full load
+     - 0.160%
+     - 0.157%
+     - 0.6%
+     - S9
+   * - Top with the partitions' power, full load
+     - 0.445%
+     - 0.490%
+     - 1.0%
+     - S10
+   * - Both levels added, 1.25 times full load
+     - 0.813% (worst rail)
+     -
+     - 2%
+     - ``make ir-sum`` on S9 and S10
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Setup and hold uncertainty
+   * - ``clk`` (core)
+     - ``clk``, south edge, x = 2,306.88 um
+     - 120 MHz (8.333 ns)
+     - 250 ps and 50 ps
+   * - ``hclk`` (fabric, asynchronous to ``clk``)
+     - ``hclk``, west edge, y = 269.64 um
+     - 50 MHz (20 ns)
+     - 600 ps and 50 ps
+   * - scan shift
+     - ``clk`` and ``hclk``
+     - 25 MHz (40 ns)
+     - 250 ps and 50 ps
+
+The only paths between the two clocks pass the request and acknowledge
+handshake described in the specification (Clocking and gating), so the chip
+needs no phase relation between ``clk`` and ``hclk``.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The table gives the clock arrival after the clock pin at the registers of
+both levels, timed flat in the functional mode with the wires that sign-off
+extracted (S10 for the top, S9 for each partition). An arrival is the mean of
+the early and late arrival of a register's rising edge, as sign-off takes it.
+``scripts/clock_insertion.tcl`` (``make clock-insertion``) measured them, one
+session a corner. The top's means equal the clock arrivals that S10 reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Pins
+     - Slow, mean (range) (ns)
+     - Fast, mean (range) (ns)
+   * - ``clk``, top registers
+     - 2,718
+     - 5.008 (4.533 to 5.356)
+     - 2.126 (1.943 to 2.299)
+   * - ``clk``, merge queues ``u_mq0`` to ``u_mq3``
+     - 4 x 134
+     - 4.720 to 5.022
+     - 2.029 to 2.165
+   * - ``clk``, top SRAMs
+     - 7
+     - 5.101 (4.881 to 5.230)
+     - 2.173 (2.084 to 2.222)
+   * - ``clk``, partition pins (root clock gates)
+     - 4
+     - 2.364 to 2.746
+     - 0.991 to 1.163
+   * - ``clk``, partition flops
+     - 4 x 2,056
+     - 4.720 to 5.107 (4.513 to 5.557)
+     - 2.041 to 2.216 (1.946 to 2.450)
+   * - ``clk``, partition banks
+     - 4 x 8
+     - 4.714 to 5.102 (4.509 to 5.305)
+     - 2.039 to 2.214 (1.936 to 2.317)
+   * - ``hclk``, registers
+     - 106
+     - 0.871 (0.789 to 0.893)
+     - 0.369 (0.336 to 0.380)
+
+For groups of several instances the mean is given as the range of their
+means. Over every register on ``clk`` the arrival lies between 4.509 and
+5.557 ns at the slow corner and between 1.936 and 2.450 ns at the fast one.
+
+The long insertion on ``clk`` is that of the partitions' gated trees. The
+top's tree splits the root of ``clk`` into one tree for the partition pins and
+the top's clock gates and one for the ungated registers, and delays the
+second and the gated branches with 205 delay buffers until their mean arrival
+matches the partition pins plus the partition's mean insertion. Leaf buffers
+take at most 8 sinks and trunk buffers stand at most 100 um apart.
+
+Every port budget of the block counts from the mean arrival at the top's
+registers (5.008 ns slow, 2.126 ns fast), not from the ``clk`` pin. An input
+delay of 5.4 ns on ``det_data`` therefore means 5.4 ns after the clock edge
+reaches the block's registers. Balance the chip's tree so that the block's
+``clk`` pin is reached that much ahead of the chip registers which face the
+block's ports, or time the ports with these figures as the block's clock
+latency. The same holds for ``hclk`` with 0.871 ns and 0.369 ns.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer, so that a domain leaves reset on the second rising
+edge of its clock after the pin rises. What each reset does alone and what
+every port does during and after it are given in the specification
+(Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - Minimum low time
+     - Alone
+   * - ``rst_n``
+     - ``clk``
+     - 80 ns
+     - Resets the core and its configuration. ``det_line_ready`` and
+       ``eject_valid`` stay low until software enables lines and requests a
+       learn line. AHB accesses get ERROR while the fabric side sees the
+       core in reset.
+   * - ``hresetn``
+     - ``hclk``
+     - 80 ns
+     - Resets the AHB-Lite slave and the fabric side of the handshake. The
+       core keeps running with its configuration.
+
+The reset pins are bounded only by a maximum delay of one ``clk`` period
+from the pin to the synchronizer, with no hold check, so the chip can drive
+them from any clock or none. While ``scan_mode`` is high the synchronizers
+are bypassed and each pin drives its flops directly.
+
+Scan
+----
+
+Every flop of both levels is a scan flop, and every clock gate opens on
+``scan_en``. The top's flops are sorted by the clock pin that reaches them and
+stitched by location after global placement. Each chain stays in one clock
+domain, so no chain needs a lockup latch, and a synchronizer's first stage is
+always followed by its own second stage, so no chain ends on it. The lengths
+were traced on the sign-off netlists of T23 and P18 by ``make scan-shift``,
+which also shifted a pattern through every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chain
+     - Clock
+     - Flops
+   * - ``scan_in[4p+k]``, ``scan_out[4p+k]``
+     - chain *k* of partition *p*, *k* = 0 to 3
+     - ``clk``
+     - 514 each
+   * - ``scan_in[16]`` to ``scan_in[19]``, ``scan_out`` alike
+     - the top's own, from west to east
+     - ``clk``
+     - 680, 680, 680, 678
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - the top's own
+     - ``hclk``
+     - 106
+
+The shift mode runs ``clk`` and ``hclk`` at 25 MHz, with every port at 10 ns
+each way in its own clock's 40 ns period. Drive both clock pins from one
+shift clock. Scan shift is the only test mode that is signed off. Capture,
+with ``scan_en`` low and ``scan_mode`` high, has not been timed.
+
+To shift:
+
+#. Hold ``rst_n`` and ``hresetn`` high and raise ``scan_mode``. The reset
+   synchronizers are then bypassed, and because both pins and both
+   synchronizers are high, no flop sees a reset edge.
+#. Raise ``scan_en``. Every flop now takes its scan input, and every clock
+   gate passes its clock.
+#. Clock both pins at up to 25 MHz. Chain *n* shows the bit shifted into
+   ``scan_in[n]`` at ``scan_out[n]`` exactly its length later.
+#. Lower ``scan_en``, then ``scan_mode``, and reset both domains for at least
+   80 ns before functional use, because shifting leaves every register in
+   an arbitrary state.
+
+SRAM test pins
+--------------
+
+No test pin of an SRAM reaches a port of the block. On every SRAM of both
+levels, each ``*_BIST_*`` input is tied low and ``A_DLY`` and ``B_DLY`` are
+tied high. On the two-port macros the bit masks are tied high, and the write
+enable of the read port and the read enable of the write port are tied low.
+The single-port ``u_blobs`` takes its bit mask from the labeler's write mask.
+Each tied pin has a tie cell of its own beside the macro: 256 on each
+partition bank (1,024 in a partition), 254 on each run list, 142 on ``u_uf``
+and 142 on ``u_blobs``. The macro arrays are on no scan chain. Test the SRAMs
+through the memory windows of the interface document (Memory windows), which
+reach every word of every SRAM.
+
+The partition inside the top
+----------------------------
+
+A re-hardened ``fbd_part`` must fit the top as it stands. The top reads the
+partition only through its views. ``make part-abstract`` writes them from the routed
+partition and its extracted wires: the LEF abstract, and one Liberty view for
+each of the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40
+C, with the banks at the kit's -55 C) corners. ``PART_VIEWS`` names the folder
+that the top reads, and the sign-off configuration takes the same folder as
+``part_views``. Each Liberty view is written in a session of its own with one
+corner loaded, because with several corners loaded every view gets the slow
+corner's clock-to-output. The views are written from the functional
+constraints without their driving cells, because the model would otherwise
+count the driver of the ``clk`` port into every arc, and with the scan enable
+free, so that one view also carries the scan paths for the top's shift mode.
+
+Rebuild the top from its floorplan when the partition's LEF changes, because
+the floorplan copies the abstract into the top's database, and from its clock
+tree when only the timing views change, because the tree balances to the
+insertion delay that they state. Until the partition closes, the top is
+placed and repaired against budget views (``flow/fbd_top/budget_views.tcl``),
+which keep the partition's pins, pin loads and output slews and replace its
+timing with the port budgets below, so that an open partition does not steer
+the top.
+
+What the top relies on
+~~~~~~~~~~~~~~~~~~~~~~
+
+A re-hardened partition fits the top unchanged only when it keeps these:
+
+* the outline, 1,132.80 x 1,585.92 um, and with it the top's partition step
+  of 1,134.24 um,
+* every signal pin on Metal4 on the south edge, at its present x, because
+  the top's ``det_data`` and scan pins lie under the partition's
+  ``pix_data`` and scan pins,
+* the supply pins as TopMetal1 straps over the full height, 2.2 um wide at a
+  75.6 um pitch for each net, the first one VSS and VDD 37.8 um east of it,
+  because the top lays its TopMetal2 straps over them,
+* Metal1 to TopMetal1 blocked over the partition, so that the top routes no
+  signal across it,
+* the port budgets and the mean clock insertion below,
+* a static drop of at most 0.6% per rail at full load.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The floorplan script (``flow/fbd_part/floorplan.tcl``) sizes the die from
+the synthesized netlist. The buffers of synthesis are dropped first, because
+placement buffers the nets again. The clock tree, hold padding and repair add
+about 18% to the placed cells. The core is sized for 53% utilization of cells
+and macros, with a 10.08 um margin at the sides and 11.34 um (three rows) at
+the north and south, and the die is 1.4 times as tall as wide.
 
 .. list-table::
    :header-rows: 1
@@ -41,104 +667,80 @@ tall as wide.
    * - Die
      - 1,132.80 x 1,585.92 um
 
-Note that the die is smaller than the 1,150 x 1,610 um of the first
-estimate, because the synthesized cells come to 312,000 um² placed rather
-than the estimated 380,000 um².
-
-Bank column and channels
-~~~~~~~~~~~~~~~~~~~~~~~~
+The die is smaller than the 1,150 x 1,610 um of the first estimate, because
+the synthesized cells come to 312,000 um² placed rather than 380,000 um².
 
 The four banks form one column on the west edge, flush with the core. From
 the south they are the energy 0 mean bank, mirrored (``MX``) so that its pins
-face up, the energy 0 variance bank (``R0``) with its pins facing down, and
-the same pair for energy 1. Each pair faces across a channel that holds the
-energy's ``part_lane``, and the two pairs stand back to back with a 10.08 um
-gap.
-
-Every bank origin lies on the row grid, which is also the 0.42 um grid of the
-horizontal tracks. The bank pins are 0.26 um squares on the bank edge, so a
-bank off that grid leaves most of its pins without a track that reaches
-them. Each bank therefore takes a whole number of rows (59 rows, 223.02 um).
+face up, the energy 0 variance bank (``R0``) with its pins down, and the same
+pair for energy 1. Each pair faces across a channel that holds that energy's
+``part_lane``, and the two pairs stand back to back 10.08 um apart. Every
+bank origin is on the row grid, which is also the 0.42 um grid of the
+horizontal tracks, because the bank pins are 0.26 um squares on the bank
+edge and a bank off that grid leaves most of them without a track. Each bank
+therefore takes a whole number of rows (59 rows, 223.02 um). No row
+lies within 10.08 um of a bank, and signals that cross a bank use Metal5.
 
 The south band holds ``part_ctrl``, ``part_run``, ``part_mem`` and the root
-clock gate beside the escape of all 254 pins. It is sized for its logic at
-25% local density over the core width, which gives 75.60 um for 20,598 um² of
-cells. The rest of the core height is shared between the two channels, which
-come to 291.06 um each.
+clock gate beside the escape of all 254 pins, sized at 25% local density
+(75.60 um for 20,598 um² of cells). The rest of the core height is shared by
+the two channels, 291.06 um each. A lane is 145,568 um² placed, and its
+channel holds about 685 x 272 um of rows between the keep-outs. At 60% local
+density the lane needs more than that, so it spills into an east mouth as tall
+as the channel, 196.80 um wide. The east strip beyond the mouths carries the
+energy 1 traffic between the band and the upper channel. Each lane is fenced
+into one rectangle, its channel and mouth, for global placement only, and the
+fence is lifted before the scan chains are stitched. Keep the fence a single
+rectangle, because global placement spreads a fence over its bounding box. To
+allow the fence, ``part_lane`` stays a module of its own through synthesis.
 
-A lane is 145,568 um² once placed, and its channel holds about 685 x 272 um of
-rows between the keep-outs. At 60% local density the lane needs more than
-that, so it spills into an east mouth as tall as the channel. The mouth is as
-wide as the overflow needs, which is 196.80 um for the present RTL. The east
-strip beyond the mouths carries the energy 1 traffic between the band and the
-upper channel.
+Partition pins
+~~~~~~~~~~~~~~
 
-Each lane is fenced into one rectangle, its channel and mouth, for global
-placement only. Keep the fence a single rectangle, because global placement
-spreads a fence over its bounding box. A mouth that reached into the bank
-rows put lane cells over the banks, and legalization then moved them up to
-250 um. The fence is lifted before the scan chains are stitched, so that
-repair and hold buffers can sit at the bank pins. To allow the fence,
-``part_lane`` stays a module of its own through synthesis.
+The signal pins are at a 3.84 um pitch, centred on the south edge. From west
+to east the groups are:
 
-Keep-outs
-~~~~~~~~~
-
-No row lies within 10.08 um of a bank. The keep-out leaves room for the pin
-escape on the pin edges and covers the gap between the two pairs. The banks
-block Metal1 to Metal4, so signals that cross a bank use Metal5.
-
-Pins
-~~~~
-
-Every signal pin is on Metal4 on the south edge, at a 3.84 um pitch and
-centred on the edge. From west to east the groups are:
-
-#. ``scan_in``, ``scan_out``, then the run outputs ``run_*``, which leave
-   from ``part_run`` in the band toward the merge queue,
+#. ``scan_in``, ``scan_out``, then ``run_*``, which leave from ``part_run``
+   toward the merge queue,
 #. ``rst_n``, ``scan_en``, ``pix_sol``, ``pix_learn``, ``pix_valid`` and
-   ``clk``, which meet the root clock gate in the band,
+   ``clk``, which meet the root clock gate,
 #. ``mem_ack``, ``mem_rdata``, ``mem_req``, ``mem_write``, ``mem_addr`` and
    ``mem_wdata``,
 #. ``pix_data[15:0]`` and the energy 0 bytes of ``ctl_k_low`` and
    ``ctl_k_high``, toward the energy 0 mouth,
-#. ``ctl_var_init``, ``ctl_var_min`` and ``ctl_shift_init``, which feed
-   both lanes,
+#. ``ctl_var_init``, ``ctl_var_min`` and ``ctl_shift_init``, which feed both
+   lanes,
 #. the energy 1 bytes of ``ctl_k_low`` and ``ctl_k_high`` and
    ``pix_data[31:16]``, toward the east strip.
 
-The root clock gate ``u_gate`` is fixed two rows above the ``clk`` pin.
-
-Every signal input drives a ``sg13g2_buf_4`` beside its pin and every output
-leaves through one, so that the top sees one small load or one known drive
-at each pin. On 68 inputs hold repair has put a delay cell
-(``sg13g2_dlygate4sd3_1``) between the pin and its buffer, because their
-minimum input delay is 0. A ``sg13g2_antennanp`` diode also sits beside each input pin,
-because the abstract carries no antenna figures, and a long top wire into an
-input would otherwise reach gates inside the partition with no diode that
-either level's check counts. The top needs no diode of its own beside a
-partition input. ``rst_n`` and ``scan_en`` keep the fanout buffers that
-repair put on them, and ``clk`` goes straight to the root gate.
+The root clock gate ``u_gate`` is fixed two rows above the ``clk`` pin, and
+``clk`` goes straight to it. Every signal input drives a ``sg13g2_buf_4``
+beside its pin and every output leaves through one, so that the top sees one
+small load or one known drive at each pin. On 68 inputs, whose minimum input
+delay is 0, hold repair has put a ``sg13g2_dlygate4sd3_1`` between the pin
+and its buffer. A ``sg13g2_antennanp`` diode sits beside each input pin,
+because the abstract carries no antenna figures.
 
 Port budgets
-------------
+~~~~~~~~~~~~
 
 Every budget counts from the mean clock arrival at the registers. The top
 balances its own registers to the partition's mean arrival, so a partition
 budget and the top's share of the same path add up to the period less the
-setup uncertainty, 8.083 ns. An input budget is the time after the clock edge
-at which the top delivers the signal to the partition pin. An output budget
-is the time that the top needs after the partition pin before its own
-register.
+setup uncertainty, 8.083 ns. An input budget is the time after the clock
+edge at which the top delivers the signal to the partition pin. An output
+budget is the time that the top needs after the partition pin before its own
+register. Every minimum delay is 0, and the partition's sign-off
+configuration lists the same budgets.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 10 10 58
 
    * - Ports
-     - Budget (ns)
+     - Top (ns)
      - Partition (ns)
-     - Derivation
+     - Reason
    * - ``pix_sol``, ``pix_learn``, ``pix_valid`` (in)
      - 3.5
      - 4.58
@@ -180,30 +782,27 @@ register.
      - The chains are idle in ``func``. In ``shift`` every port has 10 ns
        of the 40 ns period.
 
-Every minimum delay is 0. The partition's configuration lists the same
-budgets as ``[[timing.port]]`` entries.
+The top's own scan ports take 3.0 ns each way in the functional mode, which
+leaves 1.0 ns of wire between a top port and the partition pin beside it.
 
 Clock insertion
----------------
+~~~~~~~~~~~~~~~
 
 The partition clock enters at ``clk`` and passes the root clock gate
 ``u_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``) before any
 register. The gate opens on ``pix_sol`` one cycle before the first beat, so
 the path from the top's marker register through the partition's enable logic
-to the gate's ``GATE`` pin must close in one cycle. It is checked against the
-gate's own clock pin, which is early by the gate and the partition's tree.
+to the gate's ``GATE`` pin must close in one cycle against the gate's own
+clock pin. A ``sg13g2_buf_16`` beside the gate drives the gated clock,
+because the kit has the scan clock gate in one drive strength only. Below it
+the tree has one branch to the eight bank clock pins and one to the 2,056
+flops. Each leaf buffer drives at most eight sinks, because the kit's fanout
+limit of 8 also binds clock nets, and trunk buffers stand at most 100 um
+apart.
 
-A ``sg13g2_buf_16`` (``clkroot_gclk*``) beside the gate drives the gated
-clock. The kit has the scan clock gate in one drive strength only, and on its
-own it drove the trunks to the register and bank trees at 0.9 ns of slew.
-Below that buffer the tree has two branches, one to the eight bank clock pins
-and one to the 2,056 flops. Each leaf buffer drives at most eight sinks,
-because the kit's fanout limit of 8 also binds clock nets, and buffers stand
-at most 100 um apart on the trunks.
-
-The table gives the latency from the ``clk`` port to the registers on the
-routed partition, with wires extracted by the kit's rules and the
-capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
+The table gives the latency from the ``clk`` pin on the routed partition of
+P17, whose database P18 rebuilt byte for byte, with the wires extracted as
+sign-off extracts them. The means equal the clock arrivals that S9 reports.
 
 .. list-table::
    :header-rows: 1
@@ -232,727 +831,30 @@ capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
 The registers on port paths are the 404 that a port reaches or that drive a
 port, the reset and scan ports included. At the slow corner the latest lies
 0.40 ns after the mean, within the 0.5 ns that sign-off allows a block with
-macros. The latest leaf is in the energy 0 lane beside its variance bank,
-where clock repair laid a 1.5 mm trunk. Its driver was a ``sg13g2_buf_4``
-that clocked the leaf 0.77 ns after the mean, and the routed repair sizes it
-to a ``sg13g2_buf_16``.
-
-The top sees the partition's insertion delay in the partition's Liberty
-views. Build the top's tree so that its registers on partition port paths
-meet the same mean arrival, because the ungated merge logic must match the
-gated partition.
-
-Partition views
----------------
-
-Build the views for the top with ``make part-abstract``. They are written
-from the routed partition (``6_final.odb``) with its extracted wires, each
-corner's view from that corner's scaled extraction.
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Content
-   * - ``build/fbd_part/fbd_part.lef``
-     - Outline, pins and obstructions
-   * - ``build/fbd_part/fbd_part_slow.lib``
-     - Timing model at 1.08 V and 125 C
-   * - ``build/fbd_part/fbd_part_typ.lib``
-     - Timing model at 1.2 V and 25 C
-   * - ``build/fbd_part/fbd_part_fast.lib``
-     - Timing model at 1.32 V and -40 C (banks at -55 C, the kit's fast view)
-
-Each Liberty view is written in a session of its own with one corner loaded,
-because with several corners loaded every view gets the slow corner's
-clock-to-output. The views are written from the functional constraints
-without their driving cells, because the model would otherwise count the
-driver of the ``clk`` port into every arc. The scan enable is left free, so
-that one view also carries the scan paths for the top's shift mode.
-
-Note that the views give the ``clk`` pin a clock tree path from 2.12 to
-2.74 ns at the slow corner (1.36 to 1.79 ns typical, 0.94 to 1.26 ns fast),
-which is not the mean at the flops. Balance the top to the means in the
-table above. The timing models also list ``VDD`` and ``VSS`` as plain
-input pins without arcs.
-
-The supply pins in the LEF are the TopMetal1 straps of ``VDD`` and ``VSS``
-over the full height of the block. Metal1 to TopMetal1 are obstructed over
-the whole block between its 10.08 um side margins, so the top routes no
-signal across a partition. The signal pins are the Metal4 pins on the south
-edge.
-
-Power
------
-
-The partition grid is Metal1 rails joined to vertical TopMetal1 straps, which
-are the partition's supply pins. The straps are 2.2 um wide at a 75.6 um
-pitch for each net, with VSS 37.8 um from VDD. Over each bank, horizontal
-Metal5 straps 3 um wide at a 20 um pitch cross the bank's upright Metal4
-supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and join the TopMetal1
-straps. At this pitch at least two VDD straps pass over the 47 um periphery
-supply in either orientation. ``VDDARRAY!`` is joined to ``VDD``.
-
-At the top, lay a TopMetal2 strap of the same net over each partition strap
-and join it along its length. The drop limit of 2% per rail is shared out as
-0.6% in the partition and 1.0% in the top, because the drops of the two levels
-add.
-
-Scan
-----
-
-Every flop becomes a scan twin (``sg13g2_sdfrbpq_1`` for the present netlist)
-after the floorplan and before the grid, because the kit's scan replacement
-fails once the grid exists. The scan enable joins every ``SCE`` pin at once.
-After global placement the flops are stitched into four chains on ``clk``.
-Each chain takes one vertical strip of the partition and snakes up and down
-an even number of columns, so that it starts and ends at the south edge. The
-last flop of chain *k* drives ``scan_out[k]`` through the port buffer. At the
-present netlist each chain holds 514 flops.
-
-Routing
--------
-
-Signals route on Metal2 to Metal5, with Metal1 used for pin access only. Global
-routing keeps back 65% of Metal2, which carries most pin access, 50% of
-Metal3 and 15% of Metal4 and Metal5. Setup and hold are repaired on the
-global route's wires. Antenna diodes are added where the global route breaks
-the rule. The rows are filled with plain fill cells before detailed routing,
-because the kit's decap cells break M1.b.
-
-After detailed routing the repair stages below run on the routed database,
-each on wires extracted with the kit's rules and sign-off's capacitance
-scaling, and each rerouting only the nets that it changed. Unchanged cells
-are held while new and resized ones are legalized.
-
-#. Antenna repair, in a session of its own, because the check inside the
-   routing session returned 0 beside a reported violation. Each antenna
-   stage repeats its repair, up to three rounds, until the rule holds.
-#. Timing repair. The antenna diodes are lifted off their nets while repair
-   runs, because repair counts them as loads and buffers their nets for
-   fanout.
-#. Antenna repair.
-#. Slew and load repair. Repair on extracted wires reported the remaining
-   slew and capacitance misses as repaired and changed nothing, so this
-   stage names each driver over a limit and sizes it up one step, or puts a
-   ``sg13g2_buf_8`` beside it where the kit has no stronger cell. It also
-   sizes up every clock buffer whose slew is over 0.3 ns at the slow corner,
-   and the drive 1 cells on each path under 0.08 ns of setup slack, keeping
-   a size only where the path gains. The stage then extracts its rerouted
-   result and repeats the repair once for any miss, because legalization
-   moves resized registers in the packed rows at the bank pins and the
-   nets to them grow.
-#. Antenna repair.
-
-``make part-route`` runs the routing stages, writes ``6_final.odb``, its DEF,
-netlist and SDC, extracts the wires and streams ``6_final.gds``. The layout
-is streamed with KLayout from the DEF, with every LEF path given whole,
-because KLayout looks for a technology file's LEF paths in the DEF's folder
-and otherwise streams the layout without its vias, with only a warning.
-
-Results
--------
-
-The table gives the figures in the functional mode with 5% derates and the
-setup uncertainty. Clocks are ideal at placement and propagated after the
-tree. Wires are estimated from placement up to global routing and extracted
-on the routed partition. Cells count every instance but fill, the four banks
-included.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Placed
-     - Clock tree
-     - Global route
-     - Routed
-   * - Cells in all
-     - 19,518
-     - 20,318
-     - 21,007
-     - 21,104
-   * - Utilization
-     - 51.9%
-     - 53.4%
-     - 53.8%
-     - 53.9%
-   * - Worst setup slack, slow
-     - -0.008 ns
-     - +0.050 ns
-     - +0.037 ns
-     - +0.150 ns
-   * - Worst setup slack, fast
-     - +2.80 ns
-     - +2.68 ns
-     - +2.59 ns
-     - +2.52 ns
-   * - Worst hold slack, slow
-     - -0.68 ns
-     - +0.065 ns
-     - +0.160 ns
-     - +0.049 ns
-   * - Worst hold slack, fast
-     - -0.28 ns
-     - -0.017 ns
-     - +0.022 ns
-     - +0.034 ns
-   * - Global route overflow
-     -
-     -
-     - 0
-     -
-   * - Router violations and antenna violations
-     -
-     -
-     -
-     - 0 and 0
-
-The synthesized netlist holds 15,015 logic cells and 2,056 flops. At
-placement the hold misses are all on the banks' ``B_DIN`` pins, whose hold
-time is up to 1 ns at the slow corner against an ideal clock, and the tree
-stage pads them with delay cells.
-
-On the routed partition the worst setup path at the slow corner ends on
-``u_lane0/high_part0_s4[34]`` with +0.150 ns. No pin is over its slew or
-capacitance limit. The flow's own fanout report lists 11 drivers over 8,
-every one of them only because antenna diodes count as loads there.
-
-Top floorplan
--------------
-
-The four partitions stand in a row, unrotated, over a spine that holds the
-top's own logic and its four SRAMs. Supply bands run along the north and
-south edges. The floorplan script reads the partition's size and supply
-straps from its abstract and the top's cell area from the synthesized
-netlist, so the figures below follow both until they are frozen.
-
-Size
-~~~~
-
-The partitions are spaced a whole number of their strap pitches apart, so
-that one grid of TopMetal2 straps lies over the straps of all four. The step
-is rounded to the 0.48 um track pitch to keep every partition pin on the
-top's Metal4 tracks. Partition *p* then sits *p* x 0.24 um off the strap
-grid, which the 10 um TopMetal2 straps cover with room to spare. At the
-present width the partitions nearly abut. A step of 16 pitches would leave
-channels of 76.8 um, over the 40 um limit.
-
-The SRAM row takes the south of the spine. Above it, a band across the core
-holds the top's cells at 40% average density, because the labeler and the
-pins of all four SRAMs crowd its west half. A keep-out separates the band
-from the SRAM row and another from the partitions.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Quantity
-     - Value
-   * - Partition, from its abstract
-     - 1,132.80 x 1,585.92 um
-   * - Partition strap pitch, each net
-     - 75.60 um
-   * - Partition step (15 strap pitches, on the track grid)
-     - 1,134.24 um
-   * - Channel between partitions
-     - 1.44 um
-   * - Synthesized standard cells
-     - 255,379 um²
-   * - Scan twins, extra
-     - 40,991 um²
-   * - Placed cells, with 18% growth
-     - 349,716 um²
-   * - Logic band at 40% over the core width
-     - 192.77 um
-   * - Spine: SRAM row (136.97 um), band and two 10.08 um keep-outs, in rows
-     - 351.54 um
-   * - Supply zone at the north and south edges
-     - 98.28 um
-   * - Margin at the west and east edges
-     - 35.04 um
-   * - Core
-     - 4,535.52 x 1,939.14 um
-   * - Die
-     - 4,605.60 x 2,135.70 um
-
-Each supply zone holds two 40 um bands with 5 um between them and on either
-side, rounded up to whole rows.
-
-SRAM row
-~~~~~~~~
-
-The four SRAMs stand on the south edge of the core in one row, mirrored
-(``MX``) so that their pins face the labeler to the north. The row is
-centred under partitions 0 to 2 with 20.16 um between macros. This leaves a
-pocket of about 360 um at the west edge for the AHB slave, the handshake,
-the configuration registers and the eject path.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Instance
-     - Macro
-     - x (um)
-   * - ``u_label.u_blobs.u_macro``
-     - RM_IHPSG13_1P_256x64_c2_bm_bist
-     - 400.32
-   * - ``u_label.u_uf.u_macro``
-     - RM_IHPSG13_2P_256x16_c2_bm_bist
-     - 1,204.96
-   * - ``u_label.u_runs_a.u_macro``
-     - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - 1,645.07
-   * - ``u_label.u_runs_b.u_macro``
-     - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - 2,368.06
-
-Every SRAM sits at y = 98.28 um. The SRAMs block Metal1 to Metal4, so the
-ingress lanes that cross the row use Metal5 and TopMetal1.
-
-Keep-outs and rows
-~~~~~~~~~~~~~~~~~~
-
-No row lies within 10.08 um of a partition or an SRAM, and no row lies beside
-the partitions, so all of the top's cells are placed in the spine. The
-channels between the partitions stay empty.
-
-Pins
-~~~~
-
-South-edge pins are on Metal4 and west-edge pins alternate between Metal3
-and Metal5. Pins closer than four tracks are pushed east.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Ports
-     - Place
-   * - ``det_data[32q+31:32q]``
-     - South edge, each bit directly under bit *b* of ``pix_data`` on
-       partition *q*
-   * - ``scan_in[4p+k]``, ``scan_out[4p+k]``
-     - South edge, under ``scan_in[k]`` and ``scan_out[k]`` of partition *p*
-   * - ``scan_mode``, ``scan_en``, ``rst_n``, ``det_sol``, ``clk``,
-       ``det_valid``, ``det_line_ready``
-     - Middle of the south edge, in this order from the west, 3.84 um apart
-   * - ``scan_in[16+k]``, ``scan_out[16+k]``
-     - South edge, at the middle of the *k*-th quarter of the core
-   * - ``scan_in[20]``, ``scan_out[20]``
-     - South edge, west corner, beside the fabric logic
-   * - ``eject_*``, ``belt_pos``, ``hresetn``, ``hclk``, ``cfg_*``
-     - West edge over the spine, in this order from the south, 1.26 um apart
-
-Top power grid
---------------
-
-The top is powered only through its TopMetal2 straps, which are its supply
-pins. Both rails' straps run from the south edge to the north edge, so a tap
-can land on any of them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 20 55
-
-   * - Layer
-     - Width
-     - Place
-   * - TopMetal2 straps
-     - 10 um
-     - Vertical, one over every partition strap and every spine strap of
-       the same net, joined to them along their length by TopVia2
-   * - TopMetal1 straps
-     - 2.2 um
-     - Vertical, in the spine, on the partitions' strap grid
-   * - TopMetal1 bands
-     - 40 um
-     - Horizontal, one for each rail near each edge, joined to that rail's
-       straps by TopVia2, with the other rail's straps passing over
-   * - Metal5 straps
-     - 3 um
-     - Horizontal over each SRAM at a 20 um pitch, crossing its Metal4
-       ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and joined to the spine's
-       TopMetal1 straps
-   * - Metal1 rails
-     - 0.44 um
-     - Along the rows of the spine
-
-``VDDARRAY!`` is joined to ``VDD``. In the south zone the VSS band is the
-outer one (8.28 to 48.28 um) and the VDD band the inner one (53.28 to
-93.28 um). In the north zone the VSS band is the inner one (2,042.42 to
-2,082.42 um) and the VDD band the outer one (2,087.42 to 2,127.42 um).
-
-The bands and straps are sized from the estimate of 250 mW that the plan
-uses until the first power figure. At 1.25 times that power each rail carries
-about 260 mA. If the north taps supply three fifths of it, each feeds about
-52 mA into about 760 um of band on either side, which drops about 5 mV
-(0.43% of 1.2 V) along a 40 um band. A 10 um strap carrying 4.3 mA over the
-die height, fed from both ends, adds about 2 mV (0.14%). The top's share of
-the limit is 1.0%, so the grid keeps about 0.4% in hand. These are estimates
-by hand, and the sign-off drop analysis replaces them.
-
-TopMetal2 is a horizontal layer in the kit, so the grid script turns it
-upright while the grid generator runs and back afterwards. The generator
-also carries a TopMetal1 strap that falls in a channel from edge to edge of
-the die, across the other rail's bands, so the script blocks TopMetal1 in the
-channels and the zones while the grid is built. The bands are laid after the
-grid and joined to the straps in a second pass over the existing wiring.
-
-The kit wants a slit in TopMetal1 wider than 30 um (Slt.c.TM1), and the grid
-stage draws each band 40 um wide without one. A stage on the routed
-database (``flow/fbd_top/band_slits.tcl``) splits each band into two 17.5 um
-strips with a 5 um gap, inside the band's outline, and joins them to the
-TopMetal2 straps again. The next rebuild from the floorplan should draw the
-strips in the grid stage and drop that stage.
-
-TopMetal2 lines wider than 5 um must keep 5 um from a neighbour that runs
-beside them for over 50 um. The straps of the two rails are 27.8 um apart,
-and the grid script measures every pair of TopMetal2 lines and stops on a
-breach.
-
-Five taps feed each rail, three on the north edge and two on the south edge,
-each on the strap nearest its mark at 1/6, 1/2 and 5/6 of the width (north)
-and 1/4 and 3/4 (south). The sign-off configuration lists them as the
-supply sources.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Edge
-     - x (um)
-     - y (um)
-   * - VDD
-     - north
-     - 783.32, 2,295.32, 3,807.32
-     - 2,134.70
-   * - VDD
-     - south
-     - 1,161.32, 3,429.32
-     - 1.00
-   * - VSS
-     - north
-     - 745.52, 2,333.12, 3,845.12
-     - 2,134.70
-   * - VSS
-     - south
-     - 1,123.52, 3,467.12
-     - 1.00
-
-Top scan
---------
-
-Every flop of the top becomes its scan twin after the floorplan and before
-the grid. After global placement the flops are sorted by the clock port that
-reaches them and stitched by location: four chains on ``clk`` from west to
-east on bits 16 to 19, and one chain on ``hclk`` on bit 20. A synchronizer's
-first stage is always followed by its own second stage, so no chain ends on
-it. The partitions' chains pass through the top from ``scan_in[4p+k]`` to
-``scan_out[4p+k]``.
-
-In the functional constraints the top's scan ports take 3.0 ns each way.
-This leaves 1.0 ns of wire between a port and the partition pin beside it,
-whose own budget is 4.0 ns.
-
-Partition views in the top flow
--------------------------------
-
-The top is placed and repaired against budget views of the partition, so
-that a partition that has not closed yet does not steer the top's placement
-and repair. Each budget view keeps the pins, pin loads and output slews of
-the partition's own view and replaces its timing. An input must arrive by its
-budget from the table of port budgets, an output leaves the partition at the
-period less the setup uncertainty less the top's budget, no hold time is
-asked, and the clock has no insertion delay. The placed timing report gives
-the top against the budget views and against the partition's own views.
-
-``PART_VIEWS`` names the folder of the partition's own views. It defaults to
-the partition's build folder, and the sign-off configuration takes the same
-folder as ``part_views``.
-
-Top clock tree
---------------
-
-The partition's registers are clocked 2.37 ns (slow), 1.52 ns (typical) and
-1.06 ns (fast) after its ``clk`` pin on the routed partition, behind its root
-clock gate. The top's own registers, and above all the merge queues that capture
-``run_*``, must be clocked that much after the partition pins. The tree
-builder reads the insertion delay of a hardened block from the clock tree
-path of its Liberty view. The partition's views state 2.12 to 2.74 ns there
-at the slow corner, which is not the mean at its flops, so the clock tree
-stage writes copies of the views in ``build/fbd_top/cts_views`` that state the
-mean instead. Only the clock tree path differs, because every timing arc of
-the views already counts from the ``clk`` pin and includes the partition's
-own tree.
-
-The builder splits the root of ``clk`` into a tree for the partition pins and
-the top's clock gates and one for the ungated registers, and delays the
-second and the gated branches with chains of buffers until their mean
-arrival matches the partition pins plus the insertion delay. Leaf buffers
-take at most 8 sinks, because the kit's fanout limit of 8 binds clock nets
-too, and trunk buffers stand at most 100 um apart. The tree uses
-``sg13g2_buf_4`` and ``sg13g2_buf_8`` with a ``sg13g2_buf_16`` root, which
-halves the number of ``sg13g2_buf_16`` in the tree against a list that
-includes it.
-
-The table gives the arrivals on the placed tree, with wires estimated from
-placement. A partition's figure is the arrival at its ``clk`` pin plus the
-mean insertion delay. The estimate of wire capacitance is scaled by 1.2 at
-the slow corner and 0.95 at the fast one from the stage of detailed
-placement on, because the extracted wires of the first routed top came to
-about 1.2 times the placement estimate at the slow corner, where sign-off
-scales the kit's extraction by 1.12.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Registers
-     - Slow, mean (ns)
-     - Fast, mean (ns)
-   * - ``u_part0`` to ``u_part3`` flops
-     - 4.94 to 5.17
-     - 2.21 to 2.30
-   * - ``u_mq0`` to ``u_mq3``
-     - 5.02 to 5.20
-     - 2.23 to 2.30
-   * - All registers of the top (2,718)
-     - 5.08 (4.72 to 5.46)
-     - 2.26 (2.09 to 2.42)
-   * - Top SRAM clock pins
-     - 5.05 (4.82 to 5.17)
-     - 2.26 (2.16 to 2.31)
-
-Each merge queue is thus clocked within 0.15 ns of the mean arrival at the
-flops of the partition that feeds it, at both corners. The long insertion
-delay is the price of the partition's gated tree. About 200 delay buffers
-carry it on the top's side.
-
-After the tree the constraints are read again with ``clock_tree_built`` set,
-so that the port budgets count from the top's mean arrival, and setup and
-hold are repaired at both corners. Most hold delay cells go on the paths
-from ``belt_pos`` and ``det_data`` to their first registers, whose minimum
-input delay of 0 counts from the mean arrival while some of those registers
-are clocked later, and on scan paths between neighbouring flops. The top
-SRAMs ask up to 0.85 ns of hold on their address and data inputs at the slow
-corner, so their input paths are padded too, and some of those paths also
-carry the labeler's longest setup paths.
-
-Top routing
------------
-
-Before global routing an ``sg13g2_antennanp`` diode is placed beside every
-partition input pin and beside every top gate that a partition output drives.
-The partition's abstract has no antenna figures, so the router's check can't
-see the gates behind a partition pin. This adds 1,434 diodes.
-
-Global routing keeps back 65% of Metal2, which carries most pin access. The
-horizontal layers keep back only 25% on Metal3 and 10% on Metal5, because the
-labeler's nets run along the 2.6 mm logic band and these are the spine's only
-horizontal layers. At 50% on Metal3 the band overflowed in 290 places, and at
-30% on Metal3 and 15% on Metal5, 15 places beside the spine straps were still
-one track short. Signals route on Metal1 to TopMetal1, and TopMetal2 carries
-only the supply. The rows are filled with plain fill cells before detailed
-routing, because the kit's decap cells break M1.b.
-
-Every switching port of the top drives or is driven through a buffer beside
-it, which detailed placement inserts, because sign-off asks for one between
-each port and the logic or partition pin behind it.
-
-Routed repair
-~~~~~~~~~~~~~
-
-After detailed routing the top is repaired on its own layout in three
-rounds (``make top-eco``). Each round reads the layout of the round before
-and its wires extracted as sign-off extracts them, and reroutes only the nets
-that it changed. A round does the following, in this order:
-
-#. adds diodes on the nets over the antenna ratio, checked before anything
-   else in the session, because later in a routing session the check
-   returned 0 beside a reported violation,
-#. repairs slew, load and fanout, and buffers an SRAM output over its 64 fF
-   limit beside the pin,
-#. shortens the hold delay cells on paths with under 0.5 ns of setup slack,
-   each to the shortest cell that leaves 0.05 ns of hold slack at both
-   corners,
-#. buffers the long wires behind weak gates on failing setup paths, beside
-   the driver, because the kit has most complex gates in one drive strength
-   and setup repair does not buffer a net with one load,
-#. repairs setup, then hold with 0.5 ns of setup slack kept on every path
-   that it delays,
-#. legalizes the new and resized cells with every other cell held, and
-   reroutes the nets whose pins or cells changed.
-
-Note that a session with both corners loaded places the port budgets'
-reference register about 0.36 ns earlier at the slow corner than sign-off,
-which loads one corner at a time, so port paths read better in the flow
-than at sign-off. The estimates on changed nets also fell short of the
-extracted delays by up to 0.5 ns, so only the round after a change shows its
-true effect.
-
-The routed layout is streamed with KLayout against the kit's cells and SRAMs,
-with the partition as an empty cell. A second step puts the partition's own
-layout in its place and keeps the top's copy of every kit cell, so that no
-shape is drawn twice.
-
-TopMetal2 spacing
-~~~~~~~~~~~~~~~~~
-
-``make top-tm2-spacing`` measures the final layout against the kit's TM2.bR
-rule: a TopMetal2 line must keep 5 um from every line that is wider than
-5 um where the two run side by side for more than 50 um. The straps and
-bands are included. It also runs the check on a small layout with two 10 um
-lines 3 um apart, on which it must fail.
-
-Top results
------------
-
-The top has been run through detailed placement, with the partition's
-abstract taken from its database after clock tree synthesis. The table gives
-the placed figures in the functional mode with ideal clocks, 5% derates and
-the setup uncertainty, timed with the partition's own views.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Logic cells, buffers and ties aside
-     - 14,936
-   * - Flops, all scan
-     - 2,824
-   * - Clock gates
-     - 50
-   * - Buffers and ties, placed
-     - 4,103 and 1,458
-   * - Cell area, placed
-     - 342,550 um²
-   * - Utilization of the spine rows
-     - 29.6%
-   * - Worst setup slack on ``clk``, slow corner (target -0.42 ns)
-     - +0.12 ns
-   * - Worst setup slack on ``hclk``, slow corner
-     - +7.70 ns
-   * - Worst slack into and out of the partitions, slow corner
-     - +2.11 ns (``u_part2/pix_sol``), +4.07 ns (``scan_out[10]``)
-   * - Worst hold slack, before the tree and hold repair
-     - -0.34 ns (slow), -0.68 ns (fast)
-   * - Chains on ``clk`` and ``hclk``
-     - 680, 680, 680, 678 and 106 flops
-
-The worst ``clk`` path runs from ``u_label.close_label[2]`` through the label
-decoder to ``u_label.in_use[74]``. Against the budget views the worst setup
-slack is the same. The hold misses are on the SRAM data inputs
-(``u_label.u_runs_a.u_macro/B_DIN[14]`` is the worst) and on the merge-queue
-entries behind the partitions' run outputs (``u_mq3.g_entry[*].entry[13]``).
-With ideal clocks the partition's run outputs appear early against the
-merge-queue registers, because the views' output arcs include the
-partition's clock insertion while the spine's registers are clocked at the
-root. Both misses are left to the clock tree, which must match the
-partition's insertion delay, and to hold repair after it.
-
-These figures rest on an abstract of a partition that has not closed, so they
-are estimates. The top is timed flat once both levels are routed.
-
-The routed top has been written with the views of the routed partition. The
-table gives the functional mode at each stage, with 5% derates and the setup
-uncertainty, clocks propagated from the tree on. Up to detailed routing the
-flow leaves ``scan_en`` free and times it into the partitions, which sign-off
-holds constant, so the setup figure of those stages is that of the worst
-other path. Global routing had no overflow, and detailed routing ended with
-no router violations and one net over the antenna ratio.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Wires
-     - Setup, slow (ns)
-     - TNS (ns)
-     - Hold, slow and fast (ns)
-   * - Clock tree, repaired
-     - placement estimate
-     - -0.40
-     - -
-     - +0.05, +0.05
-   * - Global route, repaired
-     - global routes
-     - -0.01
-     - -
-     - +0.05, -0.01
-   * - Detailed route
-     - extracted
-     - -1.22
-     - -82.8
-     - +0.09, -0.03
-   * - Routed repair, round 1
-     - extracted
-     - +0.04
-     - 0
-     - +0.08, +0.01
-   * - Routed repair, round 2 (sign-off)
-     - extracted
-     - -0.23
-     - -0.46
-     - +0.04
-   * - Routed repair, round 3 (sign-off)
-     - extracted
-     - +0.031
-     - 0
-     - +0.12, +0.041
-
-On the routed layout the worst setup paths ran from the union-find read
-register ``uf_q`` to the write ports of ``u_uf``, ``u_runs_a`` and
-``u_runs_b``, the labeler's deepest cone. The first round of routed repair
-closed them. Its hold repair put a delay cell on the ``det_sol`` net, which
-the second round's extraction showed 0.23 ns over setup at sign-off, and the
-third round shortened it. The sign-off checks of timing, electrical rules,
-antennas and routing pass on the final layout, with 0.031 ns of setup slack
-(``u_label.u_uf.u_macro/B_DIN[4]``) and 0.041 ns of hold slack. The layout
-holds 24,736 cells besides fill, 1,586 of them antenna diodes, with the
-partitions and SRAMs.
-
-The top's floorplan copies the partition's abstract into the top's database,
-and the top's tree balances to the insertion delay in the partition's views.
-Rebuild the top from its floorplan when the partition's LEF changes, and from
-its clock tree when only its timing views change. The layout above was
-routed with the abstract from the partition's clock-tree stage, whose
-obstructions begin 10.08 um from the west edge against 0.815 um on the routed
-partition, so the top was then rebuilt from its floorplan with the routed
-partition's views.
-
-On the rebuilt top the repair rounds read the extracted wires before the
-constraints, because the port budgets count from the register nearest the
-mean clock arrival as the constraints find it. Read the other way round, the
-reference of ``det_sol`` was 0.3 ns earlier than sign-off's, and a path from
-``det_sol`` to ``u_ingress.accept_ok`` that passed in the rounds missed by
-0.121 ns at sign-off. The rounds also hold ``scan_en`` while they repair
-setup, and free it for hold repair. The final layout has 0.063 ns of setup
-slack and 0.026 ns of hold slack in its sign-off run S7 (the run record of T16 to T23
-gives each round).
-
-Outlines for the limits
------------------------
-
-These are the outlines of the routed databases at RTL freeze, taken from
-the partition's 53% utilization (53.9% of cells and macros over the core on
-the routed partition). They are the figures for the outline to join each
-level's limits.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Die (um)
-     - Die area (um²)
-     - Core (um, lower left to upper right)
-     - Core area (um²)
-   * - ``fbd_part``
-     - 1,132.80 x 1,585.92
-     - 1,796,530
-     - (10.08, 11.34) to (1,122.72, 1,572.48)
-     - 1,736,987
-   * - ``fbd_top``
-     - 4,605.60 x 2,135.70
-     - 9,836,180
-     - (35.04, 98.28) to (4,570.56, 2,037.42)
-     - 8,795,008
+macros.
+
+The partition's Liberty views give the ``clk`` pin a clock tree path of 2.12
+to 2.74 ns at the slow corner (1.36 to 1.79 ns typical, 0.94 to 1.26 ns
+fast), which is not the mean at the flops. The top's clock tree stage
+therefore writes copies of the views in ``build/fbd_top/cts_views`` that
+state the mean, and balances the top's registers, above all the merge queues
+that capture ``run_*``, to the partition pins plus that mean. Only the clock
+tree path differs, because every timing arc of the views counts from the
+``clk`` pin and includes the partition's own tree. The views also list
+``VDD`` and ``VSS`` as plain input pins without arcs.
+
+Partition power and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's grid is Metal1 rails joined to the vertical TopMetal1
+straps. Over each bank, horizontal Metal5 straps 3 um wide at a 20 um pitch
+cross the bank's upright Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
+``VSS!``) and join the TopMetal1 straps. At this pitch at least two VDD
+straps pass over the 47 um periphery supply of a bank in either orientation.
+
+Every flop becomes a scan twin (``sg13g2_sdfrbpq_1``) after the floorplan and
+before the grid, because the kit's scan replacement fails once the grid
+exists. After global placement the flops are stitched into four chains on
+``clk``. Each chain takes one vertical strip of the partition and snakes up
+and down an even number of columns, so that it starts and ends at the south
+edge, and its last flop drives ``scan_out[k]`` through the port buffer.
