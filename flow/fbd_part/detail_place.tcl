@@ -15,9 +15,10 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # Buffer the scan enable, the reset and long nets
-# Aim at half the kit's 2.5 ns slew limit. At the limit, single-drive gates in the band
-# drove the write-back selects of the upper lane, 1 mm away, at up to 2.7 ns.
-repair_design -slew_margin 50 -cap_margin 20
+# Aim at 1.28 ns, 15% under the data transition limit, because the placement's wire estimates run short. At
+# the limit, single-drive gates in the band drove the write-back selects of the upper lane, 1 mm away, at up to
+# 2.7 ns. Half the limit put 124 more sg13g2_buf_8 cells into the partition, 0.2 points of its utilization.
+repair_design -slew_margin 15 -cap_margin 20
 
 # Give every tied pin its own tie cell beside it
 repair_tie_fanout -separation 4 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO

@@ -25,8 +25,8 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 # Buffer the scan enable, the resets and long nets
-# Aim at half the kit's slew limit, as in the partition, because the spine nets run up to 4 mm.
-repair_design -slew_margin 50 -cap_margin 20
+# Aim at 1.28 ns, 15% under the data transition limit, as in the partition.
+repair_design -slew_margin 15 -cap_margin 20
 
 # Give every tied pin its own tie cell beside it
 repair_tie_fanout -separation 4 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
