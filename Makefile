@@ -206,4 +206,4 @@ part-images: $(PART)/2_1_floorplan.png $(PART)/2_3_pdn.png $(PART)/3_3_detail_pl
 
 # Top stages from the floorplan on
 include mk/top.mk
-include mk/checks.mk mk/ci.mk mk/signoff.mk
+include mk/checks.mk mk/ci.mk mk/signoff.mk mk/handoff.mk

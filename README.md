@@ -119,6 +119,7 @@ Make targets by stage:
 | `utilization`, `top-tm2-spacing` | routed utilization of the partition, TopMetal2 spacing of the top |
 | `signoff-own` | scan shift, flat timing, power figures and IR sum on the routed levels |
 | `signoff` | every level from the committed files to GDS, the sign-off command on each, and every own check |
+| `handoff`, `handoff-case` | hand-off views of both levels from the signed-off databases, read back, and the read-back's failing case |
 
 Every stage saves a database under `build/` and runs again only when the
 content of its inputs changes. `make signoff` runs `signoff run --record` on
