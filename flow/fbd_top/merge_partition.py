@@ -33,9 +33,15 @@ if partition.dbu != layout.dbu:
 # Map every cell of the partition to the top's cell of that name
 # A kit cell that the top already holds keeps the top's copy, because reading both would draw its shapes twice.
 # Cells that only the partition uses, such as its banks, and the empty partition cell itself take the partition's copy.
+# The walk goes down from the partition cell through the copied cells only, because the children of a kept cell
+# come with the top's copy, and taking the partition's children as well left 51 unused cells at the top level.
 mapping = {}
 copied = []
-for index in [source.cell_index()] + list(source.called_cells()):
+pending = [source.cell_index()]
+while pending:
+    index = pending.pop()
+    if index in mapping:
+        continue
     cell = partition.cell(index)
     existing = layout.cell(cell.name)
     if existing is not None and not existing.is_empty():
@@ -47,6 +53,7 @@ for index in [source.cell_index()] + list(source.called_cells()):
         existing = layout.create_cell(cell.name)
     mapping[index] = existing.cell_index()
     copied.append(index)
+    pending.extend(cell.each_child_cell())
 
 # Copy the shapes and instances of the cells that take the partition's copy
 for index in copied:
@@ -64,6 +71,10 @@ for index in copied:
 print(f"took {len(copied)} cells from the partition, kept {len(mapping) - len(copied)} from the top")
 
 errors = 0
+tops = [cell.name for cell in layout.top_cells()]
+if tops != ["fbd_top"]:
+    print(f"ERROR: top cells {tops[:5]} ({len(tops)}), not fbd_top alone")
+    errors += 1
 for cell in layout.each_cell():
     if cell.is_empty() and "_BITKIT" not in cell.name:
         print(f"ERROR: cell {cell.name} has no layout")
@@ -72,4 +83,4 @@ for cell in layout.each_cell():
 layout.write(arguments.out)
 print(f"wrote {arguments.out}")
 if errors:
-    sys.exit(f"FAIL: {errors} empty cell(s)")
+    sys.exit(f"FAIL: {errors} error(s) in the merged layout")
