@@ -40,7 +40,8 @@ error, a time-out or an undecided proof) exits non-zero.
      - Setup and hold of the top with its partitions' netlists
      - No negative slack
    * - ``make power-figures``
-     - Standard-cell power at partial load and idle against full load
+     - Standard-cell power at partial load and idle against full load, at
+       the slow corner
      - At most 40% and 15%
    * - ``make ir-sum``
      - Static IR drop of the partition and the top added
@@ -282,9 +283,10 @@ Checks on the routed levels
 ---------------------------
 
 ``make signoff-own`` runs the four checks that need both routed levels:
-``scan-shift``, ``flat-timing``, ``power-figures`` and ``ir-sum``. It runs
-all four even when one fails, and exits non-zero if any failed. By default
-the checks read what the sign-off runs of both levels exported and
+``scan-shift``, ``flat-timing``, ``power-figures`` and ``ir-sum``, with
+``power-figures-case`` after the power figures. It runs all of them even
+when one fails, and exits non-zero if any failed. By default the checks
+read what the sign-off runs of both levels exported and
 reported: the netlist ``layout/final.v``, the extracted wires
 ``parasitics/CORNER.spef`` and ``report.json`` in ``build/signoff/fbd_part/``
 and ``build/signoff/fbd_top/``. To run them on other views, such as the
@@ -301,14 +303,12 @@ make variables.
    * - ``PART_CORNER_SPEF``, ``TOP_CORNER_SPEF``
      - ``build/signoff/fbd_part/parasitics/CORNER.spef``, the same for the
        top
-   * - ``PART_TYPICAL_SPEF``, ``TOP_TYPICAL_SPEF``
-     - ``build/signoff/fbd_part/parasitics/typ_1p20V_25C.spef``, the same
-       for the top
    * - ``SIGNOFF_PART_REPORT``, ``SIGNOFF_TOP_REPORT``
      - ``build/signoff/fbd_part/report.json``, the same for the top
 
 ``CORNER`` in a SPEF path is replaced by the kit's corner name
-(``slow_1p08V_125C`` or ``fast_1p32V_m40C``). A SPEF given
+(``slow_1p08V_125C`` or ``fast_1p32V_m40C`` for flat timing,
+``slow_1p08V_125C`` or ``typ_1p20V_25C`` for the power figures). A SPEF given
 as ``none`` leaves that level on pin loads, and the check says so. To write
 a netlist from a database of an earlier stage, run ``write_verilog`` on it
 in OpenROAD and leave out the filler cells.
@@ -376,9 +376,10 @@ estimate of the flat paths.
 Power figures
 ~~~~~~~~~~~~~
 
-The three figures are the standard-cell power of the whole chip (the top and
-its four partitions) averaged over a window of a testbench run. Each window
-is chosen by the line starts at the ``det_sol`` pin.
+The three figures are the power of the whole chip (the top and its four
+partitions, standard cells and SRAMs) and of its standard cells alone,
+averaged over a window of a testbench run. Each window is chosen by the line
+starts at the ``det_sol`` pin.
 
 .. list-table::
    :header-rows: 1
@@ -409,29 +410,67 @@ writes a SAIF file of the netlists from time zero, so the testbench itself
 writes no file. Verilator's SAIF counts every net from time zero, so each
 window is run twice, once to its opening and once to its close, and the
 script subtracts the two files. The whole run must pass its testbench on
-the netlists.
+the netlists. The simulation has no delays, so one activity file serves
+both corners.
 
-Each window's activity is read into ``sta`` with the typical Liberty files
-(1.2 V, 25 C), both netlists, the typical SPEF of each level and the
-functional constraints of the top, which give the clocks, the output loads
-and the input drivers. ``report_power`` gives the groups, and the
-standard-cell figure is the total less the macro group (the 20 SRAMs) and
-the pad group. The SRAMs are reported apart.
+Each window's activity is then read into ``sta`` at two corners, in a
+session of its own for each: slow (``slow_1p08V_125C``, 1.08 V, 125 C),
+where the limits stand, and typical (``typ_1p20V_25C``, 1.2 V, 25 C). A
+session reads the kit's cell and SRAM Liberty files of its corner, both
+netlists, the SPEF of its corner for each level (the partition's once for
+each instance) and the functional constraints of the top, which give the
+clocks, the output loads and the input drivers. The SPEF paths must hold
+``CORNER``, so that no session reads the wires of another corner. The
+sessions run four at a time, each on one thread. ``report_power`` gives the
+groups. The whole-design figure is the total less the pad group, and the
+standard-cell figure is that less the macro group (the 20 SRAMs).
+
+The ratios of partial load and idle to full load are judged on the
+standard cells at the slow corner. The typical ratios are printed beside
+them and are not judged.
+
+``sta`` weighs the SRAMs' clock energy, which the kit's Liberty files give
+for each state of the enables, as if every enable were independent of the
+others and of the clock. At full load the enables are high in almost every
+cycle and the figure holds. At partial load it comes out more than ten
+times lower than the clock edges suggest. The script therefore also
+estimates each SRAM from its full-load power less leakage, scaled by the
+rate of edges at its clock pins in the window, plus its leakage. This works
+because the banks' clocks are gated with their work, so the energy of an
+edge stays close to that at full load. The whole-design figures with this
+estimate are marked as estimates.
 
 The check fails when:
 
-* partial load is above 40% or idle above 15% of full load,
+* at the slow corner, partial load is above 40% or idle above 15% of full
+  load on the standard cells,
+* a session does not finish, reads another corner or leaves a loaded net
+  without parasitics,
 * fewer than 95% of the pins get their activity from the simulation,
 * a window does not hold the load that it stands for,
 * the whole run's total power, macros included, differs by more than 10%
   from ``power_mw`` in the top's sign-off report, or the power of
   ``u_part0`` in the whole run from ``power_mw`` in the partition's report,
-  or either report is missing.
+  at the corner of sign-off's power run,
+* either report, or the corner of its power run, is missing.
 
-Sign-off counts every partition copy with the power of ``u_part0`` in the
-partition's own run, so the top's two totals are not expected to agree
-exactly. ``--no-signoff`` leaves out only the comparisons and prints that
-it did.
+The corner of each sign-off power run is read from the session script that
+the run leaves in its ``power/`` folder. Both levels' runs read
+``typ_1p20V_25C``. The whole run at the other corner is printed with its
+difference and is not judged. Sign-off counts every partition copy with the
+power of ``u_part0`` in the partition's own run, so the top's two totals are
+not expected to agree exactly. ``--no-signoff`` leaves out only the
+comparisons and prints that it did.
+
+The script writes ``figures.rst`` into its work folder. It holds the
+figures at both corners, the Liberty and SPEF files of each corner, the
+netlists, the bench commands behind each activity file, the comparison with
+sign-off and the commit of the checkout, with any changed file named.
+
+``make power-figures-case`` reads the activity of the last ``make
+power-figures`` run, with the full-load file in place of the idle one, in a
+folder of its own. It passes only when the check exits non-zero with the
+slow idle ratio marked ``FAIL``.
 
 Note that ``sta`` cannot read a SAIF name that holds a slash, and the
 flattened partition netlist has many. The script quotes such instance
@@ -503,20 +542,14 @@ level). The top's later run S8 is on the same layout.
      - Setup +0.952 ns and +5.681 ns, hold +0.049 ns and +0.010 ns
      - 0
      - Pass
-   * - Power, standard cells
-     - Full load 133.3 mW, partial 40.6 mW (30.4%), idle 9.5 mW (7.1%)
+   * - Power, standard cells, slow corner (S9 and S10 views)
+     - Partial load 30.5% and idle 7.1% of full load, as listed under
+       "Power results"
      - 40%, 15%
      - Pass
-   * - Power, SRAMs (not judged)
-     - Full load 139.2 mW, partial 2.5 mW, idle 0.006 mW
-     -
-     -
-   * - Power, top against its sign-off run
-     - 180.28 mW against 180.64 mW for the whole workload run (-0.2%)
-     - 10%
-     - Pass
-   * - Power, ``u_part0`` against its own sign-off run
-     - 42.07 mW against 42.19 mW (-0.3%)
+   * - Power against the sign-off runs, typical corner (S9 and S10)
+     - Whole run 180.28 mW against 180.64 mW (-0.2%), ``u_part0`` 42.07 mW
+       against 42.19 mW (-0.3%)
      - 10%
      - Pass
    * - Summed IR drop
@@ -538,9 +571,7 @@ binds from ``u_cdc.core_address[10]`` to ``u_cdc.busy`` (+0.064 ns flat,
 +0.063 ns at sign-off), and hold at the fast corner from ``det_data[35]`` to
 ``u_ingress.g_lane[1].lane_data[3]`` (+0.010 ns flat, +0.026 ns at sign-off), so no path through a partition's
 edge is worse. The flat session reads that hold path 0.016 ns tighter than
-sign-off does, and the cause has not been traced. Of the 9.5 mW at idle,
-8.7 mW is clock power in the top, whose tree runs on the free clock, and
-each partition draws under 0.01 mW.
+sign-off does, and the cause has not been traced.
 
 Each check was also run on a broken input in the build folder, and failed
 as follows.
@@ -563,16 +594,148 @@ as follows.
        endpoints`` (``u_part2/u_mem.issue``)
    * - Power figures
      - ``GATE`` of the partition's root clock gate tied high in a copy of
-       the partition netlist, with the placed top
+       the partition netlist, with the placed top (typical corner only,
+       before the slow corner was added)
      - ``partial 88.261 mW is 81.9% of full load 107.789 mW (limit 40%):
        FAIL`` and ``idle 85.978 mW is 79.8% of full load 107.789 mW (limit
        15%): FAIL``
+   * - Power figures
+     - The full-load activity in place of the idle one
+       (``make power-figures-case``, S9 and S10 views)
+     - ``slow idle 109.056 mW is 100.0% of full load 109.056 mW (limit 15%):
+       FAIL``
    * - Summed IR drop
      - Reports of 0.55% for the partition and 1.20% for the top
      - ``FAIL: 2.188% over the limit of 2.00%``
    * - Routed utilization
      - The partition's floorplan database (``make utilization-case``)
      - ``FAIL  utilization 48.18% against 53% +/- 1 points``
+
+Power results
+~~~~~~~~~~~~~
+
+Every figure below comes from one run of ``make power-figures`` at commit
+2dd11f4 on the views that the sign-off runs S9 (partition) and S10 (top)
+exported, which ``make signoff`` recorded at commit 8f8cdb7: ``final.v`` and
+the SPEF of the corner for each level. The activity of each load is the
+testbench run named in the last column, simulated on both netlists. The
+standard-cell ratios at the slow corner are the judged figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Load
+     - Whole design (mW)
+     - Standard cells (mW)
+     - Whole design against full load
+     - Standard cells against full load
+     - Run
+   * - Slow
+     - Full
+     - 223.11
+     - 109.06
+     -
+     -
+     - Power run at 2dd11f4 on the S9 and S10 views, ``+test=workload``,
+       40 lines every 528 cycles
+   * - Slow
+     - Partial
+     - 61.76 (estimate), 35.32 from ``sta``
+     - 33.22
+     - 27.7% (estimate)
+     - 30.5% (limit 40%), pass
+     - Power run at 2dd11f4 on the S9 and S10 views, ``+test=partial``,
+       12 lines every 2,112 cycles
+   * - Slow
+     - Idle
+     - 7.75
+     - 7.72
+     - 3.5%
+     - 7.1% (limit 15%), pass
+     - Power run at 2dd11f4 on the S9 and S10 views, ``+test=idle``,
+       1,107 cycles without a line
+   * - Typical
+     - Full
+     - 272.46
+     - 133.29
+     -
+     -
+     - Power run at 2dd11f4 on the S9 and S10 views, ``+test=workload``,
+       as at slow
+   * - Typical
+     - Partial
+     - 75.38 (estimate), 43.12 from ``sta``
+     - 40.59
+     - 27.7% (estimate)
+     - 30.4%, not judged
+     - Power run at 2dd11f4 on the S9 and S10 views, ``+test=partial``,
+       as at slow
+   * - Typical
+     - Idle
+     - 9.48
+     - 9.47
+     - 3.5%
+     - 7.1%, not judged
+     - Power run at 2dd11f4 on the S9 and S10 views, ``+test=idle``, as at
+       slow
+
+At full load the SRAMs draw 114.06 mW at slow and 139.17 mW at typical. At
+partial load ``sta`` gives them 2.10 mW and 2.53 mW, and the estimate by
+clock edges 28.54 mW and 34.80 mW, which the whole-design estimates use. At
+idle they draw only leakage, 0.034 mW at slow.
+
+The ratios hardly move between the corners, because the lower supply scales
+the switching energy of every cell by about the same factor, and leakage,
+although nearly five times higher at 125 C, stays at 0.14 mW over the chip. At
+idle, 7.01 of the 7.72 mW at slow is clock power in the top, whose tree
+runs on the free clock, and each partition draws 0.03 mW, nearly all
+leakage.
+
+The whole workload run agrees with sign-off's own power runs of S10 and S9,
+which both read ``typ_1p20V_25C``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Power run at 2dd11f4
+     - Sign-off at typical
+     - Difference
+     - Result
+   * - Whole design, whole run
+     - Typical
+     - 180.28 mW
+     - 180.64 mW (S10)
+     - -0.2%
+     - Pass (limit 10%)
+   * - Whole design, whole run
+     - Slow
+     - 147.66 mW
+     - 180.64 mW (S10)
+     - -18.3%
+     - Not judged, other corner
+   * - ``u_part0``, whole run
+     - Typical
+     - 42.07 mW
+     - 42.19 mW (S9)
+     - -0.3%
+     - Pass (limit 10%)
+   * - ``u_part0``, whole run
+     - Slow
+     - 34.48 mW
+     - 42.19 mW (S9)
+     - -18.3%
+     - Not judged, other corner
+
+Note that sign-off weighs the SRAMs in the same way as ``sta`` does here,
+so this agreement confirms the views and the activity but not the SRAMs'
+share. By clock edges the whole run is an estimated 219.75 mW at typical.
+Note also that sign-off's figure is the average over the whole workload
+run, with its learn line and the tail after the last line, and not the
+full-load figure. The full-load window draws 272.46 mW at typical, 1.51
+times as much.
 
 Limits of the routed-level checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,11 +745,12 @@ edge, so it shows order and length but not shift timing. Flat timing times
 the paths across each partition edge from end to end, in place of the
 partition's port budgets, which the sign-off command checks at each
 level. The power windows follow the testbench's cases, so the idle window
-is about 1,100 cycles long and the partial window holds 12 lines. ``sta``
-takes the pins of a cell as independent when it weighs a state-dependent
-power table, which makes the SRAMs' figure at partial load far lower than
-their clock activity suggests.
-That figure is reported but not judged. The IR check adds each level's
+is about 1,100 cycles long and the partial window holds 12 lines. The
+activity comes from a simulation without delays, so glitches are not
+counted at either corner. The SRAMs' figures at partial load, from ``sta``
+and by clock edges, are reported but not judged, and the whole-design
+figure by clock edges is an estimate that takes the SRAMs' energy per edge
+from full load. The IR check adds each level's
 worst drop, wherever it lies, so the sum is an upper bound.
 
 Every sign-off run empties its folder first, so run ``make signoff-own``
