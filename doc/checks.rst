@@ -485,10 +485,17 @@ Summed IR drop
 ~~~~~~~~~~~~~~
 
 ``scripts/ir_sum.py`` reads ``ir_drop_pct`` of each level from its sign-off
-report, in which the drop is taken at full-load power. Because the drops of
-the two levels add and follow the current, the sum times 1.25 must be at
-most 2%, which is 1.6% at full load. A missing report, a report of another
-design, a run without the ``ir`` check or a missing figure fails.
+report. Sign-off takes its power over the whole workload run, which includes
+the reset, the configuration and the learn line, so its drop is below the
+drop at full load. The script scales each level's drop by the ratio of the
+full-load window to the whole run, both taken from the project's power
+figures (``figures.json`` of ``make power-figures``) at the corner where the
+ratio is larger. The partition takes the ratio of ``u_part0``, and the top
+the larger of that and the whole design's, because its drop carries the
+partitions' currents as well as its own. The drops of the two levels add and
+follow the current, so the sum at full load times 1.25 must be at most 2%. A
+missing report or power figure, a report of another design, or a run without
+the ``ir`` check fails.
 
 Routed utilization
 ~~~~~~~~~~~~~~~~~~
@@ -627,8 +634,9 @@ as follows.
      - ``slow idle 109.056 mW is 100.0% of full load 109.056 mW (limit 15%):
        FAIL``
    * - Summed IR drop
-     - Reports of 0.55% for the partition and 1.20% for the top
-     - ``FAIL: 2.188% over the limit of 2.00%``
+     - Reports of 0.55% for the partition and 1.20% for the top, with the
+       power figures of S9 and S10
+     - ``FAIL: 3.375% over the limit of 2.00%``
    * - Routed utilization
      - The partition's floorplan database (``make utilization-case``)
      - ``FAIL  utilization 48.18% against 53% +/- 1 points``

@@ -63,7 +63,7 @@ power-figures-case:
 	fi
 
 ir-sum:
-	python3 scripts/ir_sum.py --part $(SIGNOFF_PART_REPORT) --top $(SIGNOFF_TOP_REPORT)
+	python3 scripts/ir_sum.py --part $(SIGNOFF_PART_REPORT) --top $(SIGNOFF_TOP_REPORT) --power $(CHECKS2_DIR)/power/figures.json
 
 # Run every own check that needs both routed levels, and go on past a failure so that all are reported
 signoff-own:

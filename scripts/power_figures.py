@@ -441,10 +441,19 @@ def report_figures(options, work, results, commit):
                     label, name, total, reference, reference_corner, 100.0 * difference, 100.0 * options.tolerance,
                     verdict))
 
-    # Write the table
+    # Write the table, and the whole design and each partition by corner and window for the IR check
     table = os.path.join(work, "figures.rst")
     write_table(table, options, work, results, figures, verdicts, comparisons, commit)
     say(TAG, "figures written to %s" % os.path.relpath(table, gatesim.ROOT))
+    levels = {}
+    for corner, name in CORNERS.items():
+        for window in WINDOWS:
+            groups = powers[corner, window][0]
+            entry = {"whole_mw": groups["Total"] - groups["Pad"]}
+            entry.update({"u_part%d_mw" % partition: groups["u_part%d" % partition] for partition in range(4)})
+            levels.setdefault(name, {})[window] = entry
+    with open(os.path.join(work, "figures.json"), "w") as handle:
+        json.dump({"commit": commit, "corners": levels}, handle, indent=1)
     if failed:
         raise CheckError("a power figure misses its limit")
     say(TAG, "PASS")
