@@ -216,3 +216,48 @@ proc size_clock_buffers {target} {
     }
     puts [format "%d clock buffer(s) sized up to a target of %.3f ns" $sized $target]
 }
+
+# Share tie cells among nearby tied pins
+# repair_tie_fanout gives every tied pin a tie cell of its own. The tie cells are grouped by square bins of the
+# given size, and the loads of each group of at most the fanout limit move to the group's first tie cell.
+proc share_tie_cells {master_name fanout bin_size} {
+    set block [ord::get_db_block]
+    set bin [expr {round($bin_size * [$block getDbUnitsPerMicron])}]
+    set bins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        lassign [$inst getLocation] x y
+        dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] $inst
+    }
+    set before 0
+    set removed 0
+    foreach ties [dict values $bins] {
+        set kept_net ""
+        set count 0
+        foreach inst $ties {
+            incr before
+            set net [[lindex [lmap iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set iterm
+            }] 0] getNet]
+            set loads [lmap iterm [$net getITerms] {
+                if {[$iterm getInst] eq $inst} continue
+                set iterm
+            }]
+            if {$kept_net eq "" || $count + [llength $loads] > $fanout} {
+                set kept_net $net
+                set count [llength $loads]
+                continue
+            }
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $kept_net
+            }
+            incr count [llength $loads]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    puts "$master_name: [expr {$before - $removed}] of $before tie cells kept"
+}

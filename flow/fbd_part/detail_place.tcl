@@ -20,9 +20,13 @@ estimate_parasitics -placement
 # 2.7 ns. Half the limit put 124 more sg13g2_buf_8 cells into the partition, 0.2 points of its utilization.
 repair_design -slew_margin 15 -cap_margin 20
 
-# Give every tied pin its own tie cell beside it
+# Give every tied pin a tie cell beside it, then share each tie cell among at most 8 pins within 30 um
+# Every flop has a reset pin, so each one without a reset ties it high. With a tie cell for every pin, the
+# 2,921 tie cells took 21,200 um2, 1.2 points of the partition's utilization.
 repair_tie_fanout -separation 4 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 4 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+share_tie_cells sg13g2_tielo 8 30.0
+share_tie_cells sg13g2_tiehi 8 30.0
 
 # Repair setup at the slow corner
 # The margin covers the tree and routing still to come.

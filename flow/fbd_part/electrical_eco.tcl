@@ -147,14 +147,16 @@ foreach corner {slow fast} {
     read_spef -corner $corner [file rootname $round_odb]_$corner.spef
 }
 
-# Repeat the repair once on those wires, for misses only
+# Repeat the repair once on those wires, with the same margin
+# The antenna repair after this stage reroutes a few nets and their neighbours, and it cost a lane path 0.09 ns
+# when this round had left it at +0.004 ns.
 set drivers [drivers_over_limit]
-if {[llength $drivers] || [worst_slack -max] < 0} {
+if {[llength $drivers] || [worst_slack -max] < 0.08} {
     note_layout
     remove_fillers
     global_route -start_incremental
     repair_drivers $drivers
-    repair_setup 0
+    repair_setup 0.08
     legalize_and_reroute build/fbd_part/reports/5_5_electrical_round2_drc.rpt -allow_congestion
 }
 

@@ -46,9 +46,10 @@ puts "[expr {[llength $diodes] / 2}] diodes lifted"
 
 # Repair slew, then setup at the slow corner and hold at both
 # Pin swaps, clones and removed buffers are left out, because they rewire nets of unchanged cells,
-# and only the nets of new and resized cells are rerouted below.
+# and only the nets of new and resized cells are rerouted below. The setup margin covers the reroutes of
+# the antenna and electrical stages that follow, which cost lane paths up to 0.1 ns after a margin of 0.03 ns.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 200 \
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 200 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5 \
