@@ -123,12 +123,15 @@ foreach cell [get_cells -filter "ref_name == sg13g2_dlygate4sd3_1"] {
 }
 puts "$shortened hold delay cells shortened"
 
-# Buffer long wires behind weak gates on failing paths
+# Buffer long wires behind weak gates on paths under the setup margin
 # The kit has one drive strength of most complex gates (nand3, a22oi), and setup repair neither sizes nor
 # splits a net with one load, so a long wire behind such a gate (80 fF, 1.1 ns of slew) is buffered beside
-# its driver. Only nets on failing paths are buffered, because the incremental global route of a few
-# thousand changed nets did not end in 20 minutes.
-set failing [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
+# its driver. Only nets on the 500 worst paths under the margin are buffered, because the incremental global
+# route of a few thousand changed nets did not end in 20 minutes. The margin covers the next reroute, which
+# cost the blob table's memory enable 0.07 ns after a round that had left it at +0.03 ns.
+set setup_margin 0.15
+set failing [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
 set slow_drivers {}
 foreach path $failing {
     foreach point [get_property $path points] {
@@ -150,7 +153,7 @@ foreach pin_name [dict keys $slow_drivers] {
 puts "$wire_buffers long wires buffered"
 
 # Repair setup at the slow corner
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 1000
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 1000
 
 # Free the scan enable again, so that shift paths get hold repair
 unset_case_analysis [get_ports scan_en]
