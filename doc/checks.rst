@@ -469,7 +469,9 @@ comparisons and prints that it did.
 The script writes ``figures.rst`` into its work folder. It holds the
 figures at both corners, the Liberty and SPEF files of each corner, the
 netlists, the bench commands behind each activity file, the comparison with
-sign-off and the commit of the checkout, with any changed file named.
+sign-off and the commit of the checkout, with any changed file named. It
+also writes ``figures.json``, with the whole design and each partition by
+corner and window, from which the summed IR drop takes its full-load ratios.
 
 ``make power-figures-case`` reads the activity of the last ``make
 power-figures`` run, with the full-load file in place of the idle one, in a
