@@ -100,7 +100,12 @@ $(TOP)/eco_third.hash: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco_slow.spef $(ECO_INPUTS)
 $(TOP)/5_4_eco.odb: $(TOP)/eco_third.hash
 	ODB=$(TOP)/5_3_eco.odb OUT=$@ $(OPENROAD) flow/fbd_top/eco.tcl 2>&1 | tee $(TOP)/logs/5_4_eco.log
 
-$(TOP)/final.hash: $(TOP)/5_4_eco.odb flow/fbd_top/final.tcl $(TOP_VIEWS) $(TOP_SDC) $(PART_LIBS)
+# Antenna repair of the routed database until the router's check passes
+$(TOP)/antenna.hash: $(TOP)/5_4_eco.odb flow/fbd_top/antenna_eco.tcl $(TOP_VIEWS) $(TOP_SDC) $(PART_LIBS)
+$(TOP)/5_5_antenna.odb: $(TOP)/antenna.hash
+	$(call stage,flow/fbd_top/antenna_eco.tcl)
+
+$(TOP)/final.hash: $(TOP)/5_5_antenna.odb flow/fbd_top/final.tcl $(TOP_VIEWS) $(TOP_SDC) $(PART_LIBS)
 $(TOP_FINAL) &: $(TOP)/final.hash
 	$(call stage,flow/fbd_top/final.tcl)
 
@@ -138,11 +143,12 @@ top-tm2-spacing-case:
 $(TOP)/6_final.png: $(TOP)/6_final.def flow/common/layout_image.py
 	$(PYTHON_EXE) flow/common/layout_image.py --routing $< $@ $(KIT_LEFS) $(SRAM_LEFS) $(PART_LEF)
 
-.PHONY: top-cts top-global-route top-detail-route top-eco top-final top-gds top-route top-tm2-spacing
+.PHONY: top-cts top-global-route top-detail-route top-eco top-antenna top-final top-gds top-route top-tm2-spacing
 top-cts: $(TOP)/4_cts.odb
 top-global-route: $(TOP)/5_1_global_route.odb
 top-detail-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_4_eco.odb
+top-antenna: $(TOP)/5_5_antenna.odb
 top-final: $(TOP_FINAL) $(TOP)/6_final_slow.spef $(TOP)/reports/final_func.txt $(TOP)/reports/final_shift.txt
 top-gds: $(TOP)/6_final.gds
 top-tm2-spacing: $(TOP)/reports/tm2_spacing.txt top-tm2-spacing-case

@@ -2,7 +2,7 @@
 
 source flow/fbd_top/views.tcl
 
-read_db build/fbd_top/5_4_eco.odb
+read_db build/fbd_top/5_5_antenna.odb
 read_top_timing
 set ::clock_tree_built 1
 read_sdc constraints/fbd_top.func.sdc
