@@ -531,10 +531,10 @@ fail. CI runs that case.
 Results on the routed levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from the signed-off views of both levels, as the
-sign-off command exported them in the partition's run S5 and the top's run
-S7 (``layout/final.v``, ``parasitics/*.spef`` and ``report.json`` of each
-level). The top's later run S8 is on the same layout.
+These figures come from the ``make signoff`` run of release 1.0 (commit
+c3ef34b), on the views that its sign-off runs exported, S18 for the
+partition and S19 for the top (``layout/final.v``, ``parasitics/*.spef`` and
+``report.json`` of each level), and on its final databases.
 
 .. list-table::
    :header-rows: 1
@@ -553,46 +553,57 @@ level). The top's later run S8 is on the same layout.
      - Traced length
      - Pass
    * - Flat timing, ``func``, slow
-     - Setup +0.064 ns, hold +0.049 ns
+     - Setup +0.002 ns, hold +0.067 ns
      - 0
      - Pass
    * - Flat timing, ``func``, fast
-     - Setup +1.722 ns, hold +0.010 ns
+     - Setup +1.743 ns, hold +0.014 ns
      - 0
      - Pass
    * - Flat timing, ``shift``, slow and fast
-     - Setup +0.952 ns and +5.681 ns, hold +0.049 ns and +0.010 ns
+     - Setup +1.823 ns and +5.989 ns, hold +0.067 ns and +0.014 ns
      - 0
      - Pass
-   * - Power, standard cells, slow corner (S9 and S10 views)
-     - Partial load 30.5% and idle 7.1% of full load, as listed under
+   * - Power, standard cells, slow corner
+     - Partial load 30.6% and idle 7.2% of full load, as listed under
        "Power results"
      - 40%, 15%
      - Pass
-   * - Power against the sign-off runs, typical corner (S9 and S10)
-     - Whole run 180.28 mW against 180.64 mW (-0.2%), ``u_part0`` 42.07 mW
-       against 42.19 mW (-0.3%)
+   * - Power against the sign-off runs, typical corner
+     - Whole run 180.87 mW against 181.21 mW (-0.2%), ``u_part0`` 42.13 mW
+       against 42.24 mW (-0.3%)
      - 10%
      - Pass
    * - Summed IR drop
-     - Partition 0.160%, top 0.490% with the partitions' power, 0.650% at
-       full load and 0.813% at 1.25 times
+     - Partition 0.131% and top 0.496% at sign-off's power, 0.202% and
+       0.766% at full load (1.543 times), 0.968% together at full load and
+       1.210% at 1.25 times
      - 2% at 1.25 times
      - Pass
    * - Routed utilization
-     - 53.91% of the partition's core (P18)
+     - 53.09% of the partition's core
      - 53%, within one point
      - Pass
+   * - Clock-tree transition, every pin, both modes, three corners
+     - Worst 0.314 ns in the partition (``clkbuf_1_1_1_gclk/A``) and
+       0.225 ns in the top (``delaybuf_4_clk/A``), both at the slow corner
+     - 0.4 ns
+     - Pass
    * - TopMetal2 spacing
-     - No line within 5 um of a wide line over more than 50 um (T23)
+     - No line within 5 um of a wide line over more than 50 um
      - 5 um
      - Pass
 
-The worst flat paths are the top's own, as at the top's sign-off. Setup
-binds from ``u_cdc.core_address[10]`` to ``u_cdc.busy`` (+0.064 ns flat,
-+0.063 ns at sign-off), and hold at the fast corner from ``det_data[35]`` to
-``u_ingress.g_lane[1].lane_data[3]`` (+0.010 ns flat, +0.026 ns at sign-off), so no path through a partition's
-edge is worse. The flat session reads that hold path 0.016 ns tighter than
+Setup binds at both analyses on the same path of the top, from
+``u_label.uf_q[2]`` to the union-find table's SRAM (+0.002 ns flat and at
+sign-off). The worst flat hold, +0.014 ns at the fast corner, is the
+ingress path into ``u_part2/u_lane1/pixel_s2[13]``, which crosses the
+partition's edge and which the sign-off runs judge through the port budgets
+of each level.
+
+On the earlier views of S5 and S7, flat timing read the hold from
+``det_data[35]`` to ``u_ingress.g_lane[1].lane_data[3]`` at +0.010 ns against
++0.026 ns at sign-off. The flat session reads that hold path 0.016 ns tighter than
 sign-off does because the input delays count from another register. The
 constraints take the register whose clock arrival is nearest the mean over
 all registers. Sign-off reads each partition as its timing view, so the mean
@@ -644,16 +655,17 @@ as follows.
      - ``FAIL  utilization 48.18% against 53% +/- 1 points``
    * - Clock-path slew
      - The placed partition before its tree (``make clock-slew-case``)
-     - ``FAIL  fbd_part func slow: 2067 clock pins, worst 90.710 ns at
-       u_bank_e1_var.u_macro/B_CLK, limit 0.400 ns, 2065 over``
+     - ``FAIL  fbd_part func slow: 2067 clock pins, worst 90.991 ns at
+       u_bank_e1_var.u_macro/A_CLK, limit 0.400 ns, 2065 over`` (release
+       run)
 
 Power results
 ~~~~~~~~~~~~~
 
-Every figure below comes from one run of ``make power-figures`` at commit
-2dd11f4 on the views that the sign-off runs S9 (partition) and S10 (top)
-exported, which ``make signoff`` recorded at commit 8f8cdb7: ``final.v`` and
-the SPEF of the corner for each level. The activity of each load is the
+Every figure below comes from the ``make power-figures`` run of the
+release 1.0 ``make signoff`` (commit c3ef34b), on the views that its sign-off
+runs S18 (partition) and S19 (top) exported: ``final.v`` and the SPEF of the
+corner for each level. The activity of each load is the
 testbench run named in the last column, simulated on both netlists. The
 standard-cell ratios at the slow corner are the judged figures.
 
@@ -669,51 +681,51 @@ standard-cell ratios at the slow corner are the judged figures.
      - Run
    * - Slow
      - Full
-     - 223.11
-     - 109.06
+     - 223.63
+     - 109.57
      -
      -
-     - Power run at 2dd11f4 on the S9 and S10 views, ``+test=workload``,
+     - Release power run on the S18 and S19 views, ``+test=workload``,
        40 lines every 528 cycles
    * - Slow
      - Partial
-     - 61.76 (estimate), 35.32 from ``sta``
-     - 33.22
+     - 62.05 (estimate), 35.61 from ``sta``
+     - 33.51
      - 27.7% (estimate)
-     - 30.5% (limit 40%), pass
-     - Power run at 2dd11f4 on the S9 and S10 views, ``+test=partial``,
+     - 30.6% (limit 40%), pass
+     - Release power run on the S18 and S19 views, ``+test=partial``,
        12 lines every 2,112 cycles
    * - Slow
      - Idle
-     - 7.75
-     - 7.72
-     - 3.5%
-     - 7.1% (limit 15%), pass
-     - Power run at 2dd11f4 on the S9 and S10 views, ``+test=idle``,
+     - 7.98
+     - 7.94
+     - 3.6%
+     - 7.2% (limit 15%), pass
+     - Release power run on the S18 and S19 views, ``+test=idle``,
        1,107 cycles without a line
    * - Typical
      - Full
-     - 272.46
-     - 133.29
+     - 273.13
+     - 133.96
      -
      -
-     - Power run at 2dd11f4 on the S9 and S10 views, ``+test=workload``,
+     - Release power run on the S18 and S19 views, ``+test=workload``,
        as at slow
    * - Typical
      - Partial
-     - 75.38 (estimate), 43.12 from ``sta``
-     - 40.59
+     - 75.76 (estimate), 43.49 from ``sta``
+     - 40.96
      - 27.7% (estimate)
-     - 30.4%, not judged
-     - Power run at 2dd11f4 on the S9 and S10 views, ``+test=partial``,
+     - 30.6%, not judged
+     - Release power run on the S18 and S19 views, ``+test=partial``,
        as at slow
    * - Typical
      - Idle
-     - 9.48
-     - 9.47
-     - 3.5%
-     - 7.1%, not judged
-     - Power run at 2dd11f4 on the S9 and S10 views, ``+test=idle``, as at
+     - 9.77
+     - 9.76
+     - 3.6%
+     - 7.3%, not judged
+     - Release power run on the S18 and S19 views, ``+test=idle``, as at
        slow
 
 At full load the SRAMs draw 114.06 mW at slow and 139.17 mW at typical. At
@@ -724,11 +736,10 @@ idle they draw only leakage, 0.034 mW at slow.
 The ratios hardly move between the corners, because the lower supply scales
 the switching energy of every cell by about the same factor, and leakage,
 although nearly five times higher at 125 C, stays at 0.14 mW over the chip. At
-idle, 7.01 of the 7.72 mW at slow is clock power in the top, whose tree
-runs on the free clock, and each partition draws 0.03 mW, nearly all
-leakage.
+idle, 7.23 of the 7.98 mW at slow is clock power, nearly all in the top,
+whose tree runs on the free clock.
 
-The whole workload run agrees with sign-off's own power runs of S10 and S9,
+The whole workload run agrees with sign-off's own power runs of S19 and S18,
 which both read ``typ_1p20V_25C``.
 
 .. list-table::
@@ -736,42 +747,42 @@ which both read ``typ_1p20V_25C``.
 
    * - Figure
      - Corner
-     - Power run at 2dd11f4
+     - Release power run
      - Sign-off at typical
      - Difference
      - Result
    * - Whole design, whole run
      - Typical
-     - 180.28 mW
-     - 180.64 mW (S10)
+     - 180.87 mW
+     - 181.21 mW (S19)
      - -0.2%
      - Pass (limit 10%)
    * - Whole design, whole run
      - Slow
-     - 147.66 mW
-     - 180.64 mW (S10)
+     - 148.11 mW
+     - 181.21 mW (S19)
      - -18.3%
      - Not judged, other corner
    * - ``u_part0``, whole run
      - Typical
-     - 42.07 mW
-     - 42.19 mW (S9)
+     - 42.13 mW
+     - 42.24 mW (S18)
      - -0.3%
      - Pass (limit 10%)
    * - ``u_part0``, whole run
      - Slow
-     - 34.48 mW
-     - 42.19 mW (S9)
+     - 34.52 mW
+     - 42.24 mW (S18)
      - -18.3%
      - Not judged, other corner
 
 Note that sign-off weighs the SRAMs in the same way as ``sta`` does here,
 so this agreement confirms the views and the activity but not the SRAMs'
-share. By clock edges the whole run is an estimated 219.75 mW at typical.
+share.
 Note also that sign-off's figure is the average over the whole workload
 run, with its learn line and the tail after the last line, and not the
-full-load figure. The full-load window draws 272.46 mW at typical, 1.51
-times as much.
+full-load figure. The full-load window draws 273.13 mW at typical, 1.51
+times as much, which the summed IR drop takes into account.
 
 Limits of the routed-level checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -802,5 +813,5 @@ runs ``utilization``, ``utilization-case``, ``clock-slew``,
 ``clock-slew-case``, ``top-tm2-spacing``,
 ``gated-flops``, ``probe`` and ``signoff-own``. It goes on past a failure,
 prints each verdict, and exits non-zero unless both levels end in SIGNOFF
-PASS and every own check passes. From an empty build folder it takes
-several hours, and it runs outside CI.
+PASS and every own check passes. From an empty build folder it took 2 h
+33 min in the release run at 8 threads, and it runs outside CI.

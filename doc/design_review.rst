@@ -174,7 +174,8 @@ named by their ``+test`` argument.
        gate, at global route, after detailed routing and in each routed
        repair round.
      - Sign-off antenna check, and the stricter deck run once on the rebuilt
-       top
+       top, which still marks 11 gates (200.1 to 273.6), so the case stays
+       open
    * - L3
      - The constraints set no transition limit, so clock and data pins are
        held only to the 2.5 ns edge of the cell tables, about 30% of the

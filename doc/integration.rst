@@ -12,11 +12,12 @@ slave. The behaviour is given in the specification (*Bianca-FBD
 specification*) and every port and register in the interface document
 (*Bianca-FBD interface*).
 
-Unless a figure names another run, it comes from the signed-off layout,
-which is run T23 for the top and run P18 for the partition, or from the
-sign-off runs S10 (top) and S9 (partition) on those layouts, recorded at
-commit 8f8cdb7. The runs
-are listed in *Bianca-FBD runs*.
+The pin map, the taps, the static drop, the clock insertion and the
+transition figures come from the release build (layouts T28 and P22, sign-off
+runs S19 and S18). Figures that name T23, P18, S10 or S9 come from the
+layout signed off before it, which has the same floorplan, pins and grid,
+and have not yet been measured again on the release build. The runs are
+listed in *Bianca-FBD runs*.
 
 Outline and orientation
 -----------------------
@@ -197,7 +198,18 @@ inside the block. The port budgets are those of the top's functional
 constraints, counted from the mean clock arrival at the top's registers (see
 Clocks).
 
-The tables below are written from the final database of T23 by
+Each input pin's net reaches gates inside the block, and each output is
+driven by a buffer. The top's own nets are routed with a diode on every net
+that comes within 20% of the kit's cumulative antenna limit of 200 by the
+router's count, and sign-off's antenna check passes. A stricter copy of the
+kit's deck, which counts only a diode joined on or below the charged layer,
+still marks 11 gates of the release between 200.1 and 273.6, inside an SRAM,
+inside the partitions and behind one input pin (run record of the closure). The hand-off abstract gives the gate area
+that each input reaches and the diffusion area behind each output (see
+Hand-off views), so that the chip's router and antenna check can judge the
+wires that it adds to the block's pins.
+
+The tables below are written from the final database of T28 by
 ``scripts/pin_map.tcl`` (``make pin-map``).
 
 .. include:: pin_map.rst
@@ -281,6 +293,34 @@ wide at a 20 um pitch cross the macro's Metal4 supply pins and join those
 TopMetal1 straps. The SRAMs' ``VDDARRAY!`` is joined to ``VDD`` inside the
 block.
 
+Along the north and south edges, between the core and the die edge, each
+rail has a TopMetal1 band 40 um tall under the TopMetal2 straps, joined to
+every strap of its rail that crosses it. The kit requires a slit in
+TopMetal1 wider than 30 um (rule Slt.c), so the grid stage draws each band as
+two strips of 17.5 um with a 5 um gap, and both strips carry TopVia2 to the
+straps above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - Strips, y (um)
+   * - ``VSS``
+     - south, outer
+     - 8.28 to 25.78 and 30.78 to 48.28
+   * - ``VDD``
+     - south, inner
+     - 53.28 to 70.78 and 75.78 to 93.28
+   * - ``VSS``
+     - north, inner
+     - 2,042.42 to 2,059.92 and 2,064.92 to 2,082.42
+   * - ``VDD``
+     - north, outer
+     - 2,087.42 to 2,104.92 and 2,109.92 to 2,127.42
+
+The strips run from x = 20 um to 20 um short of the east edge.
+
 Taps
 ~~~~
 
@@ -292,14 +332,16 @@ to its mark at 1/6, 1/2 and 5/6 of the width (north) and at 1/4 and 3/4 of
 the width (south). More taps only lower the drop. Taps elsewhere, or fewer,
 need a new analysis with the sources changed in the sign-off configuration.
 
-The currents are those of each tap in the sign-off drop analysis of S10,
-where the block draws 180.64 mW at full load (the workload at the typical
-corner, each partition counted with the 42.19 mW of its own run S9), which is
-150.5 mA a rail. They are read from the current in every grid resistor
-that the analysis exported, by ``scripts/tap_currents.py``
-(``make tap-currents``), which also checks that the five taps of each rail
-carry the rail's whole current. Static currents scale with power, so the
-last column is the full-load current times 1.25.
+The currents are those of each tap in the sign-off drop analysis of S19,
+where the block draws 181.21 mW (the average of the whole workload run at
+the typical corner, each partition counted with the 42.24 mW of its own run
+S18), which is 151.0 mA a rail. They are read from the current in every grid
+resistor that the analysis exported, by ``scripts/tap_currents.py`` (``make
+tap-currents``), which also checks that the five taps of each rail carry the
+rail's whole current. The full-load window of the workload draws 1.510 times
+the whole run's power (the project's power figures of the same build, 273.13
+against 180.87 mW at typical), and static currents scale with power, so the
+last column is the analysed current times 1.25 times 1.510.
 
 .. list-table::
    :header-rows: 1
@@ -308,71 +350,71 @@ last column is the full-load current times 1.25.
      - Edge
      - x (um)
      - y (um)
-     - Full load (mA)
+     - S19 analysis (mA)
      - 1.25 times full load (mA)
    * - VDD
      - north
      - 783.32
      - 2,134.70
-     - 35.24
-     - 44.05
+     - 35.30
+     - 66.63
    * - VDD
      - north
      - 2,295.32
      - 2,134.70
-     - 38.12
-     - 47.65
+     - 38.28
+     - 72.25
    * - VDD
      - north
      - 3,807.32
      - 2,134.70
-     - 35.04
-     - 43.80
+     - 35.16
+     - 66.36
    * - VDD
      - south
      - 1,161.32
      - 1.00
-     - 22.08
-     - 27.60
+     - 22.13
+     - 41.77
    * - VDD
      - south
      - 3,429.32
      - 1.00
-     - 20.05
-     - 25.06
+     - 20.14
+     - 38.01
    * - VSS
      - north
      - 745.52
      - 2,134.70
-     - 25.49
-     - 31.86
+     - 25.52
+     - 48.17
    * - VSS
      - north
      - 2,333.12
      - 2,134.70
-     - 30.45
-     - 38.06
+     - 30.57
+     - 57.70
    * - VSS
      - north
      - 3,845.12
      - 2,134.70
-     - 24.85
-     - 31.06
+     - 24.95
+     - 47.09
    * - VSS
      - south
      - 1,123.52
      - 1.00
-     - 37.03
-     - 46.29
+     - 37.10
+     - 70.03
    * - VSS
      - south
      - 3,467.12
      - 1.00
-     - 32.72
-     - 40.90
+     - 32.87
+     - 62.04
 
-At 1.25 times full load each rail carries 188.2 mA, and no tap more than
-47.7 mA. Size the chip's straps to the taps for these currents.
+At 1.25 times full load each rail carries 285.0 mA, and no tap more than
+72.3 mA. Size the chip's straps to the taps for these currents.
 
 Static drop
 ~~~~~~~~~~~
@@ -381,31 +423,34 @@ The limit is 2% of the supply on each rail at 1.25 times full-load power,
 measured from the taps. Because the drops of the two levels add, it is shared
 out as 0.6% in the partition and 1.0% in the top. The analysis holds each tap
 at exactly 1.2 V, so the drop in the chip's grid up to the taps comes on top
-of these figures.
+of these figures. Sign-off takes each level's drop at the power of its whole
+workload run, and ``make ir-sum`` scales it to the full-load window by the
+ratio from the project's power figures (1.543, the larger of the partition's
+and the whole design's) before it adds the levels.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - VDD
-     - VSS
+     - Worst rail
      - Limit
      - Run
-   * - Partition, full load
-     - 0.160%
-     - 0.157%
+   * - Partition, sign-off's power
+     - 0.131%
      - 0.6%
-     - S9
-   * - Top with the partitions' power, full load
-     - 0.445%
-     - 0.490%
+     - S18
+   * - Top with the partitions' power, sign-off's power
+     - 0.496%
      - 1.0%
-     - S10
-   * - Both levels added, 1.25 times full load
-     - 0.813% (worst rail)
+     - S19
+   * - Both levels added, full load
+     - 0.968%
      -
+     - ``make ir-sum`` on S18 and S19
+   * - Both levels added, 1.25 times full load
+     - 1.210%
      - 2%
-     - ``make ir-sum`` on S9 and S10
+     - ``make ir-sum`` on S18 and S19
 
 Clocks
 ------
@@ -439,10 +484,10 @@ Insertion delay
 
 The table gives the clock arrival after the clock pin at the registers of
 both levels, timed flat in the functional mode with the wires that sign-off
-extracted (S10 for the top, S9 for each partition). An arrival is the mean of
+extracted (S19 for the top, S18 for each partition). An arrival is the mean of
 the early and late arrival of a register's rising edge, as sign-off takes it.
 ``scripts/clock_insertion.tcl`` (``make clock-insertion``) measured them, one
-session a corner. The top's means equal the clock arrivals that S10 reports.
+session a corner, on the release build.
 
 .. list-table::
    :header-rows: 1
@@ -453,51 +498,66 @@ session a corner. The top's means equal the clock arrivals that S10 reports.
      - Fast, mean (range) (ns)
    * - ``clk``, top registers
      - 2,718
-     - 5.008 (4.533 to 5.356)
-     - 2.126 (1.943 to 2.299)
+     - 5.105 (4.604 to 5.497)
+     - 2.166 (1.992 to 2.370)
    * - ``clk``, merge queues ``u_mq0`` to ``u_mq3``
      - 4 x 134
-     - 4.720 to 5.022
-     - 2.029 to 2.165
+     - 4.874 to 5.095
+     - 2.101 to 2.208
    * - ``clk``, top SRAMs
      - 7
-     - 5.101 (4.881 to 5.230)
-     - 2.173 (2.084 to 2.222)
+     - 5.204 (4.997 to 5.339)
+     - 2.210 (2.125 to 2.263)
    * - ``clk``, partition pins (root clock gates)
      - 4
-     - 2.364 to 2.746
-     - 0.991 to 1.163
+     - 2.437 to 2.773
+     - 1.026 to 1.183
    * - ``clk``, partition flops
      - 4 x 2,056
-     - 4.720 to 5.107 (4.513 to 5.557)
-     - 2.041 to 2.216 (1.946 to 2.450)
+     - 4.783 to 5.124 (4.586 to 5.564)
+     - 2.070 to 2.228 (1.979 to 2.455)
    * - ``clk``, partition banks
      - 4 x 8
-     - 4.714 to 5.102 (4.509 to 5.305)
-     - 2.039 to 2.214 (1.936 to 2.317)
+     - 4.796 to 5.138 (4.565 to 5.372)
+     - 2.079 to 2.237 (1.958 to 2.358)
    * - ``hclk``, registers
      - 106
-     - 0.871 (0.789 to 0.893)
-     - 0.369 (0.336 to 0.380)
+     - 0.875 (0.817 to 0.894)
+     - 0.373 (0.348 to 0.384)
 
 For groups of several instances the mean is given as the range of their
-means. Over every register on ``clk`` the arrival lies between 4.509 and
-5.557 ns at the slow corner and between 1.936 and 2.450 ns at the fast one.
+means. Over every register on ``clk`` the arrival lies between 4.565 and
+5.564 ns at the slow corner and between 1.958 and 2.455 ns at the fast one.
 
 The long insertion on ``clk`` is that of the partitions' gated trees. The
 top's tree splits the root of ``clk`` into one tree for the partition pins and
 the top's clock gates and one for the ungated registers, and delays the
-second and the gated branches with 205 delay buffers until their mean arrival
-matches the partition pins plus the partition's mean insertion. Leaf buffers
-take at most 8 sinks and trunk buffers stand at most 100 um apart.
+second and the gated branches with delay buffers (219 in the release) until
+their mean arrival matches the partition pins plus the partition's mean
+insertion. Leaf buffers take at most 8 sinks and trunk buffers stand at most
+100 um apart.
 
 Every port budget of the block counts from the mean arrival at the top's
-registers (5.008 ns slow, 2.126 ns fast), not from the ``clk`` pin. An input
+registers (5.105 ns slow, 2.166 ns fast), not from the ``clk`` pin. An input
 delay of 5.4 ns on ``det_data`` therefore means 5.4 ns after the clock edge
 reaches the block's registers. Balance the chip's tree so that the block's
 ``clk`` pin is reached that much ahead of the chip registers which face the
 block's ports, or time the ports with these figures as the block's clock
-latency. The same holds for ``hclk`` with 0.871 ns and 0.369 ns.
+latency. The same holds for ``hclk`` with 0.875 ns and 0.373 ns.
+
+Transition limits
+~~~~~~~~~~~~~~~~~
+
+Both levels are closed with every clock pin at most 0.4 ns of transition and
+every data pin at most 1.5 ns, in both modes and at every corner, as derived
+in the specification (Transition limits). The SRAM pins keep the tighter
+0.595 ns of their own views. The trees are sized to 0.3 ns at the slow
+corner, and ``make clock-slew`` reads every pin of both trees on the final
+layouts. In the run of release 1.0 the worst pins were at 0.314 ns in the
+partition (``clkbuf_1_1_1_gclk/A``, behind a ``sg13g2_buf_16``) and at
+0.225 ns in the top (``delaybuf_4_clk/A``), both at the slow corner. Drive ``clk`` and ``hclk`` with at most 0.4 ns of
+transition at the pin, and the inputs no slower than the ``sg13g2_buf_4``
+with which they were timed.
 
 Resets
 ------
@@ -595,6 +655,180 @@ partition bank (1,024 in a partition), 254 on each run list, 142 on ``u_uf``
 and 142 on ``u_blobs``. The macro arrays are on no scan chain. Test the SRAMs
 through the memory windows of the interface document (Memory windows), which
 reach every word of every SRAM.
+
+Hand-off views
+--------------
+
+Both levels are handed to chip integration as views written from their
+signed-off databases. You build them with ``make handoff``, which runs no
+flow stage. It stops with a message if a signed-off file is missing, if the
+sign-off run was made on another final database, or if sign-off's extracted
+wires differ from the flow's in anything but the date and the hierarchy
+divider. The views are build outputs in ``build/handoff/fbd_part`` and
+``build/handoff/fbd_top`` and are never committed.
+
+Folder contents
+~~~~~~~~~~~~~~~
+
+Each folder holds the same set of files, named after its level (``LEVEL``
+is ``fbd_part`` or ``fbd_top``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Final layout. The top's stream has the partition's own layout merged
+       in place of its abstract.
+   * - ``LEVEL.v``
+     - Logical netlist, without fill cells, as the final stage wrote it.
+   * - ``LEVEL.pg.v``
+     - Physical netlist for the chip's LVS, with every instance (fill,
+       antenna diodes, SRAMs and partitions included), ``VDD`` and ``VSS``
+       as ports and every supply pin connected.
+   * - ``LEVEL.lef``
+     - Abstract with the outline, the signal pins on their edges and
+       layers, ``VDD`` and ``VSS`` pins, one obstruction for each occupied
+       layer, and antenna figures on every signal pin.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Timing models from the routed layout and its extracted wires.
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - Extracted wires, exactly as sign-off exported them.
+   * - ``LEVEL_CORNER.func.sdc``, ``LEVEL_CORNER.shift.sdc``
+     - Constraints of each mode at each corner, as sign-off read them.
+   * - ``MANIFEST.csv``
+     - Every other file of the folder with the script and make stage that
+       made it, the file it came from, the commit and its sha256.
+
+The corners are those of sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Wire capacitance
+   * - ``slow``
+     - slow_1p08V_125C
+     - slow_1p08V_125C
+     - 1.12 times the kit's extraction
+   * - ``typ``
+     - typ_1p20V_25C
+     - typ_1p20V_25C
+     - the kit's extraction
+   * - ``fast``
+     - fast_1p32V_m40C
+     - fast_1p32V_m55C
+     - 0.88 times the kit's extraction
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The partition's abstract and its three Liberty files are copies of the views
+that the top was built and signed off with. The hand-off copy of the
+abstract adds the antenna figures, and the build's own copy stays unchanged.
+The physical netlist lists 80,755 instances.
+
+Top views
+~~~~~~~~~
+
+The top's abstract is written from its routed database. Its ``VDD`` and
+``VSS`` pins are the 60 TopMetal2 straps of each rail (10 um wide, from the
+south edge to the north edge), with their ends at both edges, where the
+chip grid lands on the five taps of each rail. The obstructions cover every
+layer from Metal1 to TopMetal2 over the extent of the top's shapes, pins
+included, so the chip routes nothing over the top.
+
+The top's Liberty files are written one OpenROAD session per corner, from
+the functional constraints without their driving cells, with ``scan_en``
+left free so that the shift paths are modelled too, and with a source
+latency of 0. The partitions are timed with their own views. The physical
+netlist lists 90,993 instances.
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+The figures are summed over the routed layout, from the kit's LEF figures
+of each cell pin on the port's net inside the level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Input gate area (um²)
+     - Input diode area (um²)
+     - Output diffusion area (um²)
+   * - ``fbd_part``
+     - 0.1092 to 2.4908 (187 inputs)
+     - 2.0154 on every input
+     - 1.4136 (``sg13g2_buf_4``, 67 outputs)
+   * - ``fbd_top``
+     - 0 to 2.9016 (245 inputs)
+     - on 100 inputs
+     - 0.7086 (151 outputs)
+
+An input carries ``ANTENNAGATEAREA``, the sum of the gate areas that its
+net reaches. It also carries ``ANTENNADIFFAREA`` where an antenna diode
+sits on its net, so that a chip-level check can count that diode. An output
+carries the ``ANTENNADIFFAREA`` of its driver. A top net that reaches a
+partition pin counts that pin's own figure, but no top port drives a
+partition pin directly, because every port has its own buffer. The three
+unread inputs (``cfg_haddr[0]``, ``cfg_haddr[1]`` and ``cfg_htrans[0]``)
+have a gate area of 0.
+
+Constraints
+~~~~~~~~~~~
+
+Sign-off times each corner in a session of its own, and its port delays
+count from the register nearest the mean clock arrival at that corner. The
+register differs between corners, so each corner has its own constraint
+file. Timed at the fast corner with the slow corner's file, the top's hold
+slack falls from +0.026 ns to -0.000 ns. Use the file of the corner that you
+time.
+
+Sign-off writes its constraints with loads in fF and no ``set_units``
+line. The hand-off files give the loads in pF, the kit's unit, and times in
+ns.
+
+Read-back
+~~~~~~~~~
+
+``make handoff`` reads every view back before it writes the manifest, and
+fails if one does not load or does not match:
+
+#. KLayout reads the GDS. The level's cell must span exactly the outline of
+   its abstract, every cell below it must have a layout (the kit's empty
+   SRAM bit cells aside), and the top must hold the merged partition.
+#. OpenROAD links the physical netlist against the kit's cells, the SRAM
+   abstracts and the partition's hand-off abstract. Each master must have
+   as many instances as in the signed-off database, and every supply pin
+   must be on ``VDD`` or ``VSS``.
+#. For each mode and corner, OpenROAD links the logical netlist, reads the
+   constraints and the wires and compares setup and hold slack with
+   sign-off's figures, within 2 ps. It then checks that every port is a LEF
+   pin and a Liberty pin of the same direction, and that the LEF and
+   Liberty have no other pins than the ports and the two supplies.
+
+The slack read back must equal sign-off's own within 2 ps at every corner.
+
+``make handoff-case`` runs the read-back on a copy of the partition's
+abstract without the pin ``run_valid`` and on a copy of its physical netlist
+without one antenna diode, and passes only if both fail for that reason.
+
+Limits of the views
+~~~~~~~~~~~~~~~~~~~
+
+Note the following when you integrate the views:
+
+* The Liberty files list ``VDD`` and ``VSS`` as plain input pins with no
+  capacitance, because OpenROAD writes its timing models without
+  ``pg_pin`` groups. Leave them unconnected in a logical netlist.
+* The hand-off was read back in OpenROAD and KLayout only. The chip's own
+  LVS and antenna check on these views have not been run.
 
 The partition inside the top
 ----------------------------

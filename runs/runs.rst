@@ -541,3 +541,193 @@ the last column.
      - 0
      - 90.2%
      - t16_top_rebuild
+   * - P19
+     - part
+     - global route, stopped on overflow (GRT-0116)
+     - -0.153
+     - -0.560
+     - +0.054
+     - 61
+     - -
+     - 53.8%
+     - p19_closure_rebuild
+   * - P20
+     - part
+     - routed and repaired
+     - -0.093
+     - -0.120
+     - +0.027
+     - 0
+     - 0
+     - 54.1%
+     - p19_closure_rebuild
+   * - S11
+     - part
+     - sign-off of P20, FAIL (slack, clocks)
+     - -0.093
+     - -
+     - +0.027
+     - 0
+     - 0
+     - 54.1%
+     - p19_closure_rebuild
+   * - P21
+     - part
+     - routed and repaired, trial folder
+     - +0.043
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 53.1%
+     - p19_closure_rebuild
+   * - S12
+     - part
+     - slack, clocks and electrical of P21, PASS
+     - +0.043
+     - -
+     - +0.029
+     - -
+     - -
+     - 53.1%
+     - p19_closure_rebuild
+   * - T24
+     - top
+     - routed on the P18 views, trial folder
+     - -0.043
+     - -0.043
+     - +0.004
+     - 0
+     - 0
+     - -
+     - p19_closure_rebuild
+   * - S13
+     - top
+     - slack, clocks and electrical of T24, FAIL (slack)
+     - -0.043
+     - -
+     - +0.022
+     - -
+     - -
+     - -
+     - p19_closure_rebuild
+   * - T25
+     - top
+     - routed on the P18 views, 0.15 ns setup margin
+     - -0.072
+     - -0.072
+     - +0.004
+     - 0
+     - 0
+     - -
+     - p19_closure_rebuild
+   * - S14
+     - top
+     - slack, clocks and electrical of T25, FAIL (slack)
+     - -0.072
+     - -
+     - +0.022
+     - -
+     - -
+     - -
+     - p19_closure_rebuild
+   * - T26
+     - top
+     - routed on the P18 views, 0.15 ns margin for wire buffers too
+     - +0.058
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - -
+     - p19_closure_rebuild
+   * - S15
+     - top
+     - slack, clocks and electrical of T26, PASS
+     - +0.058
+     - -
+     - +0.023
+     - -
+     - -
+     - -
+     - p19_closure_rebuild
+   * - P22
+     - part
+     - make signoff from an empty folder, as P21
+     - +0.043
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 53.1%
+     - p19_closure_rebuild
+   * - S16
+     - part
+     - sign-off of P22, PASS
+     - +0.043
+     - -
+     - +0.029
+     - 0
+     - 0
+     - 53.1%
+     - p19_closure_rebuild
+   * - T27
+     - top
+     - make signoff, routed and repaired
+     - +0.149
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 90.2%
+     - p19_closure_rebuild
+   * - S17
+     - top
+     - sign-off of T27, FAIL (antenna)
+     - +0.149
+     - -
+     - +0.041
+     - 0
+     - 0
+     - 90.2%
+     - p19_closure_rebuild
+   * - T28
+     - top
+     - antenna repair on T27, then final and GDS
+     - +0.002
+     - -
+     - +0.040
+     - 0
+     - 0
+     - 90.2%
+     - p19_closure_rebuild
+   * - S18
+     - part
+     - make signoff, sign-off of P22, PASS
+     - +0.043
+     - -
+     - +0.029
+     - 0
+     - 0
+     - 53.1%
+     - p19_closure_rebuild
+   * - S19
+     - top
+     - make signoff, sign-off of T28, PASS
+     - +0.002
+     - -
+     - +0.040
+     - 0
+     - 0
+     - 90.2%
+     - p19_closure_rebuild
+   * - T29
+     - top
+     - diodes at the input pins, trial folder on the P18 views
+     - -0.235
+     - -0.313
+     - +0.005
+     - 0
+     - 0
+     - -
+     - p19_closure_rebuild

@@ -14,7 +14,7 @@ arguments = parser.parse_args()
 # Commands that sign-off writes, none of which carries a capacitance except set_load
 KNOWN = {
     "current_design", "create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_case_analysis",
-    "set_timing_derate", "set_driving_cell", "set_load", "set_input_delay", "set_output_delay",
+    "set_timing_derate", "set_max_transition", "set_driving_cell", "set_load", "set_input_delay", "set_output_delay",
     "set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path", "set_clock_groups",
 }
 
