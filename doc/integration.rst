@@ -219,7 +219,7 @@ Routing layers
 
 The top routes its signals on Metal1 to TopMetal1, with Metal1 used only for
 pin access, and the partitions route on Metal2 to Metal5. TopMetal2 carries
-only the supply. The lengths below are from the sign-off runs S10 and S9, and
+only the supply. The lengths below are from the sign-off runs S19 and S18, and
 the partition's are for one copy.
 
 .. list-table::
@@ -232,32 +232,32 @@ the partition's are for one copy.
      - Supply
    * - Metal1
      - horizontal
-     - 6,426
+     - 7,039
      - 0
      - rails along the rows
    * - Metal2
      - vertical
-     - 339,818
-     - 315,905
+     - 344,929
+     - 299,652
      -
    * - Metal3
      - horizontal
-     - 989,892
-     - 413,033
+     - 998,165
+     - 401,654
      -
    * - Metal4
      - vertical
-     - 232,458
-     - 342,766
+     - 222,484
+     - 305,842
      - SRAM supply pins
    * - Metal5
      - horizontal
-     - 998,119
-     - 265,117
+     - 986,800
+     - 265,865
      - straps over every SRAM and bank
    * - TopMetal1
      - vertical
-     - 10,167
+     - 10,104
      - 0
      - straps in the spine and the partitions
    * - TopMetal2
@@ -277,7 +277,7 @@ layer, and on TopMetal2 its straps run from edge to edge at a pitch of
 such a gap would have to keep 5 um from the 10 um straps wherever it runs
 beside them for over 50 um (the kit's TM2.bR), and the block's extraction,
 timing and spacing check saw no such wire. ``make top-tm2-spacing`` passes on
-the layout of T23.
+the layout of T28.
 
 Supply
 ------
@@ -601,7 +601,7 @@ Every flop of both levels is a scan flop, and every clock gate opens on
 stitched by location after global placement. Each chain stays in one clock
 domain, so no chain needs a lockup latch, and a synchronizer's first stage is
 always followed by its own second stage, so no chain ends on it. The lengths
-were traced on the sign-off netlists of T23 and P18 by ``make scan-shift``,
+were traced on the sign-off netlists of the release (T28 and P22) by ``make scan-shift``,
 which also shifted a pattern through every chain.
 
 .. list-table::
