@@ -84,7 +84,7 @@ $(PART)/detail_route.hash: $(PART)/5_1_global_route.odb flow/fbd_part/detail_rou
 $(PART)/5_route.odb: $(PART)/detail_route.hash
 	$(call stage,flow/fbd_part/detail_route.tcl)
 
-$(PART)/antenna.hash: $(PART)/5_route.odb flow/fbd_part/antenna_eco.tcl $(COMMON) $(PART_SDC)
+$(PART)/antenna.hash: $(PART)/5_route.odb flow/fbd_part/antenna_eco.tcl flow/common/repair.tcl $(COMMON) $(PART_SDC)
 $(PART)/5_2_antenna.odb: $(PART)/antenna.hash
 	SOURCE=$(PART)/5_route.odb RESULT=$@ $(OPENROAD) flow/fbd_part/antenna_eco.tcl 2>&1 | tee $(PART)/logs/5_2_antenna.log
 
@@ -98,7 +98,7 @@ $(PART)/timing_1.hash: $(PART)/5_2_antenna.odb $(PART)/5_2_antenna_slow.spef flo
 $(PART)/5_3_timing.odb: $(PART)/timing_1.hash
 	SOURCE=$(PART)/5_2_antenna.odb RESULT=$@ $(OPENROAD) flow/fbd_part/timing_eco.tcl 2>&1 | tee $(PART)/logs/5_3_timing.log
 
-$(PART)/antenna_2.hash: $(PART)/5_3_timing.odb flow/fbd_part/antenna_eco.tcl $(COMMON) $(PART_SDC)
+$(PART)/antenna_2.hash: $(PART)/5_3_timing.odb flow/fbd_part/antenna_eco.tcl flow/common/repair.tcl $(COMMON) $(PART_SDC)
 $(PART)/5_4_antenna.odb: $(PART)/antenna_2.hash
 	SOURCE=$(PART)/5_3_timing.odb RESULT=$@ $(OPENROAD) flow/fbd_part/antenna_eco.tcl 2>&1 | tee $(PART)/logs/5_4_antenna.log
 
@@ -106,7 +106,7 @@ $(PART)/electrical.hash: $(PART)/5_4_antenna.odb $(PART)/5_4_antenna_slow.spef f
 $(PART)/5_5_electrical.odb: $(PART)/electrical.hash
 	$(call stage,flow/fbd_part/electrical_eco.tcl)
 
-$(PART)/antenna_3.hash: $(PART)/5_5_electrical.odb flow/fbd_part/antenna_eco.tcl $(COMMON) $(PART_SDC)
+$(PART)/antenna_3.hash: $(PART)/5_5_electrical.odb flow/fbd_part/antenna_eco.tcl flow/common/repair.tcl $(COMMON) $(PART_SDC)
 $(PART)/5_6_antenna.odb: $(PART)/antenna_3.hash
 	SOURCE=$(PART)/5_5_electrical.odb RESULT=$@ $(OPENROAD) flow/fbd_part/antenna_eco.tcl 2>&1 | tee $(PART)/logs/5_6_antenna.log
 

@@ -100,8 +100,8 @@ $(TOP)/eco_third.hash: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco_slow.spef $(ECO_INPUTS)
 $(TOP)/5_4_eco.odb: $(TOP)/eco_third.hash
 	ODB=$(TOP)/5_3_eco.odb OUT=$@ $(OPENROAD) flow/fbd_top/eco.tcl 2>&1 | tee $(TOP)/logs/5_4_eco.log
 
-# Antenna repair of the routed database until the router's check passes
-$(TOP)/antenna.hash: $(TOP)/5_4_eco.odb flow/fbd_top/antenna_eco.tcl $(TOP_VIEWS) $(TOP_SDC) $(PART_LIBS)
+# Antenna repair of the routed database, with diodes on the nets within 20% of the limit, until the router's check passes
+$(TOP)/antenna.hash: $(TOP)/5_4_eco.odb flow/fbd_top/antenna_eco.tcl flow/common/repair.tcl $(TOP_VIEWS) $(TOP_SDC) $(PART_LIBS)
 $(TOP)/5_5_antenna.odb: $(TOP)/antenna.hash
 	$(call stage,flow/fbd_top/antenna_eco.tcl)
 

@@ -261,3 +261,62 @@ proc share_tie_cells {master_name fanout bin_size} {
     }
     puts "$master_name: [expr {$before - $removed}] of $before tie cells kept"
 }
+
+# Count the antenna diodes on a net
+proc diode_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} { incr count }
+    }
+    return $count
+}
+
+# Repair antennas on a routed database, in at most three rounds
+# Each round gives diodes to the nets over the limit or within the ratio margin in percent of it, reroutes
+# only the nets that gained one, and checks again. With a margin, the first round runs even when the check
+# passes: a net rerouted by the stage before has had no margin round since, and two such nets behind the
+# top's last repair round read 196.5 and 199.3 by the router's count and 201.2 and 200.1 under the kit's
+# stricter antenna deck. The rounds stop once the check passes and a round adds no diode.
+proc repair_antenna_rounds {report_stem margin} {
+    set block [ord::get_db_block]
+    # The check runs first in the session, because later in a routing session it returned 0 beside a
+    # reported violation.
+    set violations [check_antennas -report_file ${report_stem}_before.rpt]
+    puts "$violations net(s) break the antenna rule"
+    set round 0
+    set added [expr {$margin > 0}]
+    while {($violations > 0 || $added > 0) && $round < 3} {
+        incr round
+        set before {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] eq "SIGNAL"} { dict set before [$net getName] [diode_count $net] }
+        }
+
+        # Lift the fill, add diodes and lay the fill again
+        remove_fillers
+        global_route -start_incremental
+        repair_antennas -ratio_margin $margin
+        detailed_placement
+        check_placement -verbose
+
+        # Reroute every net that gained a diode
+        set added 0
+        foreach net [$block getNets] {
+            if {![dict exists $before [$net getName]]} continue
+            if {[diode_count $net] > [dict get $before [$net getName]]} {
+                puts "rerouting [$net getName]"
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                incr added
+            }
+        }
+        puts "round $round: $added net(s) gained a diode and are rerouted"
+        global_route -end_incremental
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        detailed_route -output_drc ${report_stem}_drc.rpt -verbose 1
+
+        set violations [check_antennas -report_file ${report_stem}_round$round.rpt]
+        puts "round $round: $violations net(s) break the antenna rule"
+    }
+    return $violations
+}

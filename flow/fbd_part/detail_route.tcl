@@ -17,6 +17,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-route_detailed build/fbd_part/reports "the partition"
+# Route in detail, with diodes on nets within 20% of the antenna limit, as at global route
+route_detailed build/fbd_part/reports "the partition" 20
 
 write_stage build/fbd_part/5_route.odb

@@ -43,7 +43,11 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-route_and_repair build/fbd_part/reports
+# Route and repair, with diodes on nets within 20% of the antenna limit
+# Routed with no margin, two gates inside the partition read 221.4 and 223.6 against 200 under the kit's
+# stricter antenna deck, which counts only diodes joined on or below the charged layer, while this tool's own
+# count stayed under 200. The top routes with the same margin.
+route_and_repair build/fbd_part/reports 20
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

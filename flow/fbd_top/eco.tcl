@@ -130,10 +130,10 @@ puts "$shortened hold delay cells shortened"
 # route of a few thousand changed nets did not end in 20 minutes. The margin covers the next reroute, which
 # cost the blob table's memory enable 0.07 ns after a round that had left it at +0.03 ns.
 set setup_margin 0.15
-set failing [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
+set tight_paths [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
     -slack_max $setup_margin]
 set slow_drivers {}
-foreach path $failing {
+foreach path $tight_paths {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 0.6} {
