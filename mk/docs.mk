@@ -34,3 +34,19 @@ clock-insertion:
 tap-currents:
 	@mkdir -p $(NOTES_DIR)
 	python3 scripts/tap_currents.py --signoff build/signoff/fbd_top --scale 1.25 | tee $(NOTES_DIR)/tap_currents.txt
+
+# Clock latency inside the routed partition at each corner, for the integration notes
+# Each corner runs in a session of its own on the netlist and wires that the partition's sign-off exported.
+.PHONY: part-latency
+part-latency:
+	@mkdir -p $(NOTES_DIR)
+	@for corner in slow typ fast; do \
+	    kit_corner=$$(case $$corner in slow) echo slow_1p08V_125C;; typ) echo typ_1p20V_25C;; fast) echo fast_1p32V_m40C;; esac); \
+	    CORNER=$$corner PART_NETLIST=$(PART_FINAL_NETLIST) PART_SPEF=$(subst CORNER,$$kit_corner,$(PART_CORNER_SPEF)) \
+	        sta -no_init -no_splash -exit scripts/part_latency.tcl > $(NOTES_DIR)/part_latency_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for corner in slow typ fast; do \
+	    grep -q "^latency: done" $(NOTES_DIR)/part_latency_$$corner.log || { echo "part-latency: $$corner FAILED"; status=1; }; \
+	    grep "^latency $$corner" $(NOTES_DIR)/part_latency_$$corner.log; \
+	done; exit $$status

@@ -53,7 +53,39 @@ proc set_routing_model {design} {
     set_routing_layers -signal Metal2-$top -clock Metal2-$top
 }
 
+# Antenna margin
+# The kit's antenna rules are cumulative area ratios on the metals (200) and partial ratios on the cuts.
+# repair_antennas -ratio_margin scales only partial and side ratios, so on this kit it gave no margin: the
+# partition's global route with -ratio_margin 20 found the same 88 violations and inserted the same 110
+# diodes as with none. A margin in percent is set instead by scaling every partial and cumulative ratio of
+# the technology's rules for check_antennas and repair_antennas, and 0 puts the kit's ratios back.
+namespace eval antenna {
+    variable kit_ratios {}
+}
+
+proc set_antenna_margin {margin} {
+    set scale [expr {1.0 - $margin / 100.0}]
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {![$layer hasDefaultAntennaRule]} continue
+        set rule [$layer getDefaultAntennaRule]
+        set name [$layer getName]
+        if {![dict exists $antenna::kit_ratios $name]} {
+            dict set antenna::kit_ratios $name [list [$rule getPAR] [$rule getCAR]]
+        }
+        lassign [dict get $antenna::kit_ratios $name] par car
+        $rule setPAR [expr {$par * $scale}]
+        $rule setCAR [expr {$car * $scale}]
+    }
+    if {$margin != 0} {
+        puts "antenna ratios held to [expr {100 - $margin}]% of the kit's"
+    }
+}
+
+# Write the stage's database, always with the kit's antenna ratios
 proc write_stage {path} {
+    if {[dict size $antenna::kit_ratios]} {
+        set_antenna_margin 0
+    }
     puts "writing $path"
     write_db $path
 }

@@ -23,8 +23,8 @@ proc remove_buffer_chains {} {
 
 # Route globally, then repair on the global routes
 # Slew and load come first, then setup and hold at both corners, then antenna diodes, and each repair
-# ends with an incremental route of the nets that it changed. A ratio margin in percent gives diodes to
-# nets that come near the antenna limit too.
+# ends with an incremental route of the nets that it changed. A margin in percent gives diodes to nets that
+# come near the antenna limit too.
 proc route_and_repair {reports {antenna_margin 0}} {
     file mkdir $reports
     pin_access
@@ -52,10 +52,12 @@ proc route_and_repair {reports {antenna_margin 0}} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
 
-    # Add diodes where a wire breaks the antenna rule
-    repair_antennas -iterations 5 -ratio_margin $antenna_margin
+    # Add diodes where a wire breaks or, given a margin, comes near the antenna rule
+    set_antenna_margin $antenna_margin
+    repair_antennas -iterations 5
     check_placement -verbose
     check_antennas -report_file $reports/grt_antennas.rpt
+    set_antenna_margin 0
 
     estimate_parasitics -global_routing
     puts "== after repair"
@@ -70,7 +72,7 @@ proc route_and_repair {reports {antenna_margin 0}} {
 }
 
 # Route in detail, with one more antenna repair where the routed wires still break the rule or, given a
-# ratio margin in percent, come near it
+# margin in percent, come near it
 # The diodes need free sites, so the fill is lifted around them and laid again before the reroute.
 proc route_detailed {reports level {antenna_margin 0}} {
     global fill_cells
@@ -78,21 +80,21 @@ proc route_detailed {reports level {antenna_margin 0}} {
     detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 5
 
     # Add diodes where the routed wires break or near the antenna rule
+    set_antenna_margin $antenna_margin
     set violations [check_antennas -report_file $reports/drt_antennas.rpt]
-    if {$violations || $antenna_margin > 0} {
+    if {$violations} {
         set diodes [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]]
         remove_fillers
-        repair_antennas -ratio_margin $antenna_margin
+        repair_antennas
         detailed_placement
         filler_placement $fill_cells
         global_connect
         set added [expr {[llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]] - $diodes}]
         puts "$added diode(s) added after detailed routing"
-        if {$violations || $added > 0} {
-            detailed_route -output_drc $drc_report -verbose 1
-            check_antennas -report_file $reports/drt_antennas.rpt
-        }
+        detailed_route -output_drc $drc_report -verbose 1
+        check_antennas -report_file $reports/drt_antennas.rpt
     }
+    set_antenna_margin 0
 
     if {![design_is_routed]} {
         error "$level has unrouted nets"
@@ -272,20 +274,19 @@ proc diode_count {net} {
 }
 
 # Repair antennas on a routed database, in at most three rounds
-# Each round gives diodes to the nets over the limit or within the ratio margin in percent of it, reroutes
-# only the nets that gained one, and checks again. With a margin, the first round runs even when the check
-# passes: a net rerouted by the stage before has had no margin round since, and two such nets behind the
-# top's last repair round read 196.5 and 199.3 by the router's count and 201.2 and 200.1 under the kit's
-# stricter antenna deck. The rounds stop once the check passes and a round adds no diode.
+# Each round gives diodes to the nets over the limit or within the margin in percent of it, reroutes only the
+# nets that gained one, and checks again. A net rerouted by the stage before has had no antenna repair since,
+# and two such nets behind the top's last repair round read 196.5 and 199.3 by the router's count and 201.2
+# and 200.1 under the kit's stricter antenna deck. Returns the nets that break the kit's own rule.
 proc repair_antenna_rounds {report_stem margin} {
     set block [ord::get_db_block]
+    set_antenna_margin $margin
     # The check runs first in the session, because later in a routing session it returned 0 beside a
     # reported violation.
     set violations [check_antennas -report_file ${report_stem}_before.rpt]
-    puts "$violations net(s) break the antenna rule"
+    puts "$violations net(s) break the antenna rule or its margin"
     set round 0
-    set added [expr {$margin > 0}]
-    while {($violations > 0 || $added > 0) && $round < 3} {
+    while {$violations > 0 && $round < 3} {
         incr round
         set before {}
         foreach net [$block getNets] {
@@ -295,7 +296,7 @@ proc repair_antenna_rounds {report_stem margin} {
         # Lift the fill, add diodes and lay the fill again
         remove_fillers
         global_route -start_incremental
-        repair_antennas -ratio_margin $margin
+        repair_antennas
         detailed_placement
         check_placement -verbose
 
@@ -316,7 +317,10 @@ proc repair_antenna_rounds {report_stem margin} {
         detailed_route -output_drc ${report_stem}_drc.rpt -verbose 1
 
         set violations [check_antennas -report_file ${report_stem}_round$round.rpt]
-        puts "round $round: $violations net(s) break the antenna rule"
+        puts "round $round: $violations net(s) break the antenna rule or its margin"
     }
+    set_antenna_margin 0
+    set violations [check_antennas -report_file ${report_stem}_after.rpt]
+    puts "$violations net(s) break the antenna rule"
     return $violations
 }

@@ -55,7 +55,9 @@ note_layout
 # Lift the fill and add diodes on the nets over or within 20% of the antenna limit
 # The margin is the one of the routing stages, where it is explained.
 remove_fillers
-repair_antennas -ratio_margin 20
+set_antenna_margin 20
+repair_antennas
+set_antenna_margin 0
 global_route -start_incremental
 
 # Repair slew, load and fanout, and the clock tree's slew
