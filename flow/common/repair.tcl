@@ -324,3 +324,35 @@ proc repair_antenna_rounds {report_stem margin} {
     puts "$violations net(s) break the antenna rule"
     return $violations
 }
+
+# Buffer long wires behind slow drivers on the given paths
+# The kit has one drive strength of most complex gates (nand3, a22oi, xnor2), and setup repair neither sizes
+# nor splits a net with one load, so a long wire behind such a gate keeps a slow edge, which also lengthens
+# the setup time of a register that it ends on. Each output pin on the paths whose slew exceeds the limit
+# gets a buffer beside its cell, which then drives the wire. Returns the number of buffers.
+proc buffer_slow_drivers {paths slew_limit buffer_cell prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set slow_drivers {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $slew_limit} {
+                dict set slow_drivers [get_full_name $pin] 1
+            }
+        }
+    }
+    set count 0
+    set index 0
+    foreach pin_name [dict keys $slow_drivers] {
+        set pin [get_pins $pin_name]
+        set net [get_nets -of_objects $pin]
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        while {[$block findInst ${prefix}_buffer_[incr index]] ne "NULL"} {}
+        insert_buffer -buffer_cell $buffer_cell -net $net \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_$index
+        incr count
+    }
+    return $count
+}

@@ -125,10 +125,12 @@ repair_drivers $drivers
 # three quarters of the clock transition limit.
 size_clock_buffers [expr {0.75 * $clock_transition_limit}]
 
-# Repair setup with a margin
+# Repair setup with a margin, buffering slow drivers on the paths under it first, as the timing stage does
 # The read-data registers at the bank pins drive the lane's difference across the channel. Once
 # mean_word[3] alone was sized and its nets rerouted, mean_word[2] missed by 0.055 ns through the same
 # gates, so the gates are sized too and the margin covers the reroute.
+puts "[buffer_slow_drivers [find_timing_paths -path_delay max -slack_max 0.08 -group_path_count 20 \
+    -endpoint_path_count 1] 0.4 sg13g2_buf_8 slow_wire] slow drivers buffered"
 repair_setup 0.08
 
 # Legalize the changed cells and reroute their nets
@@ -156,6 +158,8 @@ if {[llength $drivers] || [worst_slack -max] < 0.08} {
     remove_fillers
     global_route -start_incremental
     repair_drivers $drivers
+    puts "[buffer_slow_drivers [find_timing_paths -path_delay max -slack_max 0.08 -group_path_count 20 \
+        -endpoint_path_count 1] 0.4 sg13g2_buf_8 slow_wire] slow drivers buffered"
     repair_setup 0.08
     legalize_and_reroute build/fbd_part/reports/5_5_electrical_round2_drc.rpt -allow_congestion
 }

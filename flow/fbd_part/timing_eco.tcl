@@ -49,6 +49,15 @@ puts "[expr {[llength $diodes] / 2}] diodes lifted"
 # and only the nets of new and resized cells are rerouted below. The setup margin covers the reroutes of
 # the antenna and electrical stages that follow, which cost lane paths up to 0.1 ns after a margin of 0.03 ns.
 repair_design -slew_margin 10 -cap_margin 10
+
+# Buffer long wires behind slow drivers on the 500 worst paths under the setup margin
+# Sign-off run S20 failed by 0.050 ns on the lane's k_high_q[1] path, which ends in a sg13g2_xnor2_1 driving
+# 34 fF at 0.47 ns of slew into the register (0.45 ns of gate delay and 0.47 ns of setup time) and starts on
+# a register driving 155 fF at 0.51 ns. The limit of 0.4 ns takes both.
+set tight_paths [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max 0.15]
+puts "[buffer_slow_drivers $tight_paths 0.4 sg13g2_buf_8 slow_wire] slow drivers buffered"
+
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 200 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_dont_use {sg13g2_dlygate*}

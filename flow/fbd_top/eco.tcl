@@ -134,24 +134,7 @@ puts "$shortened hold delay cells shortened"
 set setup_margin 0.15
 set tight_paths [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
     -slack_max $setup_margin]
-set slow_drivers {}
-foreach path $tight_paths {
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 0.6} {
-            dict set slow_drivers [get_full_name $pin] 1
-        }
-    }
-}
-set wire_buffers 0
-foreach pin_name [dict keys $slow_drivers] {
-    set pin [get_pins $pin_name]
-    set net [get_nets -of_objects $pin]
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    incr wire_buffers
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name long_wire_buffer_$wire_buffers -net_name long_wire_$wire_buffers
-}
+set wire_buffers [buffer_slow_drivers $tight_paths 0.6 sg13g2_buf_8 long_wire]
 puts "$wire_buffers long wires buffered"
 
 # Repair setup at the slow corner
