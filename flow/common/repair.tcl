@@ -273,12 +273,77 @@ proc diode_count {net} {
     return $count
 }
 
+# Cumulative antenna ratio at one pin of a net, the worst over the metal layers, by the router's count
+proc pin_antenna_ratio {net_name pin_name report} {
+    check_antennas -net $net_name -verbose -report_file $report
+    set handle [open $report]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set worst 0.0
+    set at_pin 0
+    set ratio 0.0
+    foreach line $lines {
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+            set at_pin [expr {$pin eq $pin_name}]
+        } elseif {$at_pin && [regexp {Cumulative area ratio:\s+([\d.]+)} $line -> ratio]} {
+        } elseif {$at_pin && [regexp {Required ratio:\s+([\d.]+) \(Cumulative area\)} $line -> required]
+                  && $required > 0} {
+            set worst [expr {max($worst, $ratio)}]
+        }
+    }
+    return $worst
+}
+
+# Put a diode beside each SRAM input pin whose net comes within the limit of the antenna rule
+# The router counts only the wires of the net up to an SRAM pin, while the gate inside the SRAM is joined to
+# the pin by the SRAM's own Metal2, which the kit's deck counts too: on the SRAM gates that the stricter deck
+# marked, its ratio exceeded the router's by 72.8 (512x32 banks) and 82.8 (256x16). A diode beside the pin is
+# joined on the lowest metals and protects the gate under either count. Each diode is named after its pin, so
+# that a later call passes over a guarded pin. Returns the nets that gained a diode.
+proc guard_sram_inputs {limit report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set guarded {}
+    set pins 0
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+            set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+            set diode_name sram_diode_[string map {/ _ . _ [ _ ] _} $pin_name]
+            if {[$block findInst $diode_name] ne "NULL"} continue
+            incr pins
+            set net [$iterm getNet]
+            set ratio [pin_antenna_ratio [$net getName] $pin_name $report]
+            if {$ratio <= $limit} continue
+            # The diode goes in the row beside the SRAM edge that carries the pin
+            set box [$iterm getBBox]
+            set sram_box [$inst getBBox]
+            if {[$box yMin] - [$sram_box yMin] < [$sram_box yMax] - [$box yMax]} {
+                set y [expr {[$sram_box yMin] - round(4.0 * $dbu)}]
+            } else {
+                set y [expr {[$sram_box yMax] + round(0.5 * $dbu)}]
+            }
+            set diode [odb::dbInst_create $block $diode_master $diode_name]
+            $diode setLocation [$box xMin] $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            puts [format "diode beside %s (%s, ratio %.1f)" $pin_name [$net getName] $ratio]
+            lappend guarded [$net getName]
+        }
+    }
+    puts "[llength $guarded] of $pins unguarded SRAM input pins over a ratio of $limit"
+    return $guarded
+}
+
 # Repair antennas on a routed database, in at most three rounds
-# Each round gives diodes to the nets over the limit or within the margin in percent of it, reroutes only the
-# nets that gained one, and checks again. A net rerouted by the stage before has had no antenna repair since,
-# and two such nets behind the top's last repair round read 196.5 and 199.3 by the router's count and 201.2
-# and 200.1 under the kit's stricter antenna deck. Returns the nets that break the kit's own rule.
-proc repair_antenna_rounds {report_stem margin} {
+# Each round gives diodes to the nets over the limit or within the margin in percent of it, and to the SRAM
+# input pins over the given ratio, reroutes only the nets that gained one, and checks again. A net rerouted by
+# the stage before has had no antenna repair since, and two such nets behind the top's last repair round read
+# 196.5 and 199.3 by the router's count and 201.2 and 200.1 under the kit's stricter antenna deck. Returns the
+# nets that break the kit's own rule.
+proc repair_antenna_rounds {report_stem margin sram_limit} {
     set block [ord::get_db_block]
     set_antenna_margin $margin
     # The check runs first in the session, because later in a routing session it returned 0 beside a
@@ -286,8 +351,7 @@ proc repair_antenna_rounds {report_stem margin} {
     set violations [check_antennas -report_file ${report_stem}_before.rpt]
     puts "$violations net(s) break the antenna rule or its margin"
     set round 0
-    while {$violations > 0 && $round < 3} {
-        incr round
+    while {$round < 3} {
         set before {}
         foreach net [$block getNets] {
             if {[$net getSigType] eq "SIGNAL"} { dict set before [$net getName] [diode_count $net] }
@@ -296,7 +360,15 @@ proc repair_antenna_rounds {report_stem margin} {
         # Lift the fill, add diodes and lay the fill again
         remove_fillers
         global_route -start_incremental
-        repair_antennas
+        set guarded [guard_sram_inputs $sram_limit ${report_stem}_net.rpt]
+        if {!$violations && ![llength $guarded]} {
+            global_route -end_incremental
+            filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+            global_connect
+            break
+        }
+        incr round
+        if {$violations} { repair_antennas }
         detailed_placement
         check_placement -verbose
 

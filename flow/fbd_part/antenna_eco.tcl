@@ -16,9 +16,11 @@ set_routing_model fbd_part
 set_dont_use $dont_use_cells
 
 # Find the nets that break or come within 20% of the antenna rule, and repair them
-# The margin is the one of the routing stages, where it is explained.
+# The margin is the one of the routing stages, where it is explained. SRAM input pins whose ratio by the
+# router's count exceeds 75 get a diode beside them, because the SRAM's own wiring adds up to 82.8 under the
+# kit's deck (see guard_sram_inputs).
 set report_stem build/fbd_part/reports/[file rootname [file tail $result_odb]]
-repair_antenna_rounds $report_stem 20
+repair_antenna_rounds $report_stem 20 75
 
 if {![design_is_routed]} {
     error "the partition has unrouted nets"

@@ -52,11 +52,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 note_layout
 
-# Lift the fill and add diodes on the nets over or within 20% of the antenna limit
-# The margin is the one of the routing stages, where it is explained.
+# Lift the fill and add diodes on the nets over or within 20% of the antenna limit, and beside the SRAM input
+# pins over a ratio of 75
+# The margin is the one of the routing stages, where it is explained, and the SRAM pins' limit is explained
+# at guard_sram_inputs. Guarded here, an SRAM pin's diode comes ahead of the round's timing repair.
 remove_fillers
 set_antenna_margin 20
 repair_antennas
+guard_sram_inputs 75 build/fbd_top/reports/${stem}_net.rpt
 set_antenna_margin 0
 global_route -start_incremental
 
