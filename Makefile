@@ -102,7 +102,7 @@ $(PART)/antenna_2.hash: $(PART)/5_3_timing.odb flow/fbd_part/antenna_eco.tcl flo
 $(PART)/5_4_antenna.odb: $(PART)/antenna_2.hash
 	SOURCE=$(PART)/5_3_timing.odb RESULT=$@ $(OPENROAD) flow/fbd_part/antenna_eco.tcl 2>&1 | tee $(PART)/logs/5_4_antenna.log
 
-$(PART)/electrical.hash: $(PART)/5_4_antenna.odb $(PART)/5_4_antenna_slow.spef flow/fbd_part/electrical_eco.tcl flow/common/repair.tcl flow/common/extract.tcl $(COMMON) $(PART_SDC)
+$(PART)/electrical.hash: $(PART)/5_4_antenna.odb $(PART)/5_4_antenna_slow.spef flow/fbd_part/electrical_eco.tcl flow/common/repair.tcl flow/common/drivers.tcl flow/common/extract.tcl $(COMMON) $(PART_SDC)
 $(PART)/5_5_electrical.odb: $(PART)/electrical.hash
 	$(call stage,flow/fbd_part/electrical_eco.tcl)
 

@@ -2,6 +2,7 @@
 
 source flow/fbd_top/views.tcl
 source flow/common/repair.tcl
+source flow/common/drivers.tcl
 
 # The stage runs in rounds, each on the layout and extracted wires of the round before.
 set odb $::env(ODB)
@@ -66,6 +67,11 @@ global_route -start_incremental
 # Repair slew, load and fanout, and the clock tree's slew
 repair_design -slew_margin 10 -cap_margin 10
 size_clock_buffers [expr {0.75 * $clock_transition_limit}]
+
+# Size up or buffer each driver that repair left over a limit
+# Two buffer chains of ctl_var_min kept 1.95 ns of slew at a partition pin through all three rounds of a
+# rebuild, each time reported repaired by repair_design.
+repair_drivers [drivers_over_limit]
 
 # Buffer SRAM outputs over their load limit beside the pin
 # Repair before routing put the first buffer of some read-data nets up to 260 um from the SRAM, and the

@@ -1,0 +1,53 @@
+# Driver repair on routed wires
+
+# Gather the drivers of every net over its slew or load limit
+# Repair on these wires reported them repaired and changed nothing, so each driver is named here.
+proc drivers_over_limit {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set violations [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $violations "\n"] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            dict set drivers [get_full_name $driver] 1
+        }
+    }
+    puts "[dict size $drivers] drivers over a slew or load limit"
+    return [dict keys $drivers]
+}
+
+# Size each driver up one step, or buffer its net where the kit has no stronger cell
+# sg13g2_o21ai_1 and the other single-strength gates get a sg13g2_buf_8 beside their output.
+proc repair_drivers {drivers} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    foreach driver $drivers {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
+        set master [[$inst getMaster] getName]
+        set stronger ""
+        if {[regexp {^(.*)_(\d+)$} $master -> stem strength]} {
+            foreach step {2 4 8 16} {
+                if {$step > $strength && [$db findMaster ${stem}_$step] ne "NULL" && $stronger eq ""} {
+                    set stronger ${stem}_$step
+                }
+            }
+        }
+        if {$stronger ne ""} {
+            puts "sizing [$inst getName] from $master to $stronger"
+            replace_cell [get_cells -of_objects [get_pins $driver]] $stronger
+            continue
+        }
+        set net [get_nets -of_objects [get_pins $driver]]
+        lassign [$inst getLocation] x y
+        puts "buffering [get_full_name $net] beside [$inst getName] ($master)"
+        while {[$block findInst slew_buffer_[incr index]] ne "NULL"} {}
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name slew_buffer_$index \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
