@@ -20,9 +20,9 @@ proc drivers_over_limit {} {
     return [dict keys $drivers]
 }
 
-# Size each driver up one step, or buffer its net where the kit has no stronger cell
+# Size each driver up the given number of steps, or buffer its net where the kit has no stronger cell
 # sg13g2_o21ai_1 and the other single-strength gates get a sg13g2_buf_8 beside their output.
-proc repair_drivers {drivers} {
+proc repair_drivers {drivers {steps 1}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDbUnitsPerMicron]
@@ -30,14 +30,15 @@ proc repair_drivers {drivers} {
     foreach driver $drivers {
         set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
         set master [[$inst getMaster] getName]
-        set stronger ""
+        set stronger_masters {}
         if {[regexp {^(.*)_(\d+)$} $master -> stem strength]} {
             foreach step {2 4 8 16} {
-                if {$step > $strength && [$db findMaster ${stem}_$step] ne "NULL" && $stronger eq ""} {
-                    set stronger ${stem}_$step
+                if {$step > $strength && [$db findMaster ${stem}_$step] ne "NULL"} {
+                    lappend stronger_masters ${stem}_$step
                 }
             }
         }
+        set stronger [lindex $stronger_masters [expr {min($steps, [llength $stronger_masters]) - 1}]]
         if {$stronger ne ""} {
             puts "sizing [$inst getName] from $master to $stronger"
             replace_cell [get_cells -of_objects [get_pins $driver]] $stronger

@@ -38,6 +38,7 @@ foreach corner {slow fast} {
     report_checks -path_delay min -scenes $corner -format slack_only -digits 3
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set drivers [drivers_over_limit]
 
 # Find the nets over the antenna ratio
 # The check runs first in this session, because later in a routing session it returned 0 beside a reported
@@ -68,10 +69,11 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 size_clock_buffers [expr {0.75 * $clock_transition_limit}]
 
-# Size up or buffer each driver that repair left over a limit
+# Size up or buffer each driver found over a limit on the extracted wires, two steps at a time
 # Two buffer chains of ctl_var_min kept 1.95 ns of slew at a partition pin through all three rounds of a
-# rebuild, each time reported repaired by repair_design.
-repair_drivers [drivers_over_limit]
+# rebuild, each time reported repaired by repair_design, after which the check no longer lists them. One
+# step (sg13g2_buf_4 to sg13g2_buf_8) left 1.60 ns against the limit of 1.5 ns.
+repair_drivers $drivers 2
 
 # Buffer SRAM outputs over their load limit beside the pin
 # Repair before routing put the first buffer of some read-data nets up to 260 um from the SRAM, and the
