@@ -531,9 +531,9 @@ fail. CI runs that case.
 Results on the routed levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from the ``make signoff`` run of release 1.0 (commit
-c3ef34b), on the views that its sign-off runs exported, S18 for the
-partition and S19 for the top (``layout/final.v``, ``parasitics/*.spef`` and
+These figures come from the ``make signoff`` run of the rebuilt layout (flow
+scripts of commit c1fbf07), on the views that its sign-off runs exported, S23
+for the partition and S24 for the top (``layout/final.v``, ``parasitics/*.spef`` and
 ``report.json`` of each level), and on its final databases.
 
 .. list-table::
@@ -553,15 +553,15 @@ partition and S19 for the top (``layout/final.v``, ``parasitics/*.spef`` and
      - Traced length
      - Pass
    * - Flat timing, ``func``, slow
-     - Setup +0.002 ns, hold +0.067 ns
+     - Setup +0.082 ns, hold +0.094 ns
      - 0
      - Pass
    * - Flat timing, ``func``, fast
-     - Setup +1.743 ns, hold +0.014 ns
+     - Setup +1.760 ns, hold +0.011 ns
      - 0
      - Pass
    * - Flat timing, ``shift``, slow and fast
-     - Setup +1.823 ns and +5.989 ns, hold +0.067 ns and +0.014 ns
+     - Setup +0.873 ns and +5.524 ns, hold +0.094 ns and +0.011 ns
      - 0
      - Pass
    * - Power, standard cells, slow corner
@@ -570,23 +570,23 @@ partition and S19 for the top (``layout/final.v``, ``parasitics/*.spef`` and
      - 40%, 15%
      - Pass
    * - Power against the sign-off runs, typical corner
-     - Whole run 180.87 mW against 181.21 mW (-0.2%), ``u_part0`` 42.13 mW
-       against 42.24 mW (-0.3%)
+     - Whole run 180.93 mW against 181.27 mW (-0.2%), ``u_part0`` 42.16 mW
+       against 42.28 mW (-0.3%)
      - 10%
      - Pass
    * - Summed IR drop
-     - Partition 0.131% and top 0.496% at sign-off's power, 0.202% and
-       0.766% at full load (1.543 times), 0.968% together at full load and
-       1.210% at 1.25 times
+     - Partition 0.123% and top 0.498% at sign-off's power, 0.189% and
+       0.769% at full load (1.543 times), 0.958% together at full load and
+       1.197% at 1.25 times
      - 2% at 1.25 times
      - Pass
    * - Routed utilization
-     - 53.09% of the partition's core
+     - 53.20% of the partition's core
      - 53%, within one point
      - Pass
    * - Clock-tree transition, every pin, both modes, three corners
-     - Worst 0.314 ns in the partition (``clkbuf_1_1_1_gclk/A``) and
-       0.225 ns in the top (``delaybuf_4_clk/A``), both at the slow corner
+     - Worst 0.302 ns in the partition (``clkbuf_1_1_1_gclk/A``) and
+       0.233 ns in the top (``clkbuf_regs_1_clk/A``), both at the slow corner
      - 0.4 ns
      - Pass
    * - TopMetal2 spacing
@@ -594,12 +594,12 @@ partition and S19 for the top (``layout/final.v``, ``parasitics/*.spef`` and
      - 5 um
      - Pass
 
-Setup binds at both analyses on the same path of the top, from
-``u_label.uf_q[2]`` to the union-find table's SRAM (+0.002 ns flat and at
-sign-off). The worst flat hold, +0.014 ns at the fast corner, is the
-ingress path into ``u_part2/u_lane1/pixel_s2[13]``, which crosses the
-partition's edge and which the sign-off runs judge through the port budgets
-of each level.
+Setup binds at both analyses on the same path inside the partition, from
+``u_lane0/k_high_q[1]`` through its fanout chain (+0.082 ns flat and at
+sign-off). The worst flat hold, +0.011 ns at the fast corner, is the top's
+ingress register ``u_ingress.g_lane[3].learn_copy``, where the flat session
+counts the input delays from another register than sign-off does (see
+below), and the top's sign-off reads +0.043 ns.
 
 On the earlier views of S5 and S7, flat timing read the hold from
 ``det_data[35]`` to ``u_ingress.g_lane[1].lane_data[3]`` at +0.010 ns against
@@ -663,8 +663,8 @@ Power results
 ~~~~~~~~~~~~~
 
 Every figure below comes from the ``make power-figures`` run of the
-release 1.0 ``make signoff`` (commit c3ef34b), on the views that its sign-off
-runs S18 (partition) and S19 (top) exported: ``final.v`` and the SPEF of the
+``make signoff`` of the rebuilt layout (commit c1fbf07), on the views that
+its sign-off runs S23 (partition) and S24 (top) exported: ``final.v`` and the SPEF of the
 corner for each level. The activity of each load is the
 testbench run named in the last column, simulated on both netlists. The
 standard-cell ratios at the slow corner are the judged figures.
@@ -681,51 +681,51 @@ standard-cell ratios at the slow corner are the judged figures.
      - Run
    * - Slow
      - Full
-     - 223.63
-     - 109.57
+     - 223.71
+     - 109.65
      -
      -
-     - Release power run on the S18 and S19 views, ``+test=workload``,
+     - Power run on the S23 and S24 views, ``+test=workload``,
        40 lines every 528 cycles
    * - Slow
      - Partial
-     - 62.05 (estimate), 35.61 from ``sta``
-     - 33.51
+     - 62.04 (estimate), 35.60 from ``sta``
+     - 33.50
      - 27.7% (estimate)
      - 30.6% (limit 40%), pass
-     - Release power run on the S18 and S19 views, ``+test=partial``,
+     - Power run on the S23 and S24 views, ``+test=partial``,
        12 lines every 2,112 cycles
    * - Slow
      - Idle
-     - 7.98
-     - 7.94
-     - 3.6%
+     - 7.93
+     - 7.90
+     - 3.5%
      - 7.2% (limit 15%), pass
-     - Release power run on the S18 and S19 views, ``+test=idle``,
+     - Power run on the S23 and S24 views, ``+test=idle``,
        1,107 cycles without a line
    * - Typical
      - Full
-     - 273.13
-     - 133.96
+     - 273.23
+     - 134.06
      -
      -
-     - Release power run on the S18 and S19 views, ``+test=workload``,
+     - Power run on the S23 and S24 views, ``+test=workload``,
        as at slow
    * - Typical
      - Partial
-     - 75.76 (estimate), 43.49 from ``sta``
-     - 40.96
+     - 75.74 (estimate), 43.47 from ``sta``
+     - 40.94
      - 27.7% (estimate)
-     - 30.6%, not judged
-     - Release power run on the S18 and S19 views, ``+test=partial``,
+     - 30.5%, not judged
+     - Power run on the S23 and S24 views, ``+test=partial``,
        as at slow
    * - Typical
      - Idle
-     - 9.77
-     - 9.76
-     - 3.6%
-     - 7.3%, not judged
-     - Release power run on the S18 and S19 views, ``+test=idle``, as at
+     - 9.70
+     - 9.69
+     - 3.5%
+     - 7.2%, not judged
+     - Power run on the S23 and S24 views, ``+test=idle``, as at
        slow
 
 At full load the SRAMs draw 114.06 mW at slow and 139.17 mW at typical. At
@@ -736,10 +736,10 @@ idle they draw only leakage, 0.034 mW at slow.
 The ratios hardly move between the corners, because the lower supply scales
 the switching energy of every cell by about the same factor, and leakage,
 although nearly five times higher at 125 C, stays at 0.14 mW over the chip. At
-idle, 7.23 of the 7.98 mW at slow is clock power, nearly all in the top,
+idle, most of the 7.93 mW at slow is clock power, nearly all in the top,
 whose tree runs on the free clock.
 
-The whole workload run agrees with sign-off's own power runs of S19 and S18,
+The whole workload run agrees with sign-off's own power runs of S24 and S23,
 which both read ``typ_1p20V_25C``.
 
 .. list-table::
@@ -753,26 +753,26 @@ which both read ``typ_1p20V_25C``.
      - Result
    * - Whole design, whole run
      - Typical
-     - 180.87 mW
-     - 181.21 mW (S19)
+     - 180.93 mW
+     - 181.27 mW (S24)
      - -0.2%
      - Pass (limit 10%)
    * - Whole design, whole run
      - Slow
-     - 148.11 mW
-     - 181.21 mW (S19)
+     - 148.16 mW
+     - 181.27 mW (S24)
      - -18.3%
      - Not judged, other corner
    * - ``u_part0``, whole run
      - Typical
-     - 42.13 mW
-     - 42.24 mW (S18)
+     - 42.16 mW
+     - 42.28 mW (S23)
      - -0.3%
      - Pass (limit 10%)
    * - ``u_part0``, whole run
      - Slow
-     - 34.52 mW
-     - 42.24 mW (S18)
+     - 34.55 mW
+     - 42.28 mW (S23)
      - -18.3%
      - Not judged, other corner
 
@@ -781,7 +781,7 @@ so this agreement confirms the views and the activity but not the SRAMs'
 share.
 Note also that sign-off's figure is the average over the whole workload
 run, with its learn line and the tail after the last line, and not the
-full-load figure. The full-load window draws 273.13 mW at typical, 1.51
+full-load figure. The full-load window draws 273.23 mW at typical, 1.51
 times as much, which the summed IR drop takes into account.
 
 Limits of the routed-level checks
@@ -814,4 +814,5 @@ runs ``utilization``, ``utilization-case``, ``clock-slew``,
 ``gated-flops``, ``probe`` and ``signoff-own``. It goes on past a failure,
 prints each verdict, and exits non-zero unless both levels end in SIGNOFF
 PASS and every own check passes. From an empty build folder it took 2 h
-33 min in the release run at 8 threads, and it runs outside CI.
+33 min for the first release build and 2 h 48 min for the rebuilt layout
+(each in two invocations) at 8 threads, and it runs outside CI.

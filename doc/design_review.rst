@@ -165,17 +165,22 @@ named by their ``+test`` argument.
        the kit's rule.
      - Sign-off DRC, TopMetal2 spacing and IR-drop checks on the rebuilt top
    * - L2
-     - Seven spine gates are charged by long Metal3 and Metal4 wires before
-       any diode is joined. The kit's deck, counting only diodes joined on
-       or below the charged layer, read them at 200.3 to 213.8 against 200,
-       while sign-off and the router read them under 200.
+     - Gates are charged by long wires before any diode is joined. The kit's
+       deck, counting only diodes joined on or below the charged layer, read
+       11 gates of the first release build (S19) at 200.1 to 273.6 against
+       200, while sign-off and the router read them under 200. The router's margin
+       option had no effect on the kit's cumulative rules, nets rerouted by
+       the last repair round had no antenna round after it, and the router
+       does not count the SRAMs' own Metal2 from a pin to its gate.
      - Medium
-     - Top nets within 20% of the antenna limit get a diode beside each
-       gate, at global route, after detailed routing and in each routed
-       repair round.
-     - Sign-off antenna check, and the stricter deck run once on the rebuilt
-       top, which still marks 11 gates (200.1 to 273.6), so the case stays
-       open
+     - Both levels repair with the kit's antenna ratios held to 80%, in every
+       routing stage and after every routed repair, and each SRAM input pin
+       whose ratio by the router's count exceeds 75 gets a diode beside the
+       SRAM.
+     - Sign-off antenna check, and the stricter deck run on the rebuilt
+       partition and top. It marks one gate, inside a partition bank at
+       223.0, whose pin diode was legalized 42 um from the pin, so the case
+       stays open
    * - L3
      - The constraints set no transition limit, so clock and data pins are
        held only to the 2.5 ns edge of the cell tables, about 30% of the

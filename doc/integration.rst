@@ -12,12 +12,9 @@ slave. The behaviour is given in the specification (*Bianca-FBD
 specification*) and every port and register in the interface document
 (*Bianca-FBD interface*).
 
-The pin map, the taps, the static drop, the clock insertion and the
-transition figures come from the release build (layouts T28 and P22, sign-off
-runs S19 and S18). Figures that name T23, P18, S10 or S9 come from the
-layout signed off before it, which has the same floorplan, pins and grid,
-and have not yet been measured again on the release build. The runs are
-listed in *Bianca-FBD runs*.
+Every figure in these notes comes from the rebuilt layout (T32 with P26,
+sign-off runs S24 and S23, flow scripts of commit c1fbf07) unless it names
+another run. The runs are listed in *Bianca-FBD runs*.
 
 Outline and orientation
 -----------------------
@@ -199,17 +196,19 @@ constraints, counted from the mean clock arrival at the top's registers (see
 Clocks).
 
 Each input pin's net reaches gates inside the block, and each output is
-driven by a buffer. The top's own nets are routed with a diode on every net
-that comes within 20% of the kit's cumulative antenna limit of 200 by the
-router's count, and sign-off's antenna check passes. A stricter copy of the
-kit's deck, which counts only a diode joined on or below the charged layer,
-still marks 11 gates of the release between 200.1 and 273.6, inside an SRAM,
-inside the partitions and behind one input pin (run record of the closure). The hand-off abstract gives the gate area
+driven by a buffer. Both levels are routed with the kit's antenna ratios held
+to 80%, so every net that comes within 20% of the cumulative limit of 200 by
+the router's count has a diode, and every SRAM input pin over a ratio of 75
+by that count has a diode beside the SRAM. Sign-off's antenna check passes.
+A stricter copy of the kit's deck, which counts only a diode joined on or
+below the charged layer, marks one gate of the release layout at 223.0,
+inside the bank ``u_bank_e0_var`` of each partition, and no gate of the top
+(run record of the antenna margin). The hand-off abstract gives the gate area
 that each input reaches and the diffusion area behind each output (see
 Hand-off views), so that the chip's router and antenna check can judge the
 wires that it adds to the block's pins.
 
-The tables below are written from the final database of T28 by
+The tables below are written from the final database of T32 by
 ``scripts/pin_map.tcl`` (``make pin-map``).
 
 .. include:: pin_map.rst
@@ -219,7 +218,7 @@ Routing layers
 
 The top routes its signals on Metal1 to TopMetal1, with Metal1 used only for
 pin access, and the partitions route on Metal2 to Metal5. TopMetal2 carries
-only the supply. The lengths below are from the sign-off runs S19 and S18, and
+only the supply. The lengths below are from the sign-off runs S24 and S23, and
 the partition's are for one copy.
 
 .. list-table::
@@ -232,32 +231,32 @@ the partition's are for one copy.
      - Supply
    * - Metal1
      - horizontal
-     - 7,039
+     - 6,118
      - 0
      - rails along the rows
    * - Metal2
      - vertical
-     - 344,929
-     - 299,652
+     - 351,083
+     - 307,624
      -
    * - Metal3
      - horizontal
-     - 998,165
-     - 401,654
+     - 1,016,004
+     - 415,067
      -
    * - Metal4
      - vertical
-     - 222,484
-     - 305,842
+     - 232,258
+     - 297,250
      - SRAM supply pins
    * - Metal5
      - horizontal
-     - 986,800
-     - 265,865
+     - 980,611
+     - 251,722
      - straps over every SRAM and bank
    * - TopMetal1
      - vertical
-     - 10,104
+     - 11,804
      - 0
      - straps in the spine and the partitions
    * - TopMetal2
@@ -277,7 +276,7 @@ layer, and on TopMetal2 its straps run from edge to edge at a pitch of
 such a gap would have to keep 5 um from the 10 um straps wherever it runs
 beside them for over 50 um (the kit's TM2.bR), and the block's extraction,
 timing and spacing check saw no such wire. ``make top-tm2-spacing`` passes on
-the layout of T28.
+the layout of T32.
 
 Supply
 ------
@@ -305,116 +304,73 @@ straps above.
 
    * - Rail
      - Edge
-     - Strips, y (um)
-   * - ``VSS``
-     - south, outer
-     - 8.28 to 25.78 and 30.78 to 48.28
-   * - ``VDD``
-     - south, inner
-     - 53.28 to 70.78 and 75.78 to 93.28
-   * - ``VSS``
-     - north, inner
-     - 2,042.42 to 2,059.92 and 2,064.92 to 2,082.42
-   * - ``VDD``
-     - north, outer
-     - 2,087.42 to 2,104.92 and 2,109.92 to 2,127.42
-
-The strips run from x = 20 um to 20 um short of the east edge.
-
-Taps
-~~~~
-
-Land the chip's grid on the straps at five taps a rail, three on the north
-edge and two on the south edge. The sign-off configuration lists these taps
-as the only sources of its static drop analysis and takes each as a
-10 x 10 um square at the end of its strap. Each tap is on the strap nearest
-to its mark at 1/6, 1/2 and 5/6 of the width (north) and at 1/4 and 3/4 of
-the width (south). More taps only lower the drop. Taps elsewhere, or fewer,
-need a new analysis with the sources changed in the sign-off configuration.
-
-The currents are those of each tap in the sign-off drop analysis of S19,
-where the block draws 181.21 mW (the average of the whole workload run at
-the typical corner, each partition counted with the 42.24 mW of its own run
-S18), which is 151.0 mA a rail. They are read from the current in every grid
-resistor that the analysis exported, by ``scripts/tap_currents.py`` (``make
-tap-currents``), which also checks that the five taps of each rail carry the
-rail's whole current. The full-load window of the workload draws 1.510 times
-the whole run's power (the project's power figures of the same build, 273.13
-against 180.87 mW at typical), and static currents scale with power, so the
-last column is the analysed current times 1.25 times 1.510.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Edge
      - x (um)
      - y (um)
-     - S19 analysis (mA)
+     - S24 analysis (mA)
      - 1.25 times full load (mA)
    * - VDD
      - north
      - 783.32
      - 2,134.70
-     - 35.30
-     - 66.63
+     - 35.35
+     - 66.72
    * - VDD
      - north
      - 2,295.32
      - 2,134.70
-     - 38.28
-     - 72.25
+     - 38.27
+     - 72.23
    * - VDD
      - north
      - 3,807.32
      - 2,134.70
-     - 35.16
-     - 66.36
+     - 35.13
+     - 66.31
    * - VDD
      - south
      - 1,161.32
      - 1.00
-     - 22.13
-     - 41.77
+     - 22.18
+     - 41.86
    * - VDD
      - south
      - 3,429.32
      - 1.00
-     - 20.14
-     - 38.01
+     - 20.12
+     - 37.98
    * - VSS
      - north
      - 745.52
      - 2,134.70
-     - 25.52
-     - 48.17
+     - 25.56
+     - 48.24
    * - VSS
      - north
      - 2,333.12
      - 2,134.70
-     - 30.57
-     - 57.70
+     - 30.56
+     - 57.68
    * - VSS
      - north
      - 3,845.12
      - 2,134.70
-     - 24.95
-     - 47.09
+     - 24.92
+     - 47.04
    * - VSS
      - south
      - 1,123.52
      - 1.00
-     - 37.10
-     - 70.03
+     - 37.18
+     - 70.18
    * - VSS
      - south
      - 3,467.12
      - 1.00
-     - 32.87
-     - 62.04
+     - 32.84
+     - 61.99
 
-At 1.25 times full load each rail carries 285.0 mA, and no tap more than
-72.3 mA. Size the chip's straps to the taps for these currents.
+At 1.25 times full load each rail carries 285.1 mA, and no tap more than
+72.2 mA. Size the chip's straps to the taps for these currents.
 
 Static drop
 ~~~~~~~~~~~
@@ -436,21 +392,21 @@ and the whole design's) before it adds the levels.
      - Limit
      - Run
    * - Partition, sign-off's power
-     - 0.131%
+     - 0.123%
      - 0.6%
-     - S18
+     - S23
    * - Top with the partitions' power, sign-off's power
-     - 0.496%
+     - 0.498%
      - 1.0%
-     - S19
+     - S24
    * - Both levels added, full load
-     - 0.968%
+     - 0.958%
      -
-     - ``make ir-sum`` on S18 and S19
+     - ``make ir-sum`` on S23 and S24
    * - Both levels added, 1.25 times full load
-     - 1.210%
+     - 1.197%
      - 2%
-     - ``make ir-sum`` on S18 and S19
+     - ``make ir-sum`` on S23 and S24
 
 Clocks
 ------
@@ -484,10 +440,10 @@ Insertion delay
 
 The table gives the clock arrival after the clock pin at the registers of
 both levels, timed flat in the functional mode with the wires that sign-off
-extracted (S19 for the top, S18 for each partition). An arrival is the mean of
+extracted (S24 for the top, S23 for each partition). An arrival is the mean of
 the early and late arrival of a register's rising edge, as sign-off takes it.
 ``scripts/clock_insertion.tcl`` (``make clock-insertion``) measured them, one
-session a corner, on the release build.
+session a corner, on the rebuilt layout.
 
 .. list-table::
    :header-rows: 1
@@ -498,52 +454,52 @@ session a corner, on the release build.
      - Fast, mean (range) (ns)
    * - ``clk``, top registers
      - 2,718
-     - 5.105 (4.604 to 5.497)
-     - 2.166 (1.992 to 2.370)
+     - 5.087 (4.600 to 5.537)
+     - 2.156 (1.970 to 2.304)
    * - ``clk``, merge queues ``u_mq0`` to ``u_mq3``
      - 4 x 134
-     - 4.874 to 5.095
-     - 2.101 to 2.208
+     - 4.846 to 5.070
+     - 2.086 to 2.195
    * - ``clk``, top SRAMs
      - 7
-     - 5.204 (4.997 to 5.339)
-     - 2.210 (2.125 to 2.263)
+     - 5.201 (4.980 to 5.301)
+     - 2.209 (2.120 to 2.248)
    * - ``clk``, partition pins (root clock gates)
      - 4
-     - 2.437 to 2.773
-     - 1.026 to 1.183
+     - 2.329 to 2.661
+     - 0.979 to 1.137
    * - ``clk``, partition flops
      - 4 x 2,056
-     - 4.783 to 5.124 (4.586 to 5.564)
-     - 2.070 to 2.228 (1.979 to 2.455)
+     - 4.681 to 5.016 (4.484 to 5.506)
+     - 2.026 to 2.184 (1.933 to 2.421)
    * - ``clk``, partition banks
      - 4 x 8
-     - 4.796 to 5.138 (4.565 to 5.372)
-     - 2.079 to 2.237 (1.958 to 2.358)
+     - 4.676 to 5.011 (4.452 to 5.240)
+     - 2.025 to 2.183 (1.908 to 2.301)
    * - ``hclk``, registers
      - 106
-     - 0.875 (0.817 to 0.894)
-     - 0.373 (0.348 to 0.384)
+     - 0.877 (0.813 to 0.904)
+     - 0.370 (0.343 to 0.382)
 
 For groups of several instances the mean is given as the range of their
-means. Over every register on ``clk`` the arrival lies between 4.565 and
-5.564 ns at the slow corner and between 1.958 and 2.455 ns at the fast one.
+means. Over every register on ``clk`` the arrival lies between 4.452 and
+5.537 ns at the slow corner and between 1.908 and 2.421 ns at the fast one.
 
 The long insertion on ``clk`` is that of the partitions' gated trees. The
 top's tree splits the root of ``clk`` into one tree for the partition pins and
 the top's clock gates and one for the ungated registers, and delays the
-second and the gated branches with delay buffers (219 in the release) until
+second and the gated branches with delay buffers (221 in the rebuilt layout) until
 their mean arrival matches the partition pins plus the partition's mean
 insertion. Leaf buffers take at most 8 sinks and trunk buffers stand at most
 100 um apart.
 
 Every port budget of the block counts from the mean arrival at the top's
-registers (5.105 ns slow, 2.166 ns fast), not from the ``clk`` pin. An input
+registers (5.087 ns slow, 2.156 ns fast), not from the ``clk`` pin. An input
 delay of 5.4 ns on ``det_data`` therefore means 5.4 ns after the clock edge
 reaches the block's registers. Balance the chip's tree so that the block's
 ``clk`` pin is reached that much ahead of the chip registers which face the
 block's ports, or time the ports with these figures as the block's clock
-latency. The same holds for ``hclk`` with 0.875 ns and 0.373 ns.
+latency. The same holds for ``hclk`` with 0.877 ns and 0.370 ns.
 
 Transition limits
 ~~~~~~~~~~~~~~~~~
@@ -553,9 +509,9 @@ every data pin at most 1.5 ns, in both modes and at every corner, as derived
 in the specification (Transition limits). The SRAM pins keep the tighter
 0.595 ns of their own views. The trees are sized to 0.3 ns at the slow
 corner, and ``make clock-slew`` reads every pin of both trees on the final
-layouts. In the run of release 1.0 the worst pins were at 0.314 ns in the
-partition (``clkbuf_1_1_1_gclk/A``, behind a ``sg13g2_buf_16``) and at
-0.225 ns in the top (``delaybuf_4_clk/A``), both at the slow corner. Drive ``clk`` and ``hclk`` with at most 0.4 ns of
+layouts. In the run of the rebuilt layout the worst pins were at 0.302 ns in
+the partition (``clkbuf_1_1_1_gclk/A``, behind a ``sg13g2_buf_16``) and at
+0.233 ns in the top (``clkbuf_regs_1_clk/A``), both at the slow corner. Drive ``clk`` and ``hclk`` with at most 0.4 ns of
 transition at the pin, and the inputs no slower than the ``sg13g2_buf_4``
 with which they were timed.
 
@@ -601,7 +557,7 @@ Every flop of both levels is a scan flop, and every clock gate opens on
 stitched by location after global placement. Each chain stays in one clock
 domain, so no chain needs a lockup latch, and a synchronizer's first stage is
 always followed by its own second stage, so no chain ends on it. The lengths
-were traced on the sign-off netlists of the release (T28 and P22) by ``make scan-shift``,
+were traced on the sign-off netlists of the rebuilt layout (T32 and P26) by ``make scan-shift``,
 which also shifted a pattern through every chain.
 
 .. list-table::
@@ -950,7 +906,7 @@ to east the groups are:
 The root clock gate ``u_gate`` is fixed two rows above the ``clk`` pin, and
 ``clk`` goes straight to it. Every signal input drives a ``sg13g2_buf_4``
 beside its pin and every output leaves through one, so that the top sees one
-small load or one known drive at each pin. On 68 inputs, whose minimum input
+small load or one known drive at each pin. On 77 inputs, whose minimum input
 delay is 0, hold repair has put a ``sg13g2_dlygate4sd3_1`` between the pin
 and its buffer. A ``sg13g2_antennanp`` diode sits beside each input pin,
 because the abstract carries no antenna figures.
@@ -1035,8 +991,9 @@ limit of 8 also binds clock nets, and trunk buffers stand at most 100 um
 apart.
 
 The table gives the latency from the ``clk`` pin on the routed partition of
-P17, whose database P18 rebuilt byte for byte, with the wires extracted as
-sign-off extracts them. The means equal the clock arrivals that S9 reports.
+the release (P26), with the wires extracted by its sign-off run S21, as
+``scripts/part_latency.tcl`` (``make part-latency``) measures it, one session
+a corner.
 
 .. list-table::
    :header-rows: 1
@@ -1047,28 +1004,28 @@ sign-off extracts them. The means equal the clock arrivals that S9 reports.
      - Bank clock pins (ns)
      - Registers on port paths (ns)
    * - slow
-     - 2.37
-     - 2.17 to 2.78
-     - 2.16 to 2.57
-     - 2.18 to 2.77
+     - 2.36
+     - 2.16 to 2.85
+     - 2.13 to 2.58
+     - 2.26 to 2.62
    * - typical
-     - 1.53
-     - 1.39 to 1.81
-     - 1.38 to 1.66
-     - 1.40 to 1.80
+     - 1.52
+     - 1.39 to 1.84
+     - 1.36 to 1.68
+     - 1.45 to 1.70
    * - fast
-     - 1.06
-     - 0.96 to 1.27
-     - 0.95 to 1.16
-     - 0.97 to 1.26
+     - 1.05
+     - 0.96 to 1.29
+     - 0.93 to 1.17
+     - 1.00 to 1.19
 
-The registers on port paths are the 404 that a port reaches or that drive a
+The registers on port paths are the 405 that a port reaches or that drive a
 port, the reset and scan ports included. At the slow corner the latest lies
-0.40 ns after the mean, within the 0.5 ns that sign-off allows a block with
+0.26 ns after the mean, within the 0.5 ns that sign-off allows a block with
 macros.
 
-The partition's Liberty views give the ``clk`` pin a clock tree path of 2.12
-to 2.74 ns at the slow corner (1.36 to 1.79 ns typical, 0.94 to 1.26 ns
+The partition's Liberty views give the ``clk`` pin a clock tree path of 2.10
+to 2.82 ns at the slow corner (1.34 to 1.83 ns typical, 0.92 to 1.28 ns
 fast), which is not the mean at the flops. The top's clock tree stage
 therefore writes copies of the views in ``build/fbd_top/cts_views`` that
 state the mean, and balances the top's registers, above all the merge queues

@@ -6,13 +6,16 @@ Release 1.0
 
 Release 1.0 hands over ``fbd_top``, the foreign-body detection block, with
 its four copies of the hardened partition ``fbd_part``, in IHP SG13G2 at
-120 MHz. Both levels are signed off: ``make signoff`` rebuilt them from an
-empty build folder with the scripts of commit c3ef34b and ended in
-``signoff: PASS`` after 2 h 33 min of wall time in two invocations (the run record gives both). The sign-off command gave SIGNOFF PASS
-to the partition (run S18) and to the top (run S19), and every check of the
-project's own passed on the same build. The runs are described in the run
-record "Closure from an empty build folder" and listed in *Bianca-FBD
-runs*.
+120 MHz. It is not yet marked. Its candidate is the rebuilt layout of runs
+S23 (partition) and S24 (top), built by ``make signoff`` from an empty build
+folder at commit bf5ec92 and continued at commit c1fbf07, which kept every
+stage whose inputs had not changed (2 h 48 min of wall time in two
+invocations). The sign-off command gave SIGNOFF PASS to both levels, and
+every check of the project's own passed on the same build. The runs are
+described in the run record "Antenna margin and the release rebuild" and
+listed in *Bianca-FBD runs*. The release is marked once the antenna gate
+listed below is fixed and ``make signoff`` has run from an empty build
+folder at one commit.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
@@ -25,21 +28,21 @@ What is signed off
      - Run
    * - Partition, every check of the sign-off command
      - SIGNOFF PASS, 29 checks
-     - S18
+     - S23
    * - Top, every check of the sign-off command
      - SIGNOFF PASS, 30 checks
-     - S19
+     - S24
    * - Setup and hold, partition
-     - +0.043 ns slow, +0.029 ns fast
-     - S18
+     - +0.082 ns slow, +0.043 ns fast
+     - S23
    * - Setup and hold, top
-     - +0.002 ns slow, +0.040 ns fast
-     - S19
+     - +0.251 ns slow, +0.043 ns fast
+     - S24
    * - Scan shift, flat timing, power figures, summed IR drop, routed
        utilization, clock-tree transition, TopMetal2 spacing, gated flops,
        run latency and SRAM enables
      - every check passes
-     - ``make signoff`` of the release
+     - ``make signoff`` of S23 and S24
 
 The RTL is unchanged since its freeze at commit afee9e5.
 
@@ -67,36 +70,37 @@ Power
      - Standard cells against full load, slow
      - Whole design, typical (mW)
    * - Full
-     - 223.63
-     - 109.57
+     - 223.71
+     - 109.65
      -
-     - 273.13
+     - 273.23
    * - Partial
-     - 62.05 (estimate)
-     - 33.51
+     - 62.04 (estimate)
+     - 33.50
      - 30.6% (limit 40%)
-     - 75.76 (estimate)
+     - 75.74 (estimate)
    * - Idle
-     - 7.98
-     - 7.94
+     - 7.93
+     - 7.90
      - 7.2% (limit 15%)
-     - 9.77
+     - 9.70
 
-The figures come from the release's ``make power-figures`` run on the
-netlists and wires of S18 and S19, with the activity of the testbench runs
-``+test=workload``, ``+test=partial`` and ``+test=idle``. The partial-load
-whole-design figures are estimates, because they take the SRAMs' energy per
-clock edge from full load. Sign-off's own power run reads 181.21 mW for the
-whole workload run at typical, and the project's run of the same workload
-180.87 mW (-0.2%).
+The figures come from the ``make power-figures`` run of the same build on
+the netlists and wires of S23 and S24, with the activity of the testbench
+runs ``+test=workload``, ``+test=partial`` and ``+test=idle``. The
+partial-load whole-design figures are estimates, because they take the
+SRAMs' energy per clock edge from full load. Sign-off's own power run reads
+181.27 mW for the whole workload run at typical, and the project's run of
+the same workload 180.93 mW (-0.2%).
 
 What is open
 ~~~~~~~~~~~~
 
-- A stricter copy of the kit's antenna deck marks 11 gates between 200.1
-  and 273.6 against 200 (sign-off's antenna check passes). The release is
-  rebuilt once they are fixed.
-- The top's setup margin is +0.002 ns, because its antenna repair stage
-  runs after the last timing repair.
+- A stricter copy of the kit's antenna deck marks one gate at 223.0
+  against 200, inside the bank ``u_bank_e0_var`` of each partition, whose
+  guard diode was legalized 42 um from its pin (sign-off's antenna check
+  passes). Every gate of the top is under 200.
+- The candidate was built in two invocations of ``make signoff``. A run
+  from an empty build folder at one commit is owed.
 - The hand-off views were read back in OpenROAD and KLayout, and no
   chip-level LVS or antenna check has been run with them.

@@ -553,11 +553,18 @@ the TopMetal2 straps. The kit requires a slit in TopMetal1 wider than 30 um
 width, two strips of 17.5 um with a 5 um gap, and both strips join every
 strap above them.
 
-A top net whose cumulative antenna ratio comes within 20% of the kit's limit
-of 200 gets a diode beside each gate that it drives. The kit's antenna deck,
-counting only a diode that is joined on or below the charged layer, read
-seven gates in the spine at 200.3 to 213.8 where the router's own count was
-196.7 to 199.6, and a diode beside the gate is joined on the lowest metal.
+Both levels route with an antenna margin of 20%: the repair sessions hold
+every ratio of the kit's antenna rules to 80% of its value, so a net whose
+cumulative ratio comes within 20% of the limit of 200 gets a diode beside
+each gate that it drives. The router's own margin option scales only partial
+ratios, and the kit's rules on the metals are cumulative, so the margin is
+set on the rules themselves. An SRAM input pin whose ratio by the router's
+count exceeds 75 also gets a diode in the row beside the SRAM, because the
+kit's deck adds the SRAM's own Metal2 from the pin to its gate (up to 82.8 of
+ratio), which the router does not count. The kit's deck, counting only a
+diode that is joined on or below the charged layer, read gates at up to
+273.6 on the layout routed before these rules; a diode beside the gate is
+joined on the lowest metal.
 
 Sizes
 -----

@@ -731,3 +731,123 @@ the last column.
      - 0
      - -
      - p19_closure_rebuild
+   * - P23
+     - part
+     - make signoff with -ratio_margin 20, stopped at its sign-off
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - p23_antenna_margin
+   * - P24
+     - part
+     - make signoff, antenna rules held to 80%
+     - -0.050
+     - -
+     - +0.036
+     - 0
+     - 0
+     - 53.1%
+     - p23_antenna_margin
+   * - S20
+     - part
+     - sign-off of P24, FAIL (slack)
+     - -0.050
+     - -
+     - +0.036
+     - 0
+     - 0
+     - 53.1%
+     - p23_antenna_margin
+   * - T30
+     - top
+     - repair rounds on the P24 views, stopped in its second round
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - p23_antenna_margin
+   * - P25
+     - part
+     - make signoff in a second checkout, stopped at its antenna stage
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - p23_antenna_margin
+   * - P26
+     - part
+     - make signoff from an empty folder, SRAM pins guarded
+     - +0.082
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 53.2%
+     - p23_antenna_margin
+   * - S21
+     - part
+     - make signoff, sign-off of P26, PASS
+     - +0.082
+     - -
+     - +0.043
+     - 0
+     - 0
+     - 53.2%
+     - p23_antenna_margin
+   * - T31
+     - top
+     - make signoff, routed and repaired on the P26 views
+     - +0.023
+     - -
+     - +0.041
+     - 0
+     - 0
+     - 90.3%
+     - p23_antenna_margin
+   * - S22
+     - top
+     - sign-off of T31, FAIL (electrical)
+     - +0.023
+     - -
+     - +0.041
+     - 0
+     - 0
+     - 90.3%
+     - p23_antenna_margin
+   * - S23
+     - part
+     - make signoff at c1fbf07, sign-off of P26 again, PASS
+     - +0.082
+     - -
+     - +0.043
+     - 0
+     - 0
+     - 53.2%
+     - p23_antenna_margin
+   * - T32
+     - top
+     - repair rounds of T31 again at c1fbf07, then final and GDS
+     - +0.251
+     - -
+     - +0.043
+     - 0
+     - 0
+     - 90.3%
+     - p23_antenna_margin
+   * - S24
+     - top
+     - make signoff, sign-off of T32, PASS
+     - +0.251
+     - -
+     - +0.043
+     - 0
+     - 0
+     - 90.3%
+     - p23_antenna_margin
