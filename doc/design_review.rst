@@ -179,7 +179,7 @@ named by their ``+test`` argument.
        SRAM.
      - Sign-off antenna check, and the stricter deck run on the rebuilt
        partition and top. It marks one gate, inside a partition bank at
-       223.0, whose pin diode was legalized 42 um from the pin, so the case
+       223.0, whose pin diode was legalized about 40 um from the pin, so the case
        stays open
    * - L3
      - The constraints set no transition limit, so clock and data pins are

@@ -98,7 +98,7 @@ What is open
 
 - A stricter copy of the kit's antenna deck marks one gate at 223.0
   against 200, inside the bank ``u_bank_e0_var`` of each partition, whose
-  guard diode was legalized 42 um from its pin (sign-off's antenna check
+  guard diode was legalized about 40 um from its pin (sign-off's antenna check
   passes). Every gate of the top is under 200.
 - The candidate was built in two invocations of ``make signoff``. A run
   from an empty build folder at one commit is owed.

@@ -190,9 +190,9 @@ level. It is a probe, not a check of the project:
 
 Every gate of the top is now under 200, the SRAM gates of the spine
 included. The one gate left is on a bank pin that has its guard diode, but
-the rows below the bank were full, so legalization placed the diode 42 um
-from the pin, and the router joined it above the Metal3 that charges the
-gate (Metal3 150.3 and Metal2 71.8 of ratio, no diode). A guard diode
+the rows start 10.08 um from the bank (its halo) and were full below the
+pin, so legalization placed the diode about 40 um from the pin, and the
+router joined it above the Metal3 that charges the gate (Metal3 150.3 and Metal2 71.8 of ratio, no diode). A guard diode
 protects the gate only where the router joins it on or below the charged
 layer, which a site beside the pin makes likely and nothing in the flow
 enforces.
@@ -253,9 +253,9 @@ What is still open
 ------------------
 
 - One gate inside each partition's bank ``u_bank_e0_var`` stands at 223.0
-  under the stricter deck. Rows kept free beside the banks' pin edges, or a
-  diode placed on a reserved site next to each guarded pin, would let the
-  router join it on Metal2. This reruns both levels.
+  under the stricter deck. Sites reserved for the guard diodes in the first
+  row beside each bank's pin edge, before placement, would let the router
+  join each on Metal2. This reruns both levels.
 - The release build came from two invocations of ``make signoff``. A run
   from an empty build folder at one commit, with ``make handoff`` after it,
   is owed.

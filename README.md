@@ -82,8 +82,9 @@ databases, without rerunning a flow stage, into `build/handoff/fbd_part` and
 figures on every signal pin, Liberty at the slow, typical and fast corners,
 SPEF at each corner, SDC by mode and corner, and a manifest with the checksum
 of every file. It reads every view back and fails if one does not load or
-does not match. It ran on the candidate after S24 and read every view back. The release notes are `doc/release.rst`, and the integration
-notes (`doc/integration.rst`) describe the views. The release is marked once
+does not match. It ran on the candidate after S24 and read every view back.
+The release notes are `doc/release.rst`, and the integration notes
+(`doc/integration.rst`) describe the views. The release is marked once
 the last antenna gate is fixed and `make signoff` has run from an empty
 build folder at one commit.
 
@@ -99,11 +100,12 @@ changed since.
 - The stricter copy of the kit's antenna deck (a probe, not a project
   check) marks one gate of the rebuilt layout at 223.0 against 200, inside
   the bank `u_bank_e0_var` of each partition on `A_ADDR[5]`, over the 220
-  that may stand. Its pin has the guard diode, but legalization placed the
-  diode 42 um from the pin in the packed rows below the bank, and the router
-  joined it above the Metal3 that charges the gate. No gate of the top is
-  marked. Rows kept free beside the banks' pin edges would let each guard
-  diode join on Metal2. Sign-off's antenna check passes.
+  that may stand. Its pin has the guard diode, but the rows start 10 um
+  from the bank (its halo) and were full there, so legalization placed the
+  diode about 40 um from the pin, and the router joined it above the Metal3
+  that charges the gate. No gate of the top is marked. Sites reserved for
+  the guard diodes in the first row beside each bank's pin edge would let
+  each join on Metal2. Sign-off's antenna check passes.
 - The rebuilt layout was made in two invocations of `make signoff`: from an
   empty build folder at bf5ec92, and at c1fbf07 after the top's sign-off
   had failed on two slew pins. No input of a stage changed between them
