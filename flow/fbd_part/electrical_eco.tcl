@@ -19,7 +19,6 @@ foreach corner {slow fast} {
 }
 read_sdc constraints/fbd_part.func.sdc
 
-set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Size up the cells of each path under the setup margin
