@@ -55,7 +55,7 @@ $(PART)/pdn.hash: $(PART)/2_2_scan.odb flow/fbd_part/pdn.tcl $(COMMON)
 $(PART)/2_3_pdn.odb: $(PART)/pdn.hash
 	$(call stage,flow/fbd_part/pdn.tcl)
 
-$(PART)/global_place.hash: $(PART)/2_3_pdn.odb flow/fbd_part/global_place.tcl $(COMMON) $(PART_SDC)
+$(PART)/global_place.hash: $(PART)/2_3_pdn.odb flow/fbd_part/global_place.tcl flow/common/repair.tcl $(COMMON) $(PART_SDC)
 $(PART)/3_1_global_place.odb: $(PART)/global_place.hash
 	$(call stage,flow/fbd_part/global_place.tcl)
 

@@ -23,10 +23,7 @@ proc drivers_over_limit {} {
 # Size each driver up the given number of steps, or buffer its net where the kit has no stronger cell
 # sg13g2_o21ai_1 and the other single-strength gates get a sg13g2_buf_8 beside their output.
 proc repair_drivers {drivers {steps 1}} {
-    set block [ord::get_db_block]
     set db [ord::get_db]
-    set dbu [$block getDbUnitsPerMicron]
-    set index 0
     foreach driver $drivers {
         set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
         set master [[$inst getMaster] getName]
@@ -45,10 +42,7 @@ proc repair_drivers {drivers {steps 1}} {
             continue
         }
         set net [get_nets -of_objects [get_pins $driver]]
-        lassign [$inst getLocation] x y
         puts "buffering [get_full_name $net] beside [$inst getName] ($master)"
-        while {[$block findInst slew_buffer_[incr index]] ne "NULL"} {}
-        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name slew_buffer_$index \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        buffer_beside $net $inst sg13g2_buf_8 slew_buffer
     }
 }

@@ -21,6 +21,12 @@ proc remove_buffer_chains {} {
     }
 }
 
+# Lay the fill in every free site and join its supply pins
+proc lay_fill {} {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+}
+
 # Route globally, then repair on the global routes
 # Slew and load come first, then setup and hold at both corners, then antenna diodes, and each repair
 # ends with an incremental route of the nets that it changed. A margin in percent gives diodes to nets that
@@ -75,7 +81,6 @@ proc route_and_repair {reports {antenna_margin 0}} {
 # margin in percent, come near it
 # The diodes need free sites, so the fill is lifted around them and laid again before the reroute.
 proc route_detailed {reports level {antenna_margin 0}} {
-    global fill_cells
     set drc_report $reports/5_route_drc.rpt
     detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 5
 
@@ -87,8 +92,7 @@ proc route_detailed {reports level {antenna_margin 0}} {
         remove_fillers
         repair_antennas
         detailed_placement
-        filler_placement $fill_cells
-        global_connect
+        lay_fill
         set added [expr {[llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]] - $diodes}]
         puts "$added diode(s) added after detailed routing"
         detailed_route -output_drc $drc_report -verbose 1
@@ -186,8 +190,7 @@ proc legalize_and_reroute {drc_report args} {
     puts "$rerouted net(s) rerouted"
 
     global_route -end_incremental {*}$args
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
+    lay_fill
     detailed_route -output_drc $drc_report -verbose 1
     check_placement -verbose
 }
@@ -273,39 +276,145 @@ proc diode_count {net} {
     return $count
 }
 
-# Cumulative antenna ratio at one pin of a net, the worst over the metal layers, by the router's count
-proc pin_antenna_ratio {net_name pin_name report} {
+# Cumulative antenna ratio at each pin of a net, the worst over the metal layers, by the router's count
+# Returns a dictionary from pin name to ratio.
+proc net_antenna_ratios {net_name report} {
     check_antennas -net $net_name -verbose -report_file $report
     set handle [open $report]
     set lines [split [read $handle] "\n"]
     close $handle
-    set worst 0.0
-    set at_pin 0
+    set ratios {}
+    set pin ""
     set ratio 0.0
     foreach line $lines {
         if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-            set at_pin [expr {$pin eq $pin_name}]
-        } elseif {$at_pin && [regexp {Cumulative area ratio:\s+([\d.]+)} $line -> ratio]} {
-        } elseif {$at_pin && [regexp {Required ratio:\s+([\d.]+) \(Cumulative area\)} $line -> required]
-                  && $required > 0} {
-            set worst [expr {max($worst, $ratio)}]
+            if {![dict exists $ratios $pin]} { dict set ratios $pin 0.0 }
+            continue
+        }
+        if {$pin eq ""} continue
+        if {[regexp {Cumulative area ratio:\s+([\d.]+)} $line -> value]} {
+            set ratio $value
+        } elseif {[regexp {Required ratio:\s+([\d.]+) \(Cumulative area\)} $line -> required] && $required > 0} {
+            dict set ratios $pin [expr {max([dict get $ratios $pin], $ratio)}]
         }
     }
-    return $worst
+    return $ratios
+}
+
+# Reserve the row beside each SRAM edge that carries input pins, for the diodes of guard_sram_inputs
+# Rows stop a halo away from each SRAM and placement fills the first row beside the pins, so a guard diode
+# added after routing was legalized up to 45 um from its pin, and on the bank gate that the stricter deck
+# read at 223.0 it joined the net above the Metal3 that collected the charge. Locked fill cells named
+# guard_slot_<n> hold that row's free sites over the span of the pins from placement on; remove_fillers
+# leaves locked cells, guard_sram_inputs takes the slot nearest a pin for its diode, and the slots left
+# over stay as fill. Returns the number of slots.
+proc reserve_guard_slots {} {
+    set block [ord::get_db_block]
+    set slot_master [[ord::get_db] findMaster sg13g2_fill_4]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} continue
+        set sram_box [$inst getBBox]
+        set spans {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
+            set box [$iterm getBBox]
+            set edge [expr {[$box yMin] - [$sram_box yMin] < [$sram_box yMax] - [$box yMax] ? "south" : "north"}]
+            dict lappend spans $edge [$box xMin] [$box xMax]
+        }
+        dict for {edge xs} $spans {
+            set xs [lsort -integer $xs]
+            set x_low [lindex $xs 0]
+            set x_high [lindex $xs end]
+            # The nearest row segments on the pins' side that overlap their span
+            set nearest {}
+            set nearest_gap ""
+            foreach row [$block getRows] {
+                set row_box [$row getBBox]
+                if {[$row_box xMax] <= $x_low || [$row_box xMin] >= $x_high} continue
+                if {$edge eq "south"} {
+                    set gap [expr {[$sram_box yMin] - [$row_box yMax]}]
+                } else {
+                    set gap [expr {[$row_box yMin] - [$sram_box yMax]}]
+                }
+                if {$gap < 0} continue
+                if {$nearest_gap eq "" || $gap < $nearest_gap} {
+                    set nearest_gap $gap
+                    set nearest [list $row]
+                } elseif {$gap == $nearest_gap} {
+                    lappend nearest $row
+                }
+            }
+            if {![llength $nearest]} { error "no row beside the $edge pins of [$inst getName]" }
+            foreach row $nearest {
+                set added [fill_row_span $row $x_low $x_high $slot_master $count]
+                puts [format "%s %s pins: %d guard slots at %.2f um from the edge" [$inst getName] $edge $added \
+                    [expr {$nearest_gap / double([$block getDbUnitsPerMicron])}]]
+                incr count $added
+            }
+        }
+    }
+    puts "$count guard slots reserved"
+    return $count
+}
+
+# Lay locked slots of the given fill master on every free site run of a row between two x positions
+proc fill_row_span {row x_low x_high slot_master first_index} {
+    set block [ord::get_db_block]
+    set row_box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set slot_width [$slot_master getWidth]
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        if {[$box yMax] <= [$row_box yMin] || [$box yMin] >= [$row_box yMax]} continue
+        if {[$box xMax] <= [$row_box xMin] || [$box xMin] >= [$row_box xMax]} continue
+        lappend taken [list [$box xMin] [$box xMax]]
+    }
+    set origin [$row_box xMin]
+    set x [expr {$origin + max(0, ($x_low - $origin) / $site_width) * $site_width}]
+    set x_end [expr {min($x_high, [$row_box xMax])}]
+    set index $first_index
+    while {$x + $slot_width <= $x_end} {
+        set free 1
+        foreach span $taken {
+            if {[lindex $span 0] < $x + $slot_width && [lindex $span 1] > $x} {
+                set free 0
+                break
+            }
+        }
+        if {!$free} {
+            incr x $site_width
+            continue
+        }
+        set slot [odb::dbInst_create $block $slot_master guard_slot_[incr index]]
+        $slot setOrient [$row getOrient]
+        $slot setLocation $x [$row_box yMin]
+        $slot setPlacementStatus LOCKED
+        incr x $slot_width
+    }
+    return [expr {$index - $first_index}]
 }
 
 # Put a diode beside each SRAM input pin whose net comes within the limit of the antenna rule
 # The router counts only the wires of the net up to an SRAM pin, while the gate inside the SRAM is joined to
 # the pin by the SRAM's own Metal2, which the kit's deck counts too: on the SRAM gates that the stricter deck
 # marked, its ratio exceeded the router's by 72.8 (512x32 banks) and 82.8 (256x16). A diode beside the pin is
-# joined on the lowest metals and protects the gate under either count. Each diode is named after its pin, so
-# that a later call passes over a guarded pin. Returns the nets that gained a diode.
+# joined on the lowest metals and protects the gate under either count. It takes the nearest free slot of
+# reserve_guard_slots, or without one goes to the row beside the pin's edge to be legalized. Each diode is
+# named after its pin, so that a later call passes over a guarded pin. Returns the nets that gained a diode.
 proc guard_sram_inputs {limit report} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set slots {}
+    foreach inst [$block getInsts] {
+        if {[string match guard_slot_* [$inst getName]]} { lappend slots $inst }
+    }
     set guarded {}
     set pins 0
+    set ratios {}
     foreach inst [$block getInsts] {
         if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} continue
         foreach iterm [$inst getITerms] {
@@ -315,21 +424,52 @@ proc guard_sram_inputs {limit report} {
             if {[$block findInst $diode_name] ne "NULL"} continue
             incr pins
             set net [$iterm getNet]
-            set ratio [pin_antenna_ratio [$net getName] $pin_name $report]
-            if {$ratio <= $limit} continue
-            # The diode goes in the row beside the SRAM edge that carries the pin
-            set box [$iterm getBBox]
-            set sram_box [$inst getBBox]
-            if {[$box yMin] - [$sram_box yMin] < [$sram_box yMax] - [$box yMax]} {
-                set y [expr {[$sram_box yMin] - round(4.0 * $dbu)}]
-            } else {
-                set y [expr {[$sram_box yMax] + round(0.5 * $dbu)}]
+            # One check per net serves every SRAM pin on it
+            if {![dict exists $ratios [$net getName]]} {
+                dict set ratios [$net getName] [net_antenna_ratios [$net getName] $report]
             }
+            set net_ratios [dict get $ratios [$net getName]]
+            set ratio [expr {[dict exists $net_ratios $pin_name] ? [dict get $net_ratios $pin_name] : 0.0}]
+            if {$ratio <= $limit} continue
+            set box [$iterm getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
             set diode [odb::dbInst_create $block $diode_master $diode_name]
-            $diode setLocation [$box xMin] $y
+            # The nearest slot, within 50 um
+            set nearest -1
+            set nearest_distance [expr {50.0 * $dbu}]
+            for {set i 0} {$i < [llength $slots]} {incr i} {
+                set slot_box [[lindex $slots $i] getBBox]
+                set distance [expr {abs(([$slot_box xMin] + [$slot_box xMax]) / 2 - $pin_x)
+                                    + abs(([$slot_box yMin] + [$slot_box yMax]) / 2 - $pin_y)}]
+                if {$distance < $nearest_distance} {
+                    set nearest $i
+                    set nearest_distance $distance
+                }
+            }
+            if {$nearest >= 0} {
+                set slot [lindex $slots $nearest]
+                set slots [lreplace $slots $nearest $nearest]
+                lassign [$slot getLocation] x y
+                set orient [$slot getOrient]
+                odb::dbInst_destroy $slot
+                $diode setOrient $orient
+                $diode setLocation $x $y
+                set place [format "slot %.1f um away" [expr {$nearest_distance / double($dbu)}]]
+            } else {
+                # The row beside the SRAM edge that carries the pin, to be legalized
+                set sram_box [$inst getBBox]
+                if {[$box yMin] - [$sram_box yMin] < [$sram_box yMax] - [$box yMax]} {
+                    set y [expr {[$sram_box yMin] - round(4.0 * $dbu)}]
+                } else {
+                    set y [expr {[$sram_box yMax] + round(0.5 * $dbu)}]
+                }
+                $diode setLocation [$box xMin] $y
+                set place "no free slot"
+            }
             $diode setPlacementStatus PLACED
             [$diode findITerm A] connect $net
-            puts [format "diode beside %s (%s, ratio %.1f)" $pin_name [$net getName] $ratio]
+            puts [format "diode beside %s (%s, ratio %.1f, %s)" $pin_name [$net getName] $ratio $place]
             lappend guarded [$net getName]
         }
     }
@@ -363,8 +503,7 @@ proc repair_antenna_rounds {report_stem margin sram_limit} {
         set guarded [guard_sram_inputs $sram_limit ${report_stem}_net.rpt]
         if {!$violations && ![llength $guarded]} {
             global_route -end_incremental
-            filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-            global_connect
+            lay_fill
             break
         }
         incr round
@@ -384,8 +523,7 @@ proc repair_antenna_rounds {report_stem margin sram_limit} {
         }
         puts "round $round: $added net(s) gained a diode and are rerouted"
         global_route -end_incremental
-        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-        global_connect
+        lay_fill
         detailed_route -output_drc ${report_stem}_drc.rpt -verbose 1
 
         set violations [check_antennas -report_file ${report_stem}_round$round.rpt]
@@ -403,8 +541,6 @@ proc repair_antenna_rounds {report_stem margin sram_limit} {
 # the setup time of a register that it ends on. Each output pin on the paths whose slew exceeds the limit
 # gets a buffer beside its cell, which then drives the wire. Returns the number of buffers.
 proc buffer_slow_drivers {paths slew_limit buffer_cell prefix} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set slow_drivers {}
     foreach path $paths {
         foreach point [get_property $path points] {
@@ -414,17 +550,22 @@ proc buffer_slow_drivers {paths slew_limit buffer_cell prefix} {
             }
         }
     }
-    set count 0
-    set index 0
     foreach pin_name [dict keys $slow_drivers] {
         set pin [get_pins $pin_name]
-        set net [get_nets -of_objects $pin]
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-        while {[$block findInst ${prefix}_buffer_[incr index]] ne "NULL"} {}
-        insert_buffer -buffer_cell $buffer_cell -net $net \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_$index
-        incr count
+        buffer_beside [get_nets -of_objects $pin] [sta::sta_to_db_inst [get_cells -of_objects $pin]] \
+            $buffer_cell ${prefix}_buffer ${prefix}
     }
-    return $count
+    return [dict size $slow_drivers]
+}
+
+# Buffer a net at its driver's cell
+# insert_buffer makes each name unique by appending a number to the given stem; given a net stem, the new
+# net is named from it too.
+proc buffer_beside {net inst buffer_cell buffer_stem {net_stem ""}} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    set names [list -buffer_name ${buffer_stem}_]
+    if {$net_stem ne ""} { lappend names -net_name ${net_stem}_ }
+    insert_buffer -buffer_cell $buffer_cell -net $net \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] {*}$names
 }

@@ -1,6 +1,7 @@
 # Partition global placement
 
 source flow/common/kit.tcl
+source flow/common/repair.tcl
 
 read_db build/fbd_part/2_3_pdn.odb
 read_timing RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -16,6 +17,10 @@ foreach region [$block getRegions] {
         puts "fence [$region getName]: [llength [$group getInsts]] cells"
     }
 }
+
+# Hold the first row beside each bank's pins for the guard diodes of the routed antenna stages
+reserve_guard_slots
+global_connect
 
 # Keep the timing-driven buffering virtual, because its buffers join no fence and land outside the lanes
 # that they serve. Repair buffers those nets once the fences are lifted.

@@ -48,6 +48,10 @@ puts "[expr {[llength $diodes] / 2}] diodes lifted"
 # Pin swaps, clones and removed buffers are left out, because they rewire nets of unchanged cells,
 # and only the nets of new and resized cells are rerouted below. The setup margin covers the reroutes of
 # the antenna and electrical stages that follow, which cost lane paths up to 0.1 ns after a margin of 0.03 ns.
+# The hold margin of 0.05 ns leaves room for those reroutes too. Trials P27 (at 0.03 ns) and P28 (at 0.05 ns)
+# both ended at +0.031 ns at the fast corner on the scan data input of u_run.start[6], which this repair had
+# left at 0.05 ns or more by its own reading: a net without extracted wires is timed here by wire-load models
+# (EST-0027). P28's bank data inputs ended at +0.05 ns, P27's at +0.04 ns.
 repair_design -slew_margin 10 -cap_margin 10
 
 # Buffer long wires behind slow drivers on the 500 worst paths under the setup margin
@@ -61,7 +65,7 @@ puts "[buffer_slow_drivers $tight_paths 0.4 sg13g2_buf_8 slow_wire] slow drivers
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 200 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_dont_use {sg13g2_dlygate*}
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5 \
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 foreach {iterm net} $diodes {
     $iterm connect $net
