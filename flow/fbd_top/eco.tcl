@@ -23,6 +23,14 @@ set_corner_wire_rc
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
 
+# Keep the two weakest buffers out of the rounds' repair
+# A net that a round adds has no extracted wires, and this session times it by the library's wire-load model
+# (EST-0027), which gives a net of eight loads about 0.01 pF. The buffers that repair_design added were sized
+# for that: in trial T34 a sg13g2_buf_1 of its fanout repair drove 0.273 pF of routed wire at 1.40 ns of slew,
+# which cost the blob table's memory enable 0.42 ns in the second round, and another (0.189 pF) added by the
+# last round left that enable at -0.517 ns. Cells already placed may still be sized up.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+
 # Leave the scan enable into hclk flops untimed in the flow
 # The functional constraints launch scan_en on clk, and sign-off holds it constant in both modes, so its
 # path into hclk flops is no crossing between the clocks.
