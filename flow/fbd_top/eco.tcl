@@ -144,17 +144,28 @@ foreach cell [get_cells -filter "ref_name == sg13g2_dlygate4sd3_1"] {
 }
 puts "$shortened hold delay cells shortened"
 
-# Buffer long wires behind weak gates on paths under the setup margin
+# Buffer long wires behind weak gates under the setup margin
 # The kit has one drive strength of most complex gates (nand3, a22oi), and setup repair neither sizes nor
 # splits a net with one load, so a long wire behind such a gate (80 fF, 1.1 ns of slew) is buffered beside
-# its driver. Only nets on the 500 worst paths under the margin are buffered, because the incremental global
-# route of a few thousand changed nets did not end in 20 minutes. The margin covers the next reroute, which
-# cost the blob table's memory enable 0.07 ns after a round that had left it at +0.03 ns.
+# its driver. The margin covers the next reroute, which cost the blob table's memory enable 0.07 ns after a
+# round that had left it at +0.03 ns. The drivers are found pin by pin, every output whose slew exceeds
+# 0.6 ns and whose worst path has less slack than the margin: the 500 worst paths, one to each endpoint,
+# found only the worst path into the blob table's enable, and in trial T35 its next path (-0.043 ns through
+# two sg13g2_nand3_1 at 0.74 and 0.77 ns of slew) was never buffered and ended at -0.058 ns.
 set setup_margin 0.15
-set tight_paths [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max $setup_margin]
-set wire_buffers [buffer_slow_drivers $tight_paths 0.6 sg13g2_buf_8 long_wire]
-puts "$wire_buffers long wires buffered"
+set slow_drivers {}
+foreach pin [get_pins -hierarchical -filter "direction == output"] {
+    if {[get_property $pin slew_max] <= 0.6} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $setup_margin} continue
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    lappend slow_drivers $pin
+}
+foreach pin $slow_drivers {
+    buffer_beside [get_nets -of_objects $pin] [sta::sta_to_db_inst [get_cells -of_objects $pin]] \
+        sg13g2_buf_8 long_wire_buffer long_wire
+}
+puts "[llength $slow_drivers] long wires buffered"
 
 # Repair setup at the slow corner
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 1000
