@@ -531,9 +531,9 @@ fail. CI runs that case.
 Results on the routed levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from the ``make signoff`` run of the rebuilt layout (flow
-scripts of commit c1fbf07), on the views that its sign-off runs exported, S23
-for the partition and S24 for the top (``layout/final.v``, ``parasitics/*.spef`` and
+These figures come from the ``make signoff`` run of the release (from an
+empty build folder at commit 700ed18), on the views that its sign-off runs
+exported, S28 for the partition and S29 for the top (``layout/final.v``, ``parasitics/*.spef`` and
 ``report.json`` of each level), and on its final databases.
 
 .. list-table::
@@ -553,40 +553,40 @@ for the partition and S24 for the top (``layout/final.v``, ``parasitics/*.spef``
      - Traced length
      - Pass
    * - Flat timing, ``func``, slow
-     - Setup +0.082 ns, hold +0.094 ns
+     - Setup +0.169 ns, hold +0.080 ns
      - 0
      - Pass
    * - Flat timing, ``func``, fast
-     - Setup +1.760 ns, hold +0.011 ns
+     - Setup +1.773 ns, hold +0.031 ns
      - 0
      - Pass
    * - Flat timing, ``shift``, slow and fast
-     - Setup +0.873 ns and +5.524 ns, hold +0.094 ns and +0.011 ns
+     - Setup +1.765 ns and +5.824 ns, hold +0.080 ns and +0.031 ns
      - 0
      - Pass
    * - Power, standard cells, slow corner
-     - Partial load 30.6% and idle 7.2% of full load, as listed under
+     - Partial load 30.5% and idle 7.1% of full load, as listed under
        "Power results"
      - 40%, 15%
      - Pass
    * - Power against the sign-off runs, typical corner
-     - Whole run 180.93 mW against 181.27 mW (-0.2%), ``u_part0`` 42.16 mW
-       against 42.28 mW (-0.3%)
+     - Whole run 180.53 mW against 180.88 mW (-0.2%), ``u_part0`` 42.11 mW
+       against 42.22 mW (-0.3%)
      - 10%
      - Pass
    * - Summed IR drop
-     - Partition 0.123% and top 0.498% at sign-off's power, 0.189% and
-       0.769% at full load (1.543 times), 0.958% together at full load and
-       1.197% at 1.25 times
+     - Partition 0.143% and top 0.512% at sign-off's power, 0.221% and
+       0.790% at full load (1.543 times), 1.011% together at full load and
+       1.264% at 1.25 times
      - 2% at 1.25 times
      - Pass
    * - Routed utilization
-     - 53.20% of the partition's core
+     - 53.22% of the partition's core
      - 53%, within one point
      - Pass
    * - Clock-tree transition, every pin, both modes, three corners
-     - Worst 0.302 ns in the partition (``clkbuf_1_1_1_gclk/A``) and
-       0.233 ns in the top (``clkbuf_regs_1_clk/A``), both at the slow corner
+     - Worst 0.362 ns in the partition (``wire10621/A``) and
+       0.226 ns in the top (``delaybuf_59_clk/A``), both at the slow corner
      - 0.4 ns
      - Pass
    * - TopMetal2 spacing
@@ -595,11 +595,10 @@ for the partition and S24 for the top (``layout/final.v``, ``parasitics/*.spef``
      - Pass
 
 Setup binds at both analyses on the same path inside the partition, from
-``u_lane0/k_high_q[1]`` through its fanout chain (+0.082 ns flat and at
-sign-off). The worst flat hold, +0.011 ns at the fast corner, is the top's
-ingress register ``u_ingress.g_lane[3].learn_copy``, where the flat session
-counts the input delays from another register than sign-off does (see
-below), and the top's sign-off reads +0.043 ns.
+``u_lane0/k_high_q[0]`` to ``u_lane0/high_part0_s4[35]`` (+0.169 ns flat and
+at sign-off). Hold binds at both analyses inside the partition too, on the
+scan data input of ``u_run.start[6]`` at the fast corner (+0.031 ns flat and
+at sign-off).
 
 On the earlier views of S5 and S7, flat timing read the hold from
 ``det_data[35]`` to ``u_ingress.g_lane[1].lane_data[3]`` at +0.010 ns against
@@ -663,8 +662,8 @@ Power results
 ~~~~~~~~~~~~~
 
 Every figure below comes from the ``make power-figures`` run of the
-``make signoff`` of the rebuilt layout (commit c1fbf07), on the views that
-its sign-off runs S23 (partition) and S24 (top) exported: ``final.v`` and the SPEF of the
+``make signoff`` of the release (commit 700ed18), on the views that its
+sign-off runs S28 (partition) and S29 (top) exported: ``final.v`` and the SPEF of the
 corner for each level. The activity of each load is the
 testbench run named in the last column, simulated on both netlists. The
 standard-cell ratios at the slow corner are the judged figures.
@@ -681,51 +680,51 @@ standard-cell ratios at the slow corner are the judged figures.
      - Run
    * - Slow
      - Full
-     - 223.71
-     - 109.65
+     - 223.37
+     - 109.32
      -
      -
-     - Power run on the S23 and S24 views, ``+test=workload``,
+     - Power run on the S28 and S29 views, ``+test=workload``,
        40 lines every 528 cycles
    * - Slow
      - Partial
-     - 62.04 (estimate), 35.60 from ``sta``
-     - 33.50
+     - 61.86 (estimate), 35.42 from ``sta``
+     - 33.32
      - 27.7% (estimate)
-     - 30.6% (limit 40%), pass
-     - Power run on the S23 and S24 views, ``+test=partial``,
+     - 30.5% (limit 40%), pass
+     - Power run on the S28 and S29 views, ``+test=partial``,
        12 lines every 2,112 cycles
    * - Slow
      - Idle
-     - 7.93
-     - 7.90
+     - 7.80
+     - 7.77
      - 3.5%
-     - 7.2% (limit 15%), pass
-     - Power run on the S23 and S24 views, ``+test=idle``,
+     - 7.1% (limit 15%), pass
+     - Power run on the S28 and S29 views, ``+test=idle``,
        1,107 cycles without a line
    * - Typical
      - Full
-     - 273.23
-     - 134.06
+     - 272.78
+     - 133.61
      -
      -
-     - Power run on the S23 and S24 views, ``+test=workload``,
+     - Power run on the S28 and S29 views, ``+test=workload``,
        as at slow
    * - Typical
      - Partial
-     - 75.74 (estimate), 43.47 from ``sta``
-     - 40.94
+     - 75.49 (estimate), 43.22 from ``sta``
+     - 40.69
      - 27.7% (estimate)
      - 30.5%, not judged
-     - Power run on the S23 and S24 views, ``+test=partial``,
+     - Power run on the S28 and S29 views, ``+test=partial``,
        as at slow
    * - Typical
      - Idle
-     - 9.70
-     - 9.69
+     - 9.53
+     - 9.52
      - 3.5%
-     - 7.2%, not judged
-     - Power run on the S23 and S24 views, ``+test=idle``, as at
+     - 7.1%, not judged
+     - Power run on the S28 and S29 views, ``+test=idle``, as at
        slow
 
 At full load the SRAMs draw 114.06 mW at slow and 139.17 mW at typical. At
@@ -736,10 +735,10 @@ idle they draw only leakage, 0.034 mW at slow.
 The ratios hardly move between the corners, because the lower supply scales
 the switching energy of every cell by about the same factor, and leakage,
 although nearly five times higher at 125 C, stays at 0.14 mW over the chip. At
-idle, most of the 7.93 mW at slow is clock power, nearly all in the top,
+idle, most of the 7.80 mW at slow is clock power, nearly all in the top,
 whose tree runs on the free clock.
 
-The whole workload run agrees with sign-off's own power runs of S24 and S23,
+The whole workload run agrees with sign-off's own power runs of S29 and S28,
 which both read ``typ_1p20V_25C``.
 
 .. list-table::
@@ -753,26 +752,26 @@ which both read ``typ_1p20V_25C``.
      - Result
    * - Whole design, whole run
      - Typical
-     - 180.93 mW
-     - 181.27 mW (S24)
+     - 180.53 mW
+     - 180.88 mW (S29)
      - -0.2%
      - Pass (limit 10%)
    * - Whole design, whole run
      - Slow
-     - 148.16 mW
-     - 181.27 mW (S24)
+     - 147.87 mW
+     - 180.88 mW (S29)
      - -18.3%
      - Not judged, other corner
    * - ``u_part0``, whole run
      - Typical
-     - 42.16 mW
-     - 42.28 mW (S23)
+     - 42.11 mW
+     - 42.22 mW (S28)
      - -0.3%
      - Pass (limit 10%)
    * - ``u_part0``, whole run
      - Slow
-     - 34.55 mW
-     - 42.28 mW (S23)
+     - 34.51 mW
+     - 42.22 mW (S28)
      - -18.3%
      - Not judged, other corner
 
@@ -781,7 +780,7 @@ so this agreement confirms the views and the activity but not the SRAMs'
 share.
 Note also that sign-off's figure is the average over the whole workload
 run, with its learn line and the tail after the last line, and not the
-full-load figure. The full-load window draws 273.23 mW at typical, 1.51
+full-load figure. The full-load window draws 272.78 mW at typical, 1.51
 times as much, which the summed IR drop takes into account.
 
 Limits of the routed-level checks

@@ -176,11 +176,15 @@ named by their ``+test`` argument.
      - Both levels repair with the kit's antenna ratios held to 80%, in every
        routing stage and after every routed repair, and each SRAM input pin
        whose ratio by the router's count exceeds 75 gets a diode beside the
-       SRAM.
+       SRAM, in the partition in a slot of the first row that placement
+       keeps free for it.
      - Sign-off antenna check, and the stricter deck run on the rebuilt
-       partition and top. It marks one gate, inside a partition bank at
-       223.0, whose pin diode was legalized about 40 um from the pin, so the case
-       stays open
+       partition and top. On the layout of S23 and S24 it marked one gate,
+       inside a partition bank at 223.0, whose pin diode had been legalized
+       about 40 um from the pin in a full row. The partition now reserves the
+       first row beside each bank's pin edge for these diodes, and the deck
+       marks no gate of either level over 200 (P31 and T37, the release
+       build)
    * - L3
      - The constraints set no transition limit, so clock and data pins are
        held only to the 2.5 ns edge of the cell tables, about 30% of the

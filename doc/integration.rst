@@ -12,9 +12,9 @@ slave. The behaviour is given in the specification (*Bianca-FBD
 specification*) and every port and register in the interface document
 (*Bianca-FBD interface*).
 
-Every figure in these notes comes from the rebuilt layout (T32 with P26,
-sign-off runs S24 and S23, flow scripts of commit c1fbf07) unless it names
-another run. The runs are listed in *Bianca-FBD runs*.
+Every figure in these notes comes from the release build (T37 with P31,
+sign-off runs S29 and S28, ``make signoff`` from an empty build folder at
+commit 700ed18) unless it names another run. The runs are listed in *Bianca-FBD runs*.
 
 Outline and orientation
 -----------------------
@@ -199,16 +199,17 @@ Each input pin's net reaches gates inside the block, and each output is
 driven by a buffer. Both levels are routed with the kit's antenna ratios held
 to 80%, so every net that comes within 20% of the cumulative limit of 200 by
 the router's count has a diode, and every SRAM input pin over a ratio of 75
-by that count has a diode beside the SRAM. Sign-off's antenna check passes.
-A stricter copy of the kit's deck, which counts only a diode joined on or
-below the charged layer, marks one gate of the release layout at 223.0,
-inside the bank ``u_bank_e0_var`` of each partition, and no gate of the top
-(run record of the antenna margin). The hand-off abstract gives the gate area
+by that count has a diode beside the SRAM; in the partition that diode takes
+a slot in the first row beside the bank's pins, which placement keeps free.
+Sign-off's antenna check passes. A stricter copy of the kit's deck, which
+counts only a diode joined on or below the charged layer, marks no gate of
+the release layout over 200 at either level (run record of the guard slots).
+The hand-off abstract gives the gate area
 that each input reaches and the diffusion area behind each output (see
 Hand-off views), so that the chip's router and antenna check can judge the
 wires that it adds to the block's pins.
 
-The tables below are written from the final database of T32 by
+The tables below are written from the final database of T37 by
 ``scripts/pin_map.tcl`` (``make pin-map``).
 
 .. include:: pin_map.rst
@@ -218,7 +219,7 @@ Routing layers
 
 The top routes its signals on Metal1 to TopMetal1, with Metal1 used only for
 pin access, and the partitions route on Metal2 to Metal5. TopMetal2 carries
-only the supply. The lengths below are from the sign-off runs S24 and S23, and
+only the supply. The lengths below are from the sign-off runs S29 and S28, and
 the partition's are for one copy.
 
 .. list-table::
@@ -231,32 +232,32 @@ the partition's are for one copy.
      - Supply
    * - Metal1
      - horizontal
-     - 6,118
+     - 5,692
      - 0
      - rails along the rows
    * - Metal2
      - vertical
-     - 351,083
-     - 307,624
+     - 351,986
+     - 312,724
      -
    * - Metal3
      - horizontal
-     - 1,016,004
-     - 415,067
+     - 1,012,817
+     - 423,631
      -
    * - Metal4
      - vertical
-     - 232,258
-     - 297,250
+     - 230,755
+     - 301,796
      - SRAM supply pins
    * - Metal5
      - horizontal
-     - 980,611
-     - 251,722
+     - 979,390
+     - 243,168
      - straps over every SRAM and bank
    * - TopMetal1
      - vertical
-     - 11,804
+     - 8,224
      - 0
      - straps in the spine and the partitions
    * - TopMetal2
@@ -276,7 +277,7 @@ layer, and on TopMetal2 its straps run from edge to edge at a pitch of
 such a gap would have to keep 5 um from the 10 um straps wherever it runs
 beside them for over 50 um (the kit's TM2.bR), and the block's extraction,
 timing and spacing check saw no such wire. ``make top-tm2-spacing`` passes on
-the layout of T32.
+the layout of T37.
 
 Supply
 ------
@@ -306,71 +307,74 @@ straps above.
      - Edge
      - x (um)
      - y (um)
-     - S24 analysis (mA)
+     - S29 analysis (mA)
      - 1.25 times full load (mA)
    * - VDD
      - north
      - 783.32
      - 2,134.70
-     - 35.35
-     - 66.72
+     - 35.29
+     - 66.65
    * - VDD
      - north
      - 2,295.32
      - 2,134.70
-     - 38.27
-     - 72.23
+     - 38.15
+     - 72.06
    * - VDD
      - north
      - 3,807.32
      - 2,134.70
-     - 35.13
-     - 66.31
+     - 35.14
+     - 66.37
    * - VDD
      - south
      - 1,161.32
      - 1.00
-     - 22.18
-     - 41.86
+     - 22.11
+     - 41.76
    * - VDD
      - south
      - 3,429.32
      - 1.00
-     - 20.12
-     - 37.98
+     - 20.05
+     - 37.87
    * - VSS
      - north
      - 745.52
      - 2,134.70
-     - 25.56
-     - 48.24
+     - 25.50
+     - 48.16
    * - VSS
      - north
      - 2,333.12
      - 2,134.70
-     - 30.56
-     - 57.68
+     - 30.48
+     - 57.57
    * - VSS
      - north
      - 3,845.12
      - 2,134.70
-     - 24.92
-     - 47.04
+     - 24.93
+     - 47.09
    * - VSS
      - south
      - 1,123.52
      - 1.00
-     - 37.18
-     - 70.18
+     - 37.06
+     - 70.00
    * - VSS
      - south
      - 3,467.12
      - 1.00
-     - 32.84
-     - 61.99
+     - 32.76
+     - 61.88
 
-At 1.25 times full load each rail carries 285.1 mA, and no tap more than
-72.2 mA. Size the chip's straps to the taps for these currents.
+The analysis column is the current of sign-off's IR analysis, at the power
+of its whole workload run (``make tap-currents``); the last column scales it
+by 1.511, the ratio of the full-load window to the whole run at the slow
+corner in the project's power figures, and by 1.25. At 1.25 times full load
+each rail carries 284.7 mA, and no tap more than 72.1 mA. Size the chip's straps to the taps for these currents.
 
 Static drop
 ~~~~~~~~~~~
@@ -392,21 +396,21 @@ and the whole design's) before it adds the levels.
      - Limit
      - Run
    * - Partition, sign-off's power
-     - 0.123%
+     - 0.143%
      - 0.6%
-     - S23
+     - S28
    * - Top with the partitions' power, sign-off's power
-     - 0.498%
+     - 0.512%
      - 1.0%
-     - S24
+     - S29
    * - Both levels added, full load
-     - 0.958%
+     - 1.011%
      -
-     - ``make ir-sum`` on S23 and S24
+     - ``make ir-sum`` on S28 and S29
    * - Both levels added, 1.25 times full load
-     - 1.197%
+     - 1.264%
      - 2%
-     - ``make ir-sum`` on S23 and S24
+     - ``make ir-sum`` on S28 and S29
 
 Clocks
 ------
@@ -440,10 +444,10 @@ Insertion delay
 
 The table gives the clock arrival after the clock pin at the registers of
 both levels, timed flat in the functional mode with the wires that sign-off
-extracted (S24 for the top, S23 for each partition). An arrival is the mean of
+extracted (S29 for the top, S28 for each partition). An arrival is the mean of
 the early and late arrival of a register's rising edge, as sign-off takes it.
 ``scripts/clock_insertion.tcl`` (``make clock-insertion``) measured them, one
-session a corner, on the rebuilt layout.
+session a corner, on the release layout.
 
 .. list-table::
    :header-rows: 1
@@ -454,52 +458,52 @@ session a corner, on the rebuilt layout.
      - Fast, mean (range) (ns)
    * - ``clk``, top registers
      - 2,718
-     - 5.087 (4.600 to 5.537)
-     - 2.156 (1.970 to 2.304)
+     - 4.762 (4.320 to 5.424)
+     - 2.015 (1.844 to 2.340)
    * - ``clk``, merge queues ``u_mq0`` to ``u_mq3``
      - 4 x 134
-     - 4.846 to 5.070
-     - 2.086 to 2.195
+     - 4.516 to 4.943
+     - 1.935 to 2.127
    * - ``clk``, top SRAMs
      - 7
-     - 5.201 (4.980 to 5.301)
-     - 2.209 (2.120 to 2.248)
+     - 4.649 (4.413 to 4.751)
+     - 1.972 (1.878 to 2.013)
    * - ``clk``, partition pins (root clock gates)
      - 4
-     - 2.329 to 2.661
-     - 0.979 to 1.137
+     - 2.137 to 2.569
+     - 0.889 to 1.082
    * - ``clk``, partition flops
      - 4 x 2,056
-     - 4.681 to 5.016 (4.484 to 5.506)
-     - 2.026 to 2.184 (1.933 to 2.421)
+     - 4.485 to 4.920 (4.281 to 5.277)
+     - 1.938 to 2.132 (1.844 to 2.334)
    * - ``clk``, partition banks
      - 4 x 8
-     - 4.676 to 5.011 (4.452 to 5.240)
-     - 2.025 to 2.183 (1.908 to 2.301)
+     - 4.474 to 4.909 (4.277 to 5.109)
+     - 1.927 to 2.121 (1.827 to 2.222)
    * - ``hclk``, registers
      - 106
-     - 0.877 (0.813 to 0.904)
-     - 0.370 (0.343 to 0.382)
+     - 0.874 (0.802 to 0.907)
+     - 0.370 (0.340 to 0.385)
 
 For groups of several instances the mean is given as the range of their
-means. Over every register on ``clk`` the arrival lies between 4.452 and
-5.537 ns at the slow corner and between 1.908 and 2.421 ns at the fast one.
+means. Over every register on ``clk`` the arrival lies between 4.277 and
+5.424 ns at the slow corner and between 1.827 and 2.340 ns at the fast one.
 
 The long insertion on ``clk`` is that of the partitions' gated trees. The
 top's tree splits the root of ``clk`` into one tree for the partition pins and
 the top's clock gates and one for the ungated registers, and delays the
-second and the gated branches with delay buffers (221 in the rebuilt layout) until
+second and the gated branches with delay buffers (208 in the release layout) until
 their mean arrival matches the partition pins plus the partition's mean
 insertion. Leaf buffers take at most 8 sinks and trunk buffers stand at most
 100 um apart.
 
 Every port budget of the block counts from the mean arrival at the top's
-registers (5.087 ns slow, 2.156 ns fast), not from the ``clk`` pin. An input
+registers (4.762 ns slow, 2.015 ns fast), not from the ``clk`` pin. An input
 delay of 5.4 ns on ``det_data`` therefore means 5.4 ns after the clock edge
 reaches the block's registers. Balance the chip's tree so that the block's
 ``clk`` pin is reached that much ahead of the chip registers which face the
 block's ports, or time the ports with these figures as the block's clock
-latency. The same holds for ``hclk`` with 0.877 ns and 0.370 ns.
+latency. The same holds for ``hclk`` with 0.874 ns and 0.370 ns.
 
 Transition limits
 ~~~~~~~~~~~~~~~~~
@@ -509,9 +513,9 @@ every data pin at most 1.5 ns, in both modes and at every corner, as derived
 in the specification (Transition limits). The SRAM pins keep the tighter
 0.595 ns of their own views. The trees are sized to 0.3 ns at the slow
 corner, and ``make clock-slew`` reads every pin of both trees on the final
-layouts. In the run of the rebuilt layout the worst pins were at 0.302 ns in
-the partition (``clkbuf_1_1_1_gclk/A``, behind a ``sg13g2_buf_16``) and at
-0.233 ns in the top (``clkbuf_regs_1_clk/A``), both at the slow corner. Drive ``clk`` and ``hclk`` with at most 0.4 ns of
+layouts. In the release run the worst pins were at 0.362 ns in the
+partition (``wire10621/A``) and at 0.226 ns in the top
+(``delaybuf_59_clk/A``), both at the slow corner. Drive ``clk`` and ``hclk`` with at most 0.4 ns of
 transition at the pin, and the inputs no slower than the ``sg13g2_buf_4``
 with which they were timed.
 
@@ -557,7 +561,7 @@ Every flop of both levels is a scan flop, and every clock gate opens on
 stitched by location after global placement. Each chain stays in one clock
 domain, so no chain needs a lockup latch, and a synchronizer's first stage is
 always followed by its own second stage, so no chain ends on it. The lengths
-were traced on the sign-off netlists of the rebuilt layout (T32 and P26) by ``make scan-shift``,
+were traced on the sign-off netlists of the release layout (T37 and P31) by ``make scan-shift``,
 which also shifted a pattern through every chain.
 
 .. list-table::
@@ -991,7 +995,7 @@ limit of 8 also binds clock nets, and trunk buffers stand at most 100 um
 apart.
 
 The table gives the latency from the ``clk`` pin on the routed partition of
-the release (P26), with the wires extracted by its sign-off run S21, as
+the release (P31), with the wires extracted by its sign-off run S28, as
 ``scripts/part_latency.tcl`` (``make part-latency``) measures it, one session
 a corner.
 
@@ -1004,28 +1008,28 @@ a corner.
      - Bank clock pins (ns)
      - Registers on port paths (ns)
    * - slow
-     - 2.36
-     - 2.16 to 2.85
-     - 2.13 to 2.58
-     - 2.26 to 2.62
+     - 2.363
+     - 2.16 to 2.72
+     - 2.16 to 2.55
+     - 2.27 to 2.72
    * - typical
-     - 1.52
-     - 1.39 to 1.84
-     - 1.36 to 1.68
-     - 1.45 to 1.70
+     - 1.521
+     - 1.39 to 1.79
+     - 1.38 to 1.65
+     - 1.45 to 1.79
    * - fast
-     - 1.05
-     - 0.96 to 1.29
-     - 0.93 to 1.17
-     - 1.00 to 1.19
+     - 1.055
+     - 0.96 to 1.26
+     - 0.94 to 1.15
+     - 1.00 to 1.26
 
 The registers on port paths are the 405 that a port reaches or that drive a
 port, the reset and scan ports included. At the slow corner the latest lies
-0.26 ns after the mean, within the 0.5 ns that sign-off allows a block with
+0.36 ns after the mean, within the 0.5 ns that sign-off allows a block with
 macros.
 
-The partition's Liberty views give the ``clk`` pin a clock tree path of 2.10
-to 2.82 ns at the slow corner (1.34 to 1.83 ns typical, 0.92 to 1.28 ns
+The partition's Liberty views give the ``clk`` pin a clock tree path of 2.12
+to 2.68 ns at the slow corner (1.35 to 1.77 ns typical, 0.93 to 1.25 ns
 fast), which is not the mean at the flops. The top's clock tree stage
 therefore writes copies of the views in ``build/fbd_top/cts_views`` that
 state the mean, and balances the top's registers, above all the merge queues

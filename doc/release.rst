@@ -6,16 +6,13 @@ Release 1.0
 
 Release 1.0 hands over ``fbd_top``, the foreign-body detection block, with
 its four copies of the hardened partition ``fbd_part``, in IHP SG13G2 at
-120 MHz. It is not yet marked. Its candidate is the rebuilt layout of runs
-S23 (partition) and S24 (top), built by ``make signoff`` from an empty build
-folder at commit bf5ec92 and continued at commit c1fbf07, which kept every
-stage whose inputs had not changed (2 h 48 min of wall time in two
-invocations). The sign-off command gave SIGNOFF PASS to both levels, and
-every check of the project's own passed on the same build. The runs are
-described in the run record "Antenna margin and the release rebuild" and
-listed in *Bianca-FBD runs*. The release is marked once the antenna gate
-listed below is fixed and ``make signoff`` has run from an empty build
-folder at one commit.
+120 MHz. Its layout is that of runs S28 (partition) and S29 (top), built by
+``make signoff`` from an empty build folder at commit 700ed18 (08:07 to
+10:02 UTC, 1 h 55 min of wall time at 8 threads). The sign-off command gave
+SIGNOFF PASS to both levels, and every check of the project's own passed on
+the same build. The runs are described in the run record "Guard slots, the
+top's repair rounds and the release build" and listed in *Bianca-FBD runs*.
+Later commits change documents and run records only.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
@@ -28,21 +25,25 @@ What is signed off
      - Run
    * - Partition, every check of the sign-off command
      - SIGNOFF PASS, 29 checks
-     - S23
+     - S28
    * - Top, every check of the sign-off command
      - SIGNOFF PASS, 30 checks
-     - S24
+     - S29
    * - Setup and hold, partition
-     - +0.082 ns slow, +0.043 ns fast
-     - S23
+     - +0.169 ns slow, +0.031 ns fast
+     - S28
    * - Setup and hold, top
-     - +0.251 ns slow, +0.043 ns fast
-     - S24
+     - +0.195 ns slow, +0.045 ns fast
+     - S29
    * - Scan shift, flat timing, power figures, summed IR drop, routed
        utilization, clock-tree transition, TopMetal2 spacing, gated flops,
        run latency and SRAM enables
      - every check passes
-     - ``make signoff`` of S23 and S24
+     - ``make signoff`` of S28 and S29
+
+The stricter copy of the kit's antenna deck, which sign-off does not apply,
+marks no gate of either level over 200 (probe on the release GDS, run record
+above).
 
 The RTL is unchanged since its freeze at commit afee9e5.
 
@@ -56,7 +57,8 @@ netlists, the LEF abstract with antenna figures on every signal pin, the
 Liberty models at the slow, typical and fast corners, the SPEF of each
 corner, the SDC of each mode and corner and a manifest of checksums, and it
 reads every view back before it writes the manifest. The integration notes
-describe each file (Hand-off views).
+describe each file (Hand-off views). It ran after the release run and read
+every view back.
 
 Power
 ~~~~~
@@ -70,37 +72,38 @@ Power
      - Standard cells against full load, slow
      - Whole design, typical (mW)
    * - Full
-     - 223.71
-     - 109.65
+     - 223.37
+     - 109.32
      -
-     - 273.23
+     - 272.78
    * - Partial
-     - 62.04 (estimate)
-     - 33.50
-     - 30.6% (limit 40%)
-     - 75.74 (estimate)
+     - 61.86 (estimate)
+     - 33.32
+     - 30.5% (limit 40%)
+     - 75.49 (estimate)
    * - Idle
-     - 7.93
-     - 7.90
-     - 7.2% (limit 15%)
-     - 9.70
+     - 7.80
+     - 7.77
+     - 7.1% (limit 15%)
+     - 9.53
 
-The figures come from the ``make power-figures`` run of the same build on
-the netlists and wires of S23 and S24, with the activity of the testbench
+The figures come from the ``make power-figures`` run of the release build
+on the netlists and wires of S28 and S29, with the activity of the testbench
 runs ``+test=workload``, ``+test=partial`` and ``+test=idle``. The
 partial-load whole-design figures are estimates, because they take the
 SRAMs' energy per clock edge from full load. Sign-off's own power run reads
-181.27 mW for the whole workload run at typical, and the project's run of
-the same workload 180.93 mW (-0.2%).
+180.88 mW for the whole workload run at typical, and the project's run of
+the same workload 180.53 mW (-0.2%).
 
 What is open
 ~~~~~~~~~~~~
 
-- A stricter copy of the kit's antenna deck marks one gate at 223.0
-  against 200, inside the bank ``u_bank_e0_var`` of each partition, whose
-  guard diode was legalized about 40 um from its pin (sign-off's antenna check
-  passes). Every gate of the top is under 200.
-- The candidate was built in two invocations of ``make signoff``. A run
-  from an empty build folder at one commit is owed.
+- The partition's hold margin is +0.031 ns at the fast corner, below the
+  +0.034 ns of S5, on a scan data input that the routed repair had timed by
+  wire-load estimates.
+- The routed repair stages time the nets that they add by the library's
+  wire-load model, so a round's own reading is optimistic.
+- The top's global route stage stopped once with GRT-0232 in a trial at
+  6 threads (T33); the cause was not traced.
 - The hand-off views were read back in OpenROAD and KLayout, and no
   chip-level LVS or antenna check has been run with them.

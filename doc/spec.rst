@@ -559,12 +559,17 @@ cumulative ratio comes within 20% of the limit of 200 gets a diode beside
 each gate that it drives. The router's own margin option scales only partial
 ratios, and the kit's rules on the metals are cumulative, so the margin is
 set on the rules themselves. An SRAM input pin whose ratio by the router's
-count exceeds 75 also gets a diode in the row beside the SRAM, because the
-kit's deck adds the SRAM's own Metal2 from the pin to its gate (up to 82.8 of
-ratio), which the router does not count. The kit's deck, counting only a
-diode that is joined on or below the charged layer, read gates at up to
-273.6 on the layout routed before these rules; a diode beside the gate is
-joined on the lowest metal.
+count exceeds 75 also gets a diode beside the SRAM, because the kit's deck
+adds the SRAM's own Metal2 from the pin to its gate (up to 82.8 of ratio),
+which the router does not count. In the partition these diodes go into
+slots reserved before placement: locked fill cells hold the first row
+beside each bank's input-pin edge, about 11 um from the bank, and a diode
+replaces the slot nearest its pin, 13 to 16 um from it, so that the router
+joins it on the lowest metals. The kit's deck, counting only a diode that is
+joined on or below the charged layer, read gates at up to 273.6 on the
+layout routed before these rules, and 223.0 on a bank pin whose diode had
+been legalized 42 um away in a full row; a diode beside the gate is joined
+on the lowest metal.
 
 Sizes
 -----

@@ -851,3 +851,153 @@ the last column.
      - 0
      - 90.3%
      - p23_antenna_margin
+   * - P27
+     - part
+     - trial of the guard slots from global placement (hold margin 0.03 ns), final and GDS
+     - +0.154
+     - -
+     - +0.031
+     - 0
+     - 0
+     - 53%
+     - p27_guard_slots
+   * - P28
+     - part
+     - trial at b14ebe8's scripts, final and GDS
+     - +0.169
+     - -
+     - +0.031
+     - 0
+     - 0
+     - 53.2%
+     - p27_guard_slots
+   * - T33
+     - top
+     - trial on P27's views at 6 threads, stopped in global route (GRT-0232)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - p27_guard_slots
+   * - T34
+     - top
+     - trial at b14ebe8 on P28's views, final
+     - -0.517
+     - -4.93
+     - +0.036
+     - 0
+     - 0
+     - -
+     - p27_guard_slots
+   * - P29
+     - part
+     - make signoff at b14ebe8 from an empty folder, final; the run was stopped in the top's placement
+     - +0.169
+     - -
+     - +0.031
+     - 0
+     - 0
+     - 53.2%
+     - p27_guard_slots
+   * - S25
+     - part
+     - sign-off of P29, PASS
+     - +0.169
+     - -
+     - +0.031
+     - 0
+     - 0
+     - 53.2%
+     - p27_guard_slots
+   * - P30
+     - part
+     - make signoff at d2e0d70 from an empty folder, stopped in the partition's stages
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - p27_guard_slots
+   * - T35
+     - top
+     - trial at d2e0d70's rounds on P28's views, final
+     - -0.058
+     - -0.06
+     - +0.041
+     - 0
+     - 0
+     - -
+     - p27_guard_slots
+   * - T36
+     - top
+     - trial at 700ed18's rounds on P28's views, final and GDS
+     - +0.195
+     - -
+     - +0.045
+     - 0
+     - 0
+     - 90.3%
+     - p27_guard_slots
+   * - S26
+     - part
+     - sign-off of P28 in the trial's checkout, PASS
+     - +0.169
+     - -
+     - +0.031
+     - 0
+     - 0
+     - 53.2%
+     - p27_guard_slots
+   * - S27
+     - top
+     - sign-off of T36, PASS; the trial's make signoff ended in signoff: PASS
+     - +0.195
+     - -
+     - +0.045
+     - 0
+     - 0
+     - 90.3%
+     - p27_guard_slots
+   * - P31
+     - part
+     - make signoff at 700ed18 from an empty folder (release)
+     - +0.169
+     - -
+     - +0.031
+     - 0
+     - 0
+     - 53.2%
+     - p27_guard_slots
+   * - S28
+     - part
+     - sign-off of P31, PASS
+     - +0.169
+     - -
+     - +0.031
+     - 0
+     - 0
+     - 53.2%
+     - p27_guard_slots
+   * - T37
+     - top
+     - the same run, top to GDS (release)
+     - +0.195
+     - -
+     - +0.045
+     - 0
+     - 0
+     - 90.3%
+     - p27_guard_slots
+   * - S29
+     - top
+     - sign-off of T37, PASS; make signoff ended in signoff: PASS
+     - +0.195
+     - -
+     - +0.045
+     - 0
+     - 0
+     - 90.3%
+     - p27_guard_slots

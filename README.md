@@ -12,53 +12,51 @@ configuration).
 
 ![Routed top: four partitions over the spine, with the SRAM row at the south](runs/fbd_top_routed.png)
 
-**Status: both levels signed off on the rebuilt layout; release 1.0 waits on
-one antenna item.** `make signoff` rebuilt both levels and ended in
-`signoff: PASS` (partition runs S21 and S23, top run S24, flow scripts of
-commit c1fbf07): SIGNOFF PASS at both levels and every own check of the
-project passing. The build started from an empty folder at bf5ec92 and was
-continued at c1fbf07 after the top's first sign-off (S22) had failed on two
-slew pins. The run record is `runs/p23_antenna_margin.rst`. A stricter reading
-of the kit's antenna rule, which sign-off does not apply, still marks one
-gate inside each partition (see "What is open").
+**Status: release 1.0, both levels signed off.** `make signoff`, run from an
+empty build folder at commit 700ed18, rebuilt both levels from the committed
+files and ended in `signoff: PASS` (partition run S28, top run S29): SIGNOFF
+PASS at both levels and every own check of the project passing, in
+1 h 55 min at 8 threads. A stricter reading of the kit's antenna rule, which
+sign-off does not apply, marks no gate of either level over 200. The run
+record is `runs/p27_guard_slots.rst`.
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` run of the rebuilt layout
-(S21 or S23 for the partition, S24 for the top, flow scripts of c1fbf07, with
+Every figure below comes from the release run, `make signoff` from an empty
+build folder at commit 700ed18 (S28 for the partition, S29 for the top, with
 its own checks on their exports), unless the run column names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S23 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | S24 |
-| Partition setup and hold | 0 ns | +0.082 ns slow, hold +0.094 ns slow and +0.043 ns fast | S23 |
-| Top setup and hold | 0 ns | +0.251 ns slow, hold +0.196 ns slow and +0.043 ns fast | S24 |
-| Flat timing across both levels | 0 ns | setup +0.082 ns, hold +0.011 ns (func); setup +0.873 ns, hold +0.011 ns (shift) | `make flat-timing` |
-| Clock-pin transition, every tree pin | 0.4 ns | 0.302 ns partition, 0.233 ns top (slow corner) | `make clock-slew` |
-| Data-pin transition | 1.5 ns | no pin over (sign-off's electrical check) | S23, S24 |
-| Antenna, kit's rule | no violation | none (sign-off's antenna check); the stricter deck, a probe, marks one gate at 223.0 inside each partition | S23, S24, probe in the run record |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S28 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | S29 |
+| Partition setup and hold | 0 ns | +0.169 ns slow, hold +0.080 ns slow and +0.031 ns fast | S28 |
+| Top setup and hold | 0 ns | +0.195 ns slow, hold +0.169 ns slow and +0.045 ns fast | S29 |
+| Flat timing across both levels | 0 ns | setup +0.169 ns, hold +0.031 ns (func); setup +1.765 ns, hold +0.031 ns (shift) | `make flat-timing` |
+| Clock-pin transition, every tree pin | 0.4 ns | 0.362 ns partition, 0.226 ns top (slow corner) | `make clock-slew` |
+| Data-pin transition | 1.5 ns | no pin over (sign-off's electrical check) | S28, S29 |
+| Antenna, kit's rule | no violation | none (sign-off's antenna check); the stricter deck, a probe, marks no gate over 200 at either level | S28, S29, probe in the run record |
 | Throughput, back-to-back lines | 528 cycles per line | 528 (`FIGURE line_cycles`) | bench `+test=workload` |
 | Runs dropped in the sustained workload | 0 | 0, `det_line_ready` never low | bench `+test=workload` |
 | Run latency, last pixel to merge queue | 12 cycles | 10 cycles | `make probe` |
 | SRAM enables only with a pixel, run or register access | no stray enable | none | `make probe` |
 | Flops behind clock gates | 90% | 98.7% (10,902 of 11,048) | `make gated-flops` |
-| Full-load power, whole design | reported | 223.71 mW at slow, 273.23 mW at typical (standard cells 109.65 and 134.06 mW) | `make power-figures` |
-| Idle standard-cell power, slow corner | 15% of full load | 7.2% (7.90 of 109.65 mW); 7.2% at typical | `make power-figures` |
-| Partial-load standard-cell power, slow corner | 40% of full load | 30.6% (33.50 of 109.65 mW); 30.5% at typical | `make power-figures` |
-| Partition IR drop, sign-off's power | 0.6% | 0.123% | S23 |
-| Top IR drop, sign-off's power, partitions included | 1.0% | 0.498% | S24 |
-| IR drops of both levels added | 2% at 1.25 times full load | 1.197% (0.958% at full load, sign-off's drops scaled from its whole-run power) | `make ir-sum` |
-| Partition utilization | 53% within one point | 53.20% routed | `make utilization` |
-| Die area, partition | 1,796,531 um² | 1,796,530 um² (1,132.80 x 1,585.92 um, 1.40 times as tall as wide) | S23 |
-| Die area, top | 9,836,180 um² | 9,836,180 um² (4,605.60 x 2,135.70 um) | S24 |
+| Full-load power, whole design | reported | 223.37 mW at slow, 272.78 mW at typical (standard cells 109.32 and 133.61 mW) | `make power-figures` |
+| Idle standard-cell power, slow corner | 15% of full load | 7.1% (7.77 of 109.32 mW); 7.1% at typical | `make power-figures` |
+| Partial-load standard-cell power, slow corner | 40% of full load | 30.5% (33.32 of 109.32 mW); 30.5% at typical | `make power-figures` |
+| Partition IR drop, sign-off's power | 0.6% | 0.143% | S28 |
+| Top IR drop, sign-off's power, partitions included | 1.0% | 0.512% | S29 |
+| IR drops of both levels added | 2% at 1.25 times full load | 1.264% (1.011% at full load, sign-off's drops scaled from its whole-run power) | `make ir-sum` |
+| Partition utilization | 53% within one point | 53.22% routed | `make utilization` |
+| Die area, partition | 1,796,531 um² | 1,796,530 um² (1,132.80 x 1,585.92 um, 1.40 times as tall as wide) | S28 |
+| Die area, top | 9,836,180 um² | 9,836,180 um² (4,605.60 x 2,135.70 um) | S29 |
 | SRAMs placed | 20 | 20: four banks in each partition, four in the top | `make part-check`, `make top-check` |
 | Pin sides and routing layers | ports south (partition); ingress south, fabric, belt and eject west (top); Metal5 and TopMetal1 | every pin on its edge, signal pins and routing up to Metal5 (partition) and TopMetal1 (top), supply pins on TopMetal1 and TopMetal2 | `make part-check`, `make top-check` |
 | Channels between partitions | at most 40 um | 1.44 um | `make top-check` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no pair closer | `make top-tm2-spacing` |
 | Scan chains | every flop on a chain | 4 x 514 per partition, 16 + 5 at the top, each out after exactly its length | `make scan-shift` |
-| Cells, all levels (estimate 78,000) | reported | 74,996 logic cells: 15,015 in each of four partitions (60,060) and 14,936 in the top | S24 |
-| Testbench, mutants, coverage | every run, 85% and 70%, 90% | every run; mutants 93.3% and 90.0% (partition), 96.7% and 100% (top); lines 100% at both levels, branches 100% (partition) and 99.8% (top) | S23, S24 |
+| Cells, all levels (estimate 78,000) | reported | 74,996 logic cells: 15,015 in each of four partitions (60,060) and 14,936 in the top | S28, S29 |
+| Testbench, mutants, coverage | every run, 85% and 70%, 90% | every run; mutants 93.3% and 90.0% (partition), 96.7% and 100% (top); lines 100% at both levels, branches 100% (partition) and 99.8% (top) | S28, S29 |
 
 The run records are in `runs/` (`runs/runs.rst` is the table), and the
 sign-off figures of both levels are recorded in `runs/signoff.csv`. The
@@ -67,14 +65,12 @@ routed layouts are drawn in `runs/fbd_part_routed.png` and
 
 ## Release 1.0
 
-Release 1.0 was first prepared on the layout of S18 and S19, on which the
-stricter antenna reading marked 11 gates. The rebuilt layout of S23 and S24
-fixes all but one of them and is the release candidate. It was built by
-`make signoff` from an empty build folder at commit bf5ec92 (02:16 to 04:00
-UTC, stopped by hand after S22 had failed on two slew pins), continued at
-commit c1fbf07 (04:02 to 05:07 UTC), which kept every stage whose inputs had
-not changed: 2 h 48 min of wall time at 8 threads. It signs off both levels
-and every own check of the project.
+Release 1.0 is the layout of sign-off runs S28 (partition) and S29 (top),
+built by `make signoff` from an empty build folder at commit 700ed18
+(08:07 to 10:02 UTC, 1 h 55 min of wall time at 8 threads), which
+ended in `signoff: PASS`. It signs off both levels and every own check of the
+project. Commits after 700ed18 change documents and run records only, and no
+input of a flow stage.
 
 `make handoff` builds the views for chip integration from the signed-off
 databases, without rerunning a flow stage, into `build/handoff/fbd_part` and
@@ -82,11 +78,9 @@ databases, without rerunning a flow stage, into `build/handoff/fbd_part` and
 figures on every signal pin, Liberty at the slow, typical and fast corners,
 SPEF at each corner, SDC by mode and corner, and a manifest with the checksum
 of every file. It reads every view back and fails if one does not load or
-does not match. It ran on the candidate after S24 and read every view back.
-The release notes are `doc/release.rst`, and the integration notes
-(`doc/integration.rst`) describe the views. The release is marked once
-the last antenna gate is fixed and `make signoff` has run from an empty
-build folder at one commit.
+does not match. It ran after the release run and read every view back. The
+release notes are `doc/release.rst`, and the integration notes
+(`doc/integration.rst`) describe the views.
 
 ## RTL freeze
 
@@ -97,26 +91,25 @@ changed since.
 
 ## What is open
 
-- The stricter copy of the kit's antenna deck (a probe, not a project
-  check) marks one gate of the rebuilt layout at 223.0 against 200, inside
-  the bank `u_bank_e0_var` of each partition on `A_ADDR[5]`, over the 220
-  that may stand. Its pin has the guard diode, but the rows start 10 um
-  from the bank (its halo) and were full there, so legalization placed the
-  diode about 40 um from the pin, and the router joined it above the Metal3
-  that charges the gate. No gate of the top is marked. Sites reserved for
-  the guard diodes in the first row beside each bank's pin edge would let
-  each join on Metal2. Sign-off's antenna check passes.
-- The rebuilt layout was made in two invocations of `make signoff`: from an
-  empty build folder at bf5ec92, and at c1fbf07 after the top's sign-off
-  had failed on two slew pins. No input of a stage changed between them
-  except the partition's electrical stage, which reran and wrote the same
-  database, and the top's repair rounds. A run from an empty build folder at
-  one commit is still owed for the release.
+- The partition's hold margin is +0.031 ns at the fast corner, on the scan
+  data input of `u_run.start[6]`, below the +0.034 ns of S5. The timing
+  stage repairs hold to 0.05 ns, but it times the nets that it adds by the
+  library's wire-load model, and on the extracted wires after the antenna
+  reroutes that follow, the worst hold read +0.024 ns (electrical stage).
+- The routed repair stages of both levels time the nets that they add by
+  the library's wire-load model (EST-0027), which gives them almost no wire,
+  so a round's own reading of its repair is optimistic. The top's rounds
+  keep the two weakest buffers out and buffer every slow driver under the
+  setup margin; the estimate itself is unchanged.
+- The top's global route stage stopped once with GRT-0232 (congestion too
+  high) in the antenna repair's incremental route, in a trial at 6 threads
+  on a partition's views (T33); at 8 threads it passed. The cause was not
+  traced.
 - The partition's clock tree depends on its placement: in one rebuild its
   upper lane's branches crossed the middle banks 22 times and the port skew
   reached 0.87 ns (run S11).
 - The top's antenna stage still runs after its last repair round. In the
-  rebuild it found no net to repair, because each round now repairs
+  release run it found no net to repair, because each round repairs
   antennas with the margin ahead of its timing repair.
 - The hand-off views were read back in OpenROAD and KLayout only, and no
   chip-level LVS or antenna check has been run with them.
@@ -162,8 +155,8 @@ Every stage saves a database under `build/` and runs again only when the
 content of its inputs changes. `make signoff` runs `signoff run --record` on
 the partition and then on the top, because the top's IR drop takes each
 partition's power from the partition's own run. From an empty build folder
-it took 2 h 33 min on 8 threads for the first release build (S18, S19), and
-it runs outside CI.
+it took 1 h 55 min on 8 threads for the release (S28, S29), and it runs
+outside CI.
 
 ## Documents
 
