@@ -317,6 +317,15 @@ earlier write has taken effect.
      - RC
      - 0
      - Missing beats inside a line window
+   * - 0x03C
+     - ``IDLE_CLOSE``
+     - RW
+     - 0x0000_1080
+     - Release 1.1. [19:0] idle closing time in ``clk`` cycles, counted from
+       the last accepted ``det_sol`` (reset 4,224, the fixed time of release
+       1.0). [31:20] read 0 and ignore writes. See idle closing in the
+       specification for the outcome of every value. In release 1.0 the
+       address is unlisted: it reads 0 and ignores writes.
    * - 0x040 + 4p
      - ``RUN_DROPS``\ *p*
      - RC
@@ -395,6 +404,14 @@ Requests that meet
    * - A counter clear and a counted event in the same cycle
      - The clear wins, and the events of that cycle are counted after it,
        so none is lost.
+   * - A write of ``IDLE_CLOSE`` and the running idle count (release 1.1)
+     - The write does not restart the count. The new value is compared from
+       the cycle after the write. A value at or below the count already
+       reached starts an idle closing in the next cycle in which no line is
+       open and the labeler is idle; a value above it starts one when the
+       count reaches it. The count stops at the value in force, and goes on
+       from there if a larger value is written. Release 1.0 has no such
+       register; its time is fixed at 4,224 cycles.
    * - A write of ``CTRL.LEARN`` = 1 in the cycle a learn line is accepted
      - The request was already pending, so the accepted line clears it.
 

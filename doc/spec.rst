@@ -301,10 +301,94 @@ which follows their timing.
 
 **Idle closing.** Open blobs close at the end of the next line, so with no
 next line they would never close. When no line is open and no line has been
-accepted for 4,224 cycles (eight line times), the labeler runs the end of
-an empty line. The time is well above the 2,112-cycle line spacing of partial
-load, so an object keeps one blob there. Every open blob is closed and the previous list is emptied. A
-line that arrives later starts new blobs.
+accepted for the idle closing time, the labeler runs the end of an empty
+line: an idle closing. Every open blob is closed and the previous list is
+emptied. A line that arrives later starts new blobs.
+
+Release 1.0 has a fixed idle closing time of 4,224 cycles (eight line
+times). The time is well above the 2,112-cycle line spacing of partial load,
+so an object keeps one blob there; but below a line rate of about 28.4 kHz
+the lines of a slow belt are further apart than that, every blob is closed
+between two lines, and one object is reported as a series of one-line blobs.
+Release 1.1 takes the time from the register ``IDLE_CLOSE`` (see the
+interface document), whose reset value is 4,224, so that a design that never
+writes it behaves as release 1.0 to the cycle.
+
+The rule, cycle by cycle, with *I* = 4,224 in release 1.0 and *I* =
+``IDLE_CLOSE`` in release 1.1:
+
+* The idle count is the number of cycles since the last accepted
+  ``det_sol``. For a ``det_sol`` accepted in cycle *T*, the count is 2 in
+  cycle *T* + 2 (one cycle after ``line_accept``) and grows by one in every
+  later cycle in which it is below *I*; in cycles *T* and *T* + 1 it keeps its
+  earlier value. Once it reaches *I* it stops, so it never wraps. In release
+  1.1 it goes on from where it stopped if a larger value is written to
+  ``IDLE_CLOSE``, and stays where it is if a smaller one is. A core reset
+  clears the count. Because a closing needs a line accepted since the reset
+  (below), the count's value before that line has no effect.
+* An idle closing starts in cycle *C* when, in that cycle, the count is at
+  least *I*, no line is open (``LINES_OPEN`` is 0; a line counts there from
+  cycle *T* + 2), no ``line_accept`` is high (no ``det_sol`` was accepted in
+  cycle *C* - 1), the labeler is idle
+  with its merge queues empty, and the previous line was a real line (the
+  last line switch was not itself an idle closing, and a line has been
+  accepted since the core reset). Without such a line the condition stays
+  true and nothing runs, so one silence gives one closing.
+* ``det_line_ready`` falls in cycle *C* + 2 and stays low until the closing
+  has walked the previous list. It is high again from the cycle after the
+  walk's end, if the other conditions of line readiness hold.
+
+So for a line whose ``det_sol`` comes *S* cycles after the last accepted one,
+with no line open by cycle *T* + *I*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Spacing *S*
+     - Outcome
+   * - *S* <= *I* - 1
+     - The line is accepted before a closing can start (its ``line_accept``
+       in cycle *T* + *I* holds the closing off), and blobs go on across
+       it.
+   * - *S* = *I*
+     - The ``det_sol`` falls in the cycle *C* in which the closing starts.
+       The line is accepted, the closing runs first, and the line starts
+       new blobs.
+   * - *S* = *I* + 1 to *I* + 3
+     - The closing has started, and ``det_line_ready`` is still high or in
+       its two-cycle grace, so the line is accepted. Its runs wait in the
+       merge queues until the walk ends, and start new blobs.
+   * - *S* >= *I* + 4, while the walk runs
+     - ``det_line_ready`` has been low for three cycles or more, so the
+       ``det_sol`` is rejected and counted in ``ERR_SOL``.
+   * - after the walk
+     - As for any line: accepted while ``det_line_ready`` allows it; it
+       starts new blobs.
+
+The same holds for a ``det_sol`` in each cycle from three before to three
+after the start of a closing: one that comes in *C* - 3 to *C* - 1 is
+accepted and prevents the closing, one in *C* to *C* + 3 is accepted after
+it has started.
+
+In release 1.1 every value of ``IDLE_CLOSE`` has an outcome:
+
+* 0, 1 and 2: the count is never below them, so a closing starts as soon as
+  no line is open and the other conditions hold, right after the line's
+  end-of-line work. Every blob is then closed after its line whenever the
+  next line comes later than that.
+* Other values below the line spacing in use close blobs between lines, as
+  release 1.0 does on a slow belt: one object is reported as a series of
+  one-line blobs, and blobs under ``MIN_AREA`` are not ejected. This is the
+  user's choice, not a fault. At full load the next line is accepted before
+  the labeler has finished the previous one, so no line is ever closed
+  there, whatever the value.
+* A value written at or below the count already reached starts a closing in
+  the next cycle in which the other conditions hold (the write takes effect
+  in the cycle after it is performed). A value above it starts one when the
+  count reaches it.
+* The largest value, 1,048,575 cycles (8.7 ms at 120 MHz), covers line
+  rates down to about 115 Hz.
 
 Ejects
 ~~~~~~

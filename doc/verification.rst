@@ -9,12 +9,21 @@ and expected results, and the self-checking testbench drives the tape into
 register value and bank word on a tape comes from the model, so the bench
 itself holds no copy of the algorithm.
 
+This document describes the bench of release 1.1. The repository holds the
+model, generator, bench and RTL of release 1.0, and release 1.1 changes them
+only by the patch ``eco/idle_close.patch``, which ``make eco-source`` applies
+to a copy in ``build/eco1`` before it writes that copy's cases. The release
+1.1 sign-off configuration runs the bench there. Release 1.0's bench has the
+same twelve cases as single runs, without the three idle-closing runs and the
+records and flags that they use.
+
 Reference model
 ---------------
 
 The model (``model/fbd_model.py``) is plain Python. It works one pixel at a
 time in the partitions and one run at a time in the labeler, and it has no
-notion of cycles. For every accepted line it reproduces exactly:
+notion of cycles, with one exception: the idle count. For every accepted
+line it reproduces exactly:
 
 * the bank words of every column and energy (mean, shift and variance),
   including the learn line, the ``VAR_MIN`` floor and missing pixels,
@@ -26,7 +35,15 @@ notion of cycles. For every accepted line it reproduces exactly:
 * every eject with its fields and its place in the eject order,
 * ``LINE_COUNT``, ``EJECT_COUNT``, ``LABEL_DROPS``, ``ERR_SOL``,
   ``ERR_STRAY``, ``ERR_MISSING``, ``RUN_DROPS`` (limit drops only) and the
-  configuration and control registers.
+  configuration and control registers, ``IDLE_CLOSE`` included.
+
+The idle count and the start of an idle closing are modelled cycle by cycle
+(``IdleTimer``), as the specification states the rule. Given the cycle in
+which a line ends and the cycle and value of an ``IDLE_CLOSE`` write, the
+model gives the cycle, counted from the line's ``det_sol``, in which the
+closing starts. The generator takes every closing time from it, so with
+``IDLE_CLOSE`` at its reset value every release 1.0 case is written again
+unchanged.
 
 The model does not predict anything that depends on cycle timing. These are
 merge-queue drops, the waveform of ``det_line_ready``, ``LABELER_BUSY``, the
@@ -47,15 +64,22 @@ object across a partition edge with high pixels on one side only, an edge
 run without a high pixel between two blobs, diagonal touches across an edge,
 label exhaustion with one partition short of labels, the same drop count in
 every run order with all four partitions short, idle closing and a learn line
-with missing beats.
+with missing beats. For the idle count it checks the register's reset value
+and width, the outcome of a ``det_sol`` in each cycle from three before to
+four after the start of a closing, writes below, equal to and above the
+running count (the 60,000 and 4,224 example among them), the values 0 to 2,
+a count held at a smaller value, one closing for one silence, and a slow belt
+with ``IDLE_CLOSE`` raised and at its reset value.
 
 Test plan
 ---------
 
-Each bench run reads ``tests/cases/NAME.hex`` and is selected with
-``+test=NAME``. Run ``python3 model/gen_cases.py`` to write all cases again.
-The generator is deterministic, so the files change only when the model or
-a case changes.
+Each case is written to ``tests/cases/NAME.hex`` and is selected with
+``+test=NAME``. The sign-off command allows twelve runs, so a run can name
+several cases separated by commas (``+test=partial,idle``). The bench then
+runs them one after the other, with both resets asserted between two cases.
+Run ``python3 model/gen_cases.py`` to write all cases again. The generator
+is deterministic, so the files change only when the model or a case changes.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +114,7 @@ a case changes.
        SRAM contents kept over a core reset. With ``MIN_AREA`` at 1, an
        edge run and 63 interior runs in partition 3, where the dropped
        63rd run is the top of a body that is ejected without it.
+       ``IDLE_CLOSE`` reads 4,224 and ignores ones written above its field.
      - R1, R3, register map, the 62-run limit
    * - ``learn``
      - Learn line values, variances decaying to ``VAR_MIN``, a slow drift
@@ -143,8 +168,41 @@ a case changes.
        half seen, and both resets together, each followed by a learn line
        and fresh bodies. The bench adds its own reset sweeps, a fabric
        reset while a bank write waits for the line in flight, and each
-       reset with its clock stopped, as at power-up.
+       reset with its clock stopped, as at power-up. Its register checks
+       after each reset include ``IDLE_CLOSE``.
      - R3, R4, D3
+   * - ``slowbelt``
+     - A body over seven lines 8,000 cycles apart, with ``IDLE_CLOSE`` at
+       10,000. No closing may start between the lines, and the body is
+       ejected once, with its area and seven lines, by the closing exactly
+       10,000 cycles after its last line. Then a body at the same spacing
+       with the reset value, where a closing starts exactly 4,224 cycles
+       after every line and each line is a blob of its own, ejected only
+       when it reaches ``MIN_AREA``.
+     - Programmable idle closing, E4
+   * - ``spacing``
+     - Two blobs, then a line over them exactly ``IDLE_CLOSE`` - 3 to
+       ``IDLE_CLOSE`` + 4 cycles later at the reset value, and
+       ``IDLE_CLOSE`` - 1 to ``IDLE_CLOSE`` + 1 at 6,000. Before
+       ``IDLE_CLOSE`` the blobs go on and no closing may start. From
+       ``IDLE_CLOSE`` on, the closing starts in exactly that cycle and the
+       line starts new blobs. At ``IDLE_CLOSE`` + 4 the line is rejected
+       and counted in ``ERR_SOL``.
+     - E2, the spacing table of idle closing
+   * - ``idlewrite``
+     - The register's reset value, width and read-back. With a body open
+       and ``IDLE_CLOSE`` at 60,000, a write of 4,224 40,000 cycles after
+       the last line, writes of the running count and the count less one,
+       and writes 700 above the count and of 5,000 at 3,000 cycles. The
+       same columns then start a new blob. Then ``IDLE_CLOSE`` at 0, 1 and
+       2 with lines 1,500 cycles apart, each line a blob of its own. Then
+       the count held at 100 while a line that closes 168 blobs is still
+       open, and 3,000 written, from which the held count goes on. Last, a
+       core reset while the count runs with a blob open, with
+       ``IDLE_CLOSE`` read in the first cycle after the release. The blob
+       is lost, and the next closing comes 4,224 cycles after a line.
+     - E1, E2, the register, a write against the held count, a core reset
+       in the idle count
 
 The number of lines, tape words and expected ejects of each case is printed
 by the generator.
@@ -164,10 +222,25 @@ the model cannot see and refuses it otherwise:
   a queue would hold three runs. This keeps one queue entry spare. ``regs``
   sends 64 runs from partition 3 in one line, and ``labels`` sends runs 12
   and 18 columns apart from every partition.
-* A line that follows the last accepted line by 1,000 to 1,400 cycles, or
-  by an unknown time, must give the same ejects and counters whether idle
-  closing ran before it or not. A line arriving within 1,000 cycles is
-  taken to come before idle closing, and one after 1,400 cycles after it.
+* The model gives the first and the last cycle in which the idle closing
+  after a line can start. Its line is taken to end between two cycles after
+  its last merge-queue write (cycle 526 after ``det_sol``) and 300 cycles
+  after the labeler estimate above. A line that follows the last accepted
+  line from 56 cycles before that window to 344 cycles after it, or by an
+  unknown time, must give the same ejects and counters whether idle closing
+  ran before it or not. Earlier lines are taken to come before idle closing
+  and later ones after it. At the reset value of ``IDLE_CLOSE`` the band is
+  4,168 to 4,568 cycles.
+* A line with an exact start (flag [7]) comes a given number of cycles after
+  the previous ``det_sol``, which must be that of an accepted line. The
+  generator places it against the closing window from the model and
+  refuses it inside the window. A line in the cycles after the start of a
+  closing is rejected only in the specification's fourth cycle and with at
+  least two blobs open, so that the closing walk lasts longer than the
+  two-cycle grace of ``det_line_ready``.
+* An ``IDLE_CLOSE`` write after the last accepted line must give a single
+  outcome over every cycle in which the core can perform it: a closing in
+  the cycle after the write, or one in a fixed cycle after ``det_sol``.
 * A core reset in mid-traffic comes after a line whose closing and the one
   before it issue no eject, because those could still be queued.
 * ``STATUS`` is read in full only after ``QUIET``. While a line may be open,
@@ -176,7 +249,8 @@ the model cannot see and refuses it otherwise:
 Unspecified bits are masked out of every read. These are the bits above the
 fields of the configuration registers and counters, the bits above
 ``[25:0]`` of a run list entry and ``[8:0]`` of a ``u_uf`` entry, and
-``[31:30]`` of a blob entry's high word.
+``[31:30]`` of a blob entry's high word. ``IDLE_CLOSE`` is read in full,
+because its bits [31:20] are specified to read 0.
 
 Reset checks
 ~~~~~~~~~~~~
@@ -238,12 +312,15 @@ stays under 1,000,000 words.
      - Flags: [0] wait for ``det_line_ready`` before ``det_sol``, [1] a
        missing-beat mask follows, [2] ignore the 528-cycle spacing, [3]
        ignore ``det_line_ready``, [4] grace start, [5] grace start one
-       cycle later, [6] read the top memory windows during the line
+       cycle later, [6] read the top memory windows during the line, [7]
+       exact start
      - Gap, belt position, 16 mask words if [1] (bit c%32 of word c/32 set
        means beat c is missing), then 2,048 pixel words (beat c, lane q at
        index 4c+q, value {energy 1, energy 0})
      - Wait at least the gap in idle cycles after the last beat of the
        previous line and, unless [2], 528 cycles after its ``det_sol``.
+       With [7], drive ``det_sol`` exactly the gap in cycles after the
+       previous ``det_sol`` instead, and fail if that cycle has passed.
        Drive ``det_sol``, ``belt_pos`` in the next cycle, then 512 beats
        with ``det_valid`` low on missing beats.
    * - 0x02
@@ -280,9 +357,12 @@ stays under 1,000,000 words.
      - Wait until every earlier EJECT has been seen on the port
    * - 0x08
      - RESET
-     - [0] ``rst_n``, [1] ``hresetn``
-     - Low time in ns
-     - Assert the chosen resets for that time, then release
+     - [0] ``rst_n``, [1] ``hresetn``, [2] first read, [23:8] its address
+     - Low time in ns, expected value if [2]
+     - Assert the chosen resets for that time, then release. With [2],
+       read the address in the first ``hclk`` cycle after the release and
+       expect the value with OKAY, or ERROR only within 2 ``clk`` and 4
+       ``hclk`` cycles of the release.
    * - 0x09
      - STRAY
      - Cycles
@@ -299,12 +379,27 @@ stays under 1,000,000 words.
      - Lowest, highest
      - Read count registers from the address in steps of 4, expect OKAY
        and a sum from lowest to highest
+   * - 0x0C
+     - CLOSE
+     - Flags: [1:0] anchor (0 the last ``det_sol``, 1 the last write, 2 the
+       last write's data phase), [2] no closing, [3] wait
+     - Low, high (signed cycles from the anchor)
+     - Expect the next idle closing to start from the anchor plus low to
+       the anchor plus high. For the last write, low counts from its data
+       phase and high from its end. With [2], expect no closing to start
+       there. With [3], wait until this is decided.
+   * - 0x0D
+     - SINCE
+     - Address [15:0]
+     - Offset (signed)
+     - AHB write, expect OKAY. The data is the number of ``clk`` cycles
+       from the last ``det_sol`` to the write's data phase, plus the offset.
    * - 0x0F
      - END
      - 0
      -
-     - Wait for every expected eject, then print BENCH PASS if nothing
-       failed
+     - Wait for every expected eject and closing, then print BENCH PASS if
+       nothing failed
 
 A grace start (flag [4]) tests the two cycles in which a ``det_sol`` is
 still accepted after ``det_line_ready`` falls. The bench waits for
@@ -326,6 +421,19 @@ labeler.
 The ejects of one closing come in the order of the leftmost run of each
 closed blob in its last line, in global column order. The model writes the
 EJECT records in that order.
+
+The bench sees the start of an idle closing on the ports, because
+``det_line_ready`` falls exactly two cycles after it. A CLOSE record
+therefore needs ``det_line_ready`` high until the closing, and it judges
+the first fall after its window opens, even one that came before the record
+was read. Cycles are counted at the rising edges of ``clk``. An AHB write
+reaches the core at a cycle that the bench can bound but not fix. Its
+window starts at the cycle in which the bench drives the write data and
+ends at the cycle in which it sees the transfer end. A write of a value at
+or below the running count is therefore checked against that window (about
+12 cycles wide), and a value above it against one exact cycle. The SINCE
+record writes the count itself, which is the only way for the bench to
+write a value equal to a count that moves every cycle.
 
 In ``overload`` the tape holds no EJECT record, because every blob there is
 one pixel wide and below ``MIN_AREA``, so any eject fails the run.
@@ -392,9 +500,11 @@ project's root:
    signoff run signoff/fbd_part.toml --only lock,design,bench,mutants -j 4
    signoff run signoff/fbd_top.toml --only coverage -j 4
 
-The twelve runs take about 4 s of simulation together. The partition has
-no bench of its own, so its mutants are judged by the same runs through the
-top, with every instance of ``fbd_part`` mutated.
+The twelve runs take 4 to 7 s of simulation together, of which the
+three idle-closing runs take about 1.2 s. The partition has no bench of its
+own, so its mutants are judged by the same runs through the top, with every
+instance of ``fbd_part`` mutated. The partition is the same in both
+releases, and its figures below are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -430,8 +540,40 @@ No test of the ports can catch these survivors:
   are cleared by the first edge, while the rest of ``part_mem`` is still in
   reset and before any request can cross the handshake.
 
-Coverage reaches 100% of the lines (1,000 of 1,000) and 99.8% of the
-branches (465 of 466). The branch that is never taken is the ``scan_mode``
+Coverage reaches 100% of the lines (1,006 of 1,006) and 99.8% of the
+branches (468 of 469). The branch that is never taken is the ``scan_mode``
 bypass in ``reset_sync``. The bench checks the functional mode and holds
 ``scan_mode`` at 0 in every run, so the bypass is left to the scan shift
 simulation. No code is excluded from coverage.
+
+The drawn mutants touch the idle count only once (a bit of its increment
+stuck at 1, caught by ``partial``). The idle-closing runs were therefore
+also checked against faults planted one at a time in the new logic. Each
+fault below fails at least one of them, and none fails a release 1.0 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Runs that fail
+   * - Count compared for equality with ``IDLE_CLOSE``
+     - ``idlewrite``
+   * - Count loaded with 0, so the closing comes two cycles late
+     - ``slowbelt``, ``spacing``, ``idlewrite``
+   * - Count loaded with 0 and compared with ``IDLE_CLOSE`` - 2
+     - ``idlewrite`` (values 0 and 1 wrap)
+   * - Closing when the count is above ``IDLE_CLOSE``, not at it
+     - ``slowbelt``, ``spacing``, ``idlewrite``
+   * - Closing not held off by ``line_accept``
+     - ``spacing`` (``IDLE_CLOSE`` - 1)
+   * - Register read back on 16 bits
+     - ``idlewrite``
+   * - Reset value 4,225
+     - ``spacing``, ``idlewrite``, ``regs``
+   * - Writes to ``IDLE_CLOSE`` lost
+     - ``slowbelt``, ``spacing``, ``idlewrite``
+   * - ``IDLE_CLOSE`` read as 0
+     - ``idlewrite``, ``regs``
+   * - Count running on past ``IDLE_CLOSE`` instead of stopping
+     - ``idlewrite`` (the held count)
