@@ -620,12 +620,21 @@ Hand-off views
 --------------
 
 Both levels are handed to chip integration as views written from their
-signed-off databases. You build them with ``make handoff``, which runs no
-flow stage. It stops with a message if a signed-off file is missing, if the
-sign-off run was made on another final database, or if sign-off's extracted
-wires differ from the flow's in anything but the date and the hierarchy
-divider. The views are build outputs in ``build/handoff/fbd_part`` and
-``build/handoff/fbd_top`` and are never committed.
+signed-off databases. The top's views are those of release 1.1, written from
+the ECO layout in ``build/fbd_top_eco1`` and its sign-off exports in
+``build/signoff/fbd_top_eco1``. The partition's views are those of release
+1.0, from ``build/fbd_part`` and ``build/signoff/fbd_part``. You build them
+with ``make handoff``, which runs no flow stage. It stops with a message if a
+signed-off file is missing, if the sign-off run was made on another final
+database, or if sign-off's extracted wires differ from the flow's in anything
+but the date and the hierarchy divider. The views are build outputs in
+``build/handoff/fbd_part`` and ``build/handoff/fbd_top`` and are never
+committed.
+
+To hand off release 1.0's top instead, you set its two folders on the
+command line::
+
+   make handoff HANDOFF_SOURCE_fbd_top=build/fbd_top HANDOFF_SIGNOFF_fbd_top=build/signoff/fbd_top
 
 Folder contents
 ~~~~~~~~~~~~~~~

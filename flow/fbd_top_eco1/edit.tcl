@@ -284,12 +284,54 @@ proc neighbours {inst} {
     return $result
 }
 
+# Find the released pins that each new gate drives, through other new gates
+# A gate whose pins all lie within 500 um is fixed at their middle, beside the logic that it feeds. In the
+# first trial the mean alone strung the four gates between idle_flush and the labeler's clock-gate enable
+# evenly along the 1.4 mm from the ingress, each with a long wire of its own.
+proc sink_points {inst} {
+    global released sinks
+    set name [$inst getName]
+    if {[dict exists $sinks $name]} { return [dict get $sinks $name] }
+    dict set sinks $name {}
+    set points {}
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                if {[dict exists $released [[$load getInst] getName]]} {
+                    lassign [$load getAvgXY] found x y
+                    if {$found} { lappend points [list $x $y] }
+                } else {
+                    lappend points {*}[sink_points [$load getInst]]
+                }
+            }
+        }
+    }
+    dict set sinks $name $points
+    return $points
+}
+
+set sinks {}
 set position {}
+set anchored {}
 set core [$block getCoreArea]
 set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
-foreach inst $added { dict set position [$inst getName] $middle }
+foreach inst $added {
+    dict set position [$inst getName] $middle
+    set points [sink_points $inst]
+    if {![llength $points]} continue
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > 500 * $dbu} continue
+    dict set position [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    dict set anchored [$inst getName] 1
+}
+puts "[dict size $anchored] new gates fixed beside the pins that they drive"
 for {set pass 0} {$pass < 30} {incr pass} {
     foreach inst $added {
+        if {[dict exists $anchored [$inst getName]]} continue
         set xs {}
         set ys {}
         foreach other [neighbours $inst] {
@@ -455,11 +497,25 @@ if {[llength $new_flops]} {
     }
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    # The chain goes on from a flop's output straight to the next flop's scan input or to a scan output port;
+    # a flop whose output reaches its successor through a buffer is passed over.
+    proc chain_successors {inst} {
+        set link [[$inst findITerm Q] getNet]
+        set successors {}
+        foreach iterm [$link getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} { lappend successors $iterm }
+        }
+        foreach bterm [$link getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend successors $bterm }
+        }
+        return $successors
+    }
     set after ""
     set after_distance 1e30
     foreach inst [$block getInsts] {
         if {![dict exists $released [$inst getName]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
         if {[string match *.stage1* [$inst getName]] || [clock_port $inst] ne "clk"} continue
+        if {[llength [chain_successors $inst]] != 1} continue
         lassign [centre $inst] ix iy
         set distance [expr {abs($ix - $x) + abs($iy - $y)}]
         if {$distance < $after_distance} {
@@ -468,20 +524,9 @@ if {[llength $new_flops]} {
         }
     }
     if {$after eq ""} { error "no released clk flop to stitch after" }
-
-    # The chain continues from the flop's output to the next flop's scan input or to a scan output port.
     set link [[$after findITerm Q] getNet]
-    set next_pins {}
-    foreach iterm [$link getITerms] {
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} { lappend next_pins $iterm }
-    }
-    set next_ports {}
-    foreach bterm [$link getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} { lappend next_ports $bterm }
-    }
-    if {[llength $next_pins] + [llength $next_ports] != 1} {
-        error "[$after getName] continues its chain to [llength $next_pins] flops and [llength $next_ports] ports"
-    }
+    set successor [chain_successors $after]
+
     set order [lsort -command {apply {{a b} {
         lassign [centre $a] ax ay
         lassign [centre $b] bx by
@@ -492,21 +537,15 @@ if {[llength $new_flops]} {
         [$flop findITerm SCD] connect $net
         set net [[$flop findITerm Q] getNet]
     }
-    foreach iterm $next_pins {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    foreach bterm $next_ports {
-        $bterm disconnect
-        $bterm connect $net
-    }
+    $successor disconnect
+    $successor connect $net
     puts "[llength $order] new flops stitched after [$after getName]"
     set output [open $reports/scan_insert.txt w]
     puts $output [list after [$after getName] flops [lmap flop $order { $flop getName }]]
     close $output
 }
 
-# Give the new loads of a released net a buffer of their own where they lie away from its driver
+# Give the new loads of a released net a buffer of their own beside its driver where they lie away from it
 # The released driver then sees one small load, and its own wires and loads keep their timing. In the first
 # trial repair sized up thirteen released decode gates of the read mux, whose new loads lay up to 400 um off.
 set isolated 0
@@ -536,7 +575,7 @@ foreach net [$block getNets] {
     if {abs($x - $driver_x) + abs($y - $driver_y) < 60 * $dbu} continue
     incr isolated
     set pins [lmap pin $new_pins { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
         -buffer_name eco1_load_buffer_$isolated -net_name eco1_load_$isolated
 }
 puts "$isolated released nets give their new loads a buffer"
@@ -569,7 +608,7 @@ foreach inst $added {
 foreach item $long_nets {
     lassign $item pin_name inst span
     puts [format "long net at %s, %.0f um" $pin_name [expr {$span / double($dbu)}]]
-    buffer_beside [get_nets -of_objects [get_pins $pin_name]] $inst sg13g2_buf_8 eco1_long_wire eco1_long_wire
+    buffer_beside [get_nets -of_objects [get_pins $pin_name]] $inst sg13g2_buf_8 eco1_long_wire_buffer eco1_long_wire
 }
 puts "[llength $long_nets] long nets buffered"
 legalize
@@ -613,6 +652,7 @@ foreach inst [$block getInsts] {
 close $output
 
 # Legalize and route the changed nets
+keep_wires_of_lost_loads
 legalize_and_reroute $reports/edit_drc.rpt
 
 if {![design_is_routed]} {

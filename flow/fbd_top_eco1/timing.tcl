@@ -1,6 +1,7 @@
 # Top ECO, release 1.1: timing repair on the extracted wires
 
 source flow/fbd_top_eco1/session.tcl
+source flow/common/drivers.tcl
 
 set odb $::env(ODB)
 set out $::env(OUT)
@@ -61,6 +62,24 @@ remove_fillers
 global_route -start_incremental
 set held [hold_released_nets $released]
 
+# Buffer each released net over a slew or load limit
+# The released top had none, so each comes from the change, mostly from a net that it rerouted. Such a net
+# is held from repair, whose resizing of its released driver would be undone, so a sg13g2_buf_8 beside the
+# driver takes its wire, as in the top's own routed rounds.
+set slow_nets {}
+foreach driver [drivers_over_limit] {
+    set pin [get_pins $driver]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {![dict exists $released [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    if {[lsearch -exact $held $net] < 0} continue
+    $net setDoNotTouch 0
+    buffer_beside [get_nets -of_objects $pin] $inst sg13g2_buf_8 eco1_released_buffer eco1_released
+    $net setDoNotTouch 1
+    lappend slow_nets [$net getName]
+}
+puts "[llength $slow_nets] rerouted released nets buffered at their driver"
+
 # Repair slew, load and fanout, then setup at the slow corner and hold at both
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
@@ -78,6 +97,7 @@ release_nets $held
 restore_masters $masters
 
 # Legalize the changed cells and reroute their nets
+keep_wires_of_lost_loads
 legalize_and_reroute $reports/${stem}_drc.rpt
 
 if {![design_is_routed]} {

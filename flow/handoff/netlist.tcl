@@ -1,8 +1,7 @@
 # Physical netlist
 
-set design $::env(DESIGN)
 set out $::env(OUT)
-read_db build/$design/6_final.odb
+read_db $::env(SOURCE_DIR)/6_final.odb
 
 # Write every instance with its supply pins, fill, diodes and partitions included, for the chip's LVS
 write_verilog -include_pwr_gnd $out

@@ -73,7 +73,7 @@ if {![llength [all_clocks]]} { problem "$constraints defines no clock" }
 checked "SPEF ${design}_$corner" { read_spef $folder/${design}_$corner.spef }
 
 # Compare the slack with sign-off's own at the same corner
-set report_file [open build/signoff/$design/report.json]
+set report_file [open $::env(SIGNOFF_DIR)/report.json]
 set report [read $report_file]
 close $report_file
 foreach {check side} {setup max hold min} {

@@ -6,7 +6,7 @@ set_thread_count $threads
 
 set design $::env(DESIGN)
 set folder $::env(FOLDER)
-set odb build/$design/6_final.odb
+set odb $::env(SOURCE_DIR)/6_final.odb
 set part_folder [file dirname $folder]/fbd_part
 puts "reading back the physical netlist of $design"
 

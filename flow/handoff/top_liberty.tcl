@@ -7,9 +7,10 @@ set_thread_count $threads
 
 set corner $::env(CORNER)
 set out $::env(OUT)
-puts "writing the $corner view of build/fbd_top/6_final.odb"
+set source $::env(SOURCE_DIR)
+puts "writing the $corner view of $source/6_final.odb"
 
-read_db build/fbd_top/6_final.odb
+read_db $source/6_final.odb
 read_timing $top_srams {} [list $corner]
 read_liberty -corner $corner $part_views/fbd_part_$corner.lib
 
@@ -26,8 +27,8 @@ unset_case_analysis [get_ports scan_en]
 
 # Take the extracted wires of the routed top
 set_routing_model fbd_top
-set spef build/fbd_top/6_final_$corner.spef
-if {$corner eq "typ"} { set spef build/fbd_top/6_final.spef }
+set spef $source/6_final_$corner.spef
+if {$corner eq "typ"} { set spef $source/6_final.spef }
 read_spef $spef
 
 # Leave the source latency to the chip
