@@ -5,7 +5,9 @@ The plan was read by reviewers who had no part in it and were given only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second reading later added cases D1 to D5.
 Cases L1 to L3 were found by sign-off and probe runs on the layout, and each
-changed the power grid or the constraints of the plan.
+changed the power grid or the constraints of the plan. Cases E1 to E5 come
+from the reading of the plan of release 1.1, the programmable idle closing
+built as an ECO on the released top.
 Each row gives the failing case, its severity, the fix in the specification
 or the reason for none, and the test or run that covers it. Bench runs are
 named by their ``+test`` argument.
@@ -196,3 +198,69 @@ named by their ``+test`` argument.
        corner.
      - Sign-off electrical check, and ``make clock-slew`` at every clock-tree
        pin in each mode and corner
+   * - E1
+     - With release 1.0's equality test kept, a value written below the
+       running count waits for the 20-bit count to wrap. ``IDLE_CLOSE`` =
+       60,000, the belt stops after line *N* at *T*, and 4,224 is written at
+       *T* + 40,002: the closing comes about 8.7 ms later, and a second object
+       over the same columns joins the still-open blob.
+     - High
+     - The closing starts when the count is at least ``IDLE_CLOSE`` and no
+       line is open, and the count stops at the value in force, so it never
+       wraps. A value at or below the count closes as soon as it is compared,
+       in the second cycle after the write.
+     - ``idlewrite`` run (the 60,000 and 4,224 case, writes of the running
+       count and the count less one, a held count raised), on the patched
+       RTL and on the ECO's final netlist (sign-off's gate-level runs)
+   * - E2
+     - Release 1.0 compares a count that restarts two cycles after
+       ``det_sol`` with 4,222. Compared directly with the register, the reset
+       value closes at *T* + 4,226, and compared with ``IDLE_CLOSE`` - 2,
+       values 0 and 1 wrap. The release 1.0 case generator keeps 56 cycles or
+       more from the threshold, so neither is seen.
+     - High
+     - The count is loaded with 2 at ``line_accept``, so it counts cycles
+       since ``det_sol``, and values 0 to 2 close as soon as no line is open.
+       With the reset value the closing comes in the same cycle as in
+       release 1.0.
+     - ``spacing`` run (spacings ``IDLE_CLOSE`` - 3 to ``IDLE_CLOSE`` + 4 at
+       the reset value, and - 1 to + 1 at 6,000), ``slowbelt`` run, and the
+       values 0 to 2 in ``idlewrite``
+   * - E3
+     - The new register's clock gate would drive its 20 flops with no tree,
+       over the fanout limit of 8 and, with about 55 fF of pins and 30 to
+       50 fF of wire, at 0.42 to 0.69 ns of slew at the slow corner against
+       the 0.4 ns clock-pin limit.
+     - High
+     - The ECO stage gathers the 20 flops beside the gate and puts three
+       sg13g2_buf_4 under it, each with at most 8 flops of its group. The
+       gate and the new count flops join released clock nets that keep
+       under 8 sinks: the gate a net that already clocks clock gates, the
+       flops nets that already clock flops.
+     - Sign-off's fanout and slew checks and ``make eco-clock-slew`` on the
+       ECO top
+   * - E4
+     - Copying only the cones of the registers that the patch touches misses
+       ``idle_flush``, which feeds the labeler's clock-gate enable and flush
+       request. The old decode of ``idle_count == 4222`` stays, and blobs
+       still close 4,224 cycles after each line.
+     - High
+     - ``eco/region.py`` compares the released and patched netlists: every
+       register, clock gate or macro input whose next-state function
+       differs, back to the nets that a proof shows equal in both. The
+       labeler's state, idle_closing, eol_real, edge_cursor and clock-gate
+       enable are among its endpoints, and the old decode is swept.
+     - Sign-off's equivalence check on the ECO top, and the ``slowbelt`` run
+       on the ECO's final netlist
+   * - E5
+     - With ``keep`` limited to ports, pins, pin order, outline and
+       placement, the added clock cells and a leaf that gains sinks show
+       under no kept item, and an ``except`` entry for the new gate names
+       nothing.
+     - Low
+     - ``clock_tree`` is kept too. The ``except`` list is written by
+       ``eco/frozen_except.py`` from the ECO stage's reports: the cells that
+       the stage swept and the clock-tree cells that it added, which a first
+       run's failure list printed by the same names. The script stops if a
+       swept cell is not dead by the region's own count.
+     - Sign-off's frozen check on the ECO top

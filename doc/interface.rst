@@ -406,11 +406,13 @@ Requests that meet
        so none is lost.
    * - A write of ``IDLE_CLOSE`` and the running idle count (release 1.1)
      - The write does not restart the count. The new value is compared from
-       the cycle after the write. A value at or below the count already
-       reached starts an idle closing in the next cycle in which no line is
-       open and the labeler is idle; a value above it starts one when the
-       count reaches it. The count stops at the value in force, and goes on
-       from there if a larger value is written. Release 1.0 has no such
+       the second cycle after the write, and the earlier one stays in force
+       until then. A value at or below the count in that cycle starts an
+       idle closing in the first cycle from then on in which the other
+       conditions of an idle closing hold (see the specification); a value
+       above it starts one when the count reaches it. The count never passes
+       the value in force, and goes on from where it stopped once a larger
+       value is compared. Release 1.0 has no such
        register; its time is fixed at 4,224 cycles.
    * - A write of ``CTRL.LEARN`` = 1 in the cycle a learn line is accepted
      - The request was already pending, so the accepted line clears it.

@@ -320,10 +320,11 @@ The rule, cycle by cycle, with *I* = 4,224 in release 1.0 and *I* =
 * The idle count is the number of cycles since the last accepted
   ``det_sol``. For a ``det_sol`` accepted in cycle *T*, the count is 2 in
   cycle *T* + 2 (one cycle after ``line_accept``) and grows by one in every
-  later cycle in which it is below *I*; in cycles *T* and *T* + 1 it keeps its
-  earlier value. Once it reaches *I* it stops, so it never wraps. In release
-  1.1 it goes on from where it stopped if a larger value is written to
-  ``IDLE_CLOSE``, and stays where it is if a smaller one is. A core reset
+  later cycle in which it is below *I*; in cycles *T* and *T* + 1 it goes on
+  as before. Once it reaches *I* it stops, so it never wraps. In release
+  1.1 it goes on from where it stopped once a larger value written to
+  ``IDLE_CLOSE`` is compared (see below), and stays where it is if a smaller
+  one is. A core reset
   clears the count. Because a closing needs a line accepted since the reset
   (below), the count's value before that line has no effect.
 * An idle closing starts in cycle *C* when, in that cycle, the count is at
@@ -383,10 +384,12 @@ In release 1.1 every value of ``IDLE_CLOSE`` has an outcome:
   user's choice, not a fault. At full load the next line is accepted before
   the labeler has finished the previous one, so no line is ever closed
   there, whatever the value.
-* A value written at or below the count already reached starts a closing in
-  the next cycle in which the other conditions hold (the write takes effect
-  in the cycle after it is performed). A value above it starts one when the
-  count reaches it.
+* A written value is compared with the count from the second cycle after
+  the cycle in which the write is performed, because the comparison is
+  registered, and the earlier value stays in force until then. A value at
+  or below the count in that second cycle starts a closing in the first
+  cycle from then on in which the other conditions hold. A value above it
+  starts one when the count reaches it.
 * The largest value, 1,048,575 cycles (8.7 ms at 120 MHz), covers line
   rates down to about 115 Hz.
 

@@ -38,10 +38,12 @@ line it reproduces exactly:
   configuration and control registers, ``IDLE_CLOSE`` included.
 
 The idle count and the start of an idle closing are modelled cycle by cycle
-(``IdleTimer``), as the specification states the rule. Given the cycle in
-which a line ends and the cycle and value of an ``IDLE_CLOSE`` write, the
-model gives the cycle, counted from the line's ``det_sol``, in which the
-closing starts. The generator takes every closing time from it, so with
+(``IdleTimer``), as the specification states the rule. A written value
+passes through one stage and is compared from the second cycle after the
+write, as in the registered compare of the RTL. Given the cycle in which a
+line ends and the cycle and value of each ``IDLE_CLOSE`` write, the model
+gives the cycle, counted from the line's ``det_sol``, in which the closing
+starts. The generator takes every closing time from it, so with
 ``IDLE_CLOSE`` at its reset value every release 1.0 case is written again
 unchanged.
 
@@ -66,10 +68,13 @@ label exhaustion with one partition short of labels, the same drop count in
 every run order with all four partitions short, idle closing and a learn line
 with missing beats. For the idle count it checks the register's reset value
 and width, the outcome of a ``det_sol`` in each cycle from three before to
-four after the start of a closing, writes below, equal to and above the
-running count (the 60,000 and 4,224 example among them), the values 0 to 2,
-a count held at a smaller value, one closing for one silence, and a slow belt
-with ``IDLE_CLOSE`` raised and at its reset value.
+four after the start of a closing, writes below, equal to and just above
+the count that the compare sees two cycles after the write (the 60,000 and
+4,224 example among them), the old value still in force in the cycle of a
+write and the next one, the values 0 to 2 written before and after the
+line's end, a count held by a smaller value and raised again, one closing
+for one silence, and a slow belt with ``IDLE_CLOSE`` raised and at its
+reset value.
 
 Test plan
 ---------
@@ -196,9 +201,9 @@ is deterministic, so the files change only when the model or a case changes.
        and writes 700 above the count and of 5,000 at 3,000 cycles. The
        same columns then start a new blob. Then ``IDLE_CLOSE`` at 0, 1 and
        2 with lines 1,500 cycles apart, each line a blob of its own. Then
-       the count held at 100 while a line that closes 168 blobs is still
-       open, and 3,000 written, from which the held count goes on. Last, a
-       core reset while the count runs with a blob open, with
+       the count held by a write of 100 while a line that closes 168 blobs
+       is still open, and 3,000 written, from which the held count goes
+       on. Last, a core reset while the count runs with a blob open, with
        ``IDLE_CLOSE`` read in the first cycle after the release. The blob
        is lost, and the next closing comes 4,224 cycles after a line.
      - E1, E2, the register, a write against the held count, a core reset
@@ -240,7 +245,8 @@ the model cannot see and refuses it otherwise:
   two-cycle grace of ``det_line_ready``.
 * An ``IDLE_CLOSE`` write after the last accepted line must give a single
   outcome over every cycle in which the core can perform it: a closing in
-  the cycle after the write, or one in a fixed cycle after ``det_sol``.
+  the second cycle after the write, one in a fixed cycle after the write's
+  data phase, or one in a fixed cycle after ``det_sol``.
 * A core reset in mid-traffic comes after a line whose closing and the one
   before it issue no eject, because those could still be queued.
 * ``STATUS`` is read in full only after ``QUIET``. While a line may be open,
@@ -430,10 +436,17 @@ was read. Cycles are counted at the rising edges of ``clk``. An AHB write
 reaches the core at a cycle that the bench can bound but not fix. Its
 window starts at the cycle in which the bench drives the write data and
 ends at the cycle in which it sees the transfer end. A write of a value at
-or below the running count is therefore checked against that window (about
-12 cycles wide), and a value above it against one exact cycle. The SINCE
-record writes the count itself, which is the only way for the bench to
-write a value equal to a count that moves every cycle.
+or below the running count starts a closing in the second cycle after the
+write, so it is checked against that window moved two cycles later (about
+12 cycles wide). A value above the count is checked against one exact
+cycle. The SINCE record writes the count itself, which is the only way for
+the bench to write a value near a count that moves every cycle.
+
+Note that the width of that window hides a compare that acts one cycle
+early. The interface document does not give the cycle in which a write is
+performed, so no test of the ports can fix it. The model tests check the
+two-cycle offset, and the bench checks that the closing falls inside the
+window.
 
 In ``overload`` the tape holds no EJECT record, because every blob there is
 one pixel wide and below ``MIN_AREA``, so any eject fails the run.
@@ -540,16 +553,17 @@ No test of the ports can catch these survivors:
   are cleared by the first edge, while the rest of ``part_mem`` is still in
   reset and before any request can cross the handshake.
 
-Coverage reaches 100% of the lines (1,006 of 1,006) and 99.8% of the
-branches (468 of 469). The branch that is never taken is the ``scan_mode``
+Coverage reaches 100% of the lines (1,008 of 1,008) and 99.8% of the
+branches (470 of 471). The branch that is never taken is the ``scan_mode``
 bypass in ``reset_sync``. The bench checks the functional mode and holds
 ``scan_mode`` at 0 in every run, so the bypass is left to the scan shift
 simulation. No code is excluded from coverage.
 
-The drawn mutants touch the idle count only once (a bit of its increment
-stuck at 1, caught by ``partial``). The idle-closing runs were therefore
-also checked against faults planted one at a time in the new logic. Each
-fault below fails at least one of them, and none fails a release 1.0 run.
+The drawn mutants do not touch the idle count or ``IDLE_CLOSE``. The
+twelve runs were therefore also checked against faults planted one at a
+time in the new logic. Every fault below but the first fails at least one
+run. The release 1.0 runs that fail are ``regs`` and ``resets``, which read
+``IDLE_CLOSE``.
 
 .. list-table::
    :header-rows: 1
@@ -557,6 +571,10 @@ fault below fails at least one of them, and none fails a release 1.0 run.
 
    * - Fault
      - Runs that fail
+   * - Compare not registered, so a written value is compared from the
+       cycle after the write
+     - None. The closing comes one cycle earlier, still inside the window
+       in which the bench bounds the write.
    * - Count compared for equality with ``IDLE_CLOSE``
      - ``idlewrite``
    * - Count loaded with 0, so the closing comes two cycles late
@@ -570,10 +588,10 @@ fault below fails at least one of them, and none fails a release 1.0 run.
    * - Register read back on 16 bits
      - ``idlewrite``
    * - Reset value 4,225
-     - ``spacing``, ``idlewrite``, ``regs``
+     - ``regs``, ``resets``, ``spacing``, ``idlewrite``
    * - Writes to ``IDLE_CLOSE`` lost
-     - ``slowbelt``, ``spacing``, ``idlewrite``
+     - ``resets``, ``slowbelt``, ``spacing``, ``idlewrite``
    * - ``IDLE_CLOSE`` read as 0
-     - ``idlewrite``, ``regs``
+     - ``regs``, ``resets``, ``idlewrite``
    * - Count running on past ``IDLE_CLOSE`` instead of stopping
      - ``idlewrite`` (the held count)

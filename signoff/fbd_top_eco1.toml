@@ -93,8 +93,10 @@ sources.VSS = [["TopMetal2", 745.52, 2134.70], ["TopMetal2", 2333.12, 2134.70], 
 [frozen]
 start = "build/fbd_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# begin: written by eco/frozen_except.py
 except = []
-reason = "release 1.1 changes the top's netlist in place; every released cell stays where it is"
+# end: written by eco/frozen_except.py
+reason = "release 1.1 changes the top's netlist in place: the new register, count flops and clock gate join the clock tree, and the released cells that drive nothing once the change is in are removed"
 
 # No released cell moves
 [[goal]]

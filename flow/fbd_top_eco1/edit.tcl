@@ -285,7 +285,7 @@ proc neighbours {inst} {
 }
 
 # Find the released pins that each new gate drives, through other new gates
-# A gate whose pins all lie within 500 um is fixed at their middle, beside the logic that it feeds. In the
+# A gate whose pins all lie within 800 um is fixed at their middle, beside the logic that it feeds. In the
 # first trial the mean alone strung the four gates between idle_flush and the labeler's clock-gate enable
 # evenly along the 1.4 mm from the ingress, each with a long wire of its own.
 proc sink_points {inst} {
@@ -324,7 +324,7 @@ foreach inst $added {
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span > 500 * $dbu} continue
+    if {$span > 800 * $dbu} continue
     dict set position [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
     dict set anchored [$inst getName] 1
 }
