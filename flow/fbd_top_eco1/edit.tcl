@@ -532,7 +532,18 @@ if {[llength $new_flops]} {
         lassign [centre $b] bx by
         expr {$ay == $by ? $ax - $bx : $ay - $by}
     }}} $new_flops]
-    set net $link
+    # The released flop reaches the first new one through a buffer of the change, so that hold repair, which
+    # leaves every net with a released driver alone, can still delay that link. Without it, trial X6 signed
+    # off at -0.027 ns of hold at the fast corner on this link, with the new flop clocked from a later leaf.
+    set link_buffer [odb::dbInst_create $block [master sg13g2_buf_2] eco1_scan_link_buffer]
+    set link_net [odb::dbNet_create $block eco1_scan_link]
+    [$link_buffer findITerm A] connect $link
+    [$link_buffer findITerm X] connect $link_net
+    lassign [centre [lindex $order 0]] x y
+    $link_buffer setLocation $x $y
+    $link_buffer setPlacementStatus PLACED
+    lappend added $link_buffer
+    set net $link_net
     foreach flop $order {
         [$flop findITerm SCD] connect $net
         set net [[$flop findITerm Q] getNet]
