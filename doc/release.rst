@@ -1,6 +1,38 @@
 Bianca-FBD release notes
 ========================
 
+Release 1.1 (in trial, not released)
+------------------------------------
+
+Release 1.1 makes the idle closing time programmable. The new register
+``IDLE_CLOSE`` (0x03C, bits [19:0], reset 0x0000_1080) holds the number of
+``clk`` cycles after the last accepted ``det_sol`` at which the labeler
+closes every open blob, when no line is open. With its reset value the
+design behaves as release 1.0 to the cycle. Raise it on a slow belt: below a
+line rate of about 28.4 kHz release 1.0 closes every blob between two lines,
+so one object is reported as a series of one-line blobs, each usually under
+``MIN_AREA`` and so never ejected. The largest value, 1,048,575 cycles,
+covers line rates down to about 115 Hz.
+
+Notes for software:
+
+* A written value is compared from the second cycle after the write. A value
+  at or below the count reached then closes at once (when no line is open),
+  and a value above it when the count gets there. The count never wraps.
+* Values 0 to 2 close the blobs after every line whose next line comes
+  later than the labeler's end-of-line work; values below the line spacing
+  split objects as release 1.0 does on a slow belt.
+* ``ID`` still reads 0x4642_0001. Release 1.0 reads 0 at 0x03C and ignores
+  writes there, so software can tell the releases apart by writing and
+  reading ``IDLE_CLOSE``.
+* No boundary case of the new bench runs showed a fault that release 1.0
+  also has.
+
+The layout is an ECO on release 1.0's top (run S29): the partition, its
+views and every released cell of the top keep their places. Release 1.1 is
+not signed off yet; see the README's "What is open" and the run record
+``runs/eco1_idle_close.rst``.
+
 Release 1.0
 -----------
 

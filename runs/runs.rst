@@ -1001,3 +1001,63 @@ the last column.
      - 0
      - 90.3%
      - p27_guard_slots
+   * - X1
+     - top ECO
+     - edit stage, stopped by RSZ-3006 in repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1_idle_close
+   * - X2
+     - top ECO
+     - timing stage; WNS on the edit's extracted wires, before its repair
+     - -4.278
+     - -
+     - -
+     - 0
+     - 0
+     - 90%
+     - eco1_idle_close
+   * - X3
+     - top ECO
+     - timing stage, stopped by RSZ-0074; WNS before its repair
+     - -2.073
+     - -
+     - -
+     - 0
+     - 0
+     - 90%
+     - eco1_idle_close
+   * - X4
+     - top ECO
+     - GDS; sign-off failed slack, frozen and record
+     - -0.281
+     - -
+     - +0.018
+     - 0
+     - 0
+     - 90.3%
+     - eco1_idle_close
+   * - X5
+     - top ECO
+     - edit stage; WNS on its extracted wires (not carried on)
+     - -0.300
+     - -
+     - -
+     - 0
+     - 0
+     - 90%
+     - eco1_idle_close
+   * - X6
+     - top ECO
+     - GDS; sign-off failed slack (hold) and record
+     - +
+     - -
+     - -0.027
+     - 0
+     - 0
+     - 90.3%
+     - eco1_idle_close

@@ -62,31 +62,26 @@ remove_fillers
 global_route -start_incremental
 set held [hold_released_nets $released]
 
-# Buffer each released net of the change over a slew or load limit
-# A net of the change has a pin on a new cell. Such a net is held from repair, whose resizing of its released
+# Buffer each released net over a slew or load limit
+# The released top had none, so each comes from the change: a net that it rerouted, or one whose neighbours
+# it crowded. In trial X6 the labeler's blob write data, whose wires the change left alone, went from 1.24
+# to 1.56 ns of slew beside the new wires. Such a net is held from repair, whose resizing of its released
 # driver would be undone, so a sg13g2_buf_8 beside the driver takes its wire, as in the top's own routed
-# rounds. Nets that the change left alone are not judged here: a trial buffered the labeler's blob write
-# data, at 1.56 ns of slew by this session's extraction and within the limit at sign-off, and took the hold
-# slack of its SRAM pin from 0.184 to 0.018 ns at the fast corner.
-proc has_new_pin {net released} {
-    foreach iterm [$net getITerms] {
-        if {![dict exists $released [[$iterm getInst] getName]]} { return 1 }
-    }
-    return 0
-}
+# rounds. The buffer's output net is the change's, so hold repair below may delay it: in trial X4 this
+# buffer took the hold slack of the blob SRAM's data pin from 0.184 to 0.018 ns at the fast corner.
 set slow_nets {}
 foreach driver [drivers_over_limit] {
     set pin [get_pins $driver]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     if {![dict exists $released [$inst getName]] || [[$inst getMaster] isBlock]} continue
-    if {[lsearch -exact $held $net] < 0 || ![has_new_pin $net $released]} continue
+    if {[lsearch -exact $held $net] < 0} continue
     $net setDoNotTouch 0
     buffer_beside [get_nets -of_objects $pin] $inst sg13g2_buf_8 eco1_released_buffer eco1_released
     $net setDoNotTouch 1
     lappend slow_nets [$net getName]
 }
-puts "[llength $slow_nets] released nets of the change buffered at their driver"
+puts "[llength $slow_nets] released nets buffered at their driver"
 
 # Repair slew, load and fanout, then setup at the slow corner and hold at both
 repair_design -slew_margin 10 -cap_margin 10

@@ -12,13 +12,21 @@ configuration).
 
 ![Routed top: four partitions over the spine, with the SRAM row at the south](runs/fbd_top_routed.png)
 
-**Status: release 1.0, both levels signed off.** `make signoff`, run from an
-empty build folder at commit 700ed18, rebuilt both levels from the committed
-files and ended in `signoff: PASS` (partition run S28, top run S29): SIGNOFF
-PASS at both levels and every own check of the project passing, in
-1 h 55 min at 8 threads. A stricter reading of the kit's antenna rule, which
-sign-off does not apply, marks no gate of either level over 200. The run
-record is `runs/p27_guard_slots.rst`.
+**Status: release 1.0, both levels signed off; release 1.1 in trial, not
+signed off.** `make signoff`, run from an empty build folder at commit
+700ed18, rebuilt both levels from the committed files and ended in
+`signoff: PASS` (partition run S28, top run S29): SIGNOFF PASS at both levels
+and every own check of the project passing, in 1 h 55 min at 8 threads. A
+stricter reading of the kit's antenna rule, which sign-off does not apply,
+marks no gate of either level over 200. The run record is
+`runs/p27_guard_slots.rst`.
+
+Release 1.1 makes the idle closing time a register (`IDLE_CLOSE`) and is
+built as an ECO on the released top (see "Release 1.1" below). Its patch,
+stages and sign-off configuration are in place, and trial X6 on a copy of
+the release build passed every sign-off check but one hold path, which the
+stage now mends (trial X7). `make signoff` from an empty build folder has
+not yet been run at a commit with the ECO, so release 1.1 is not signed off.
 
 ## Targets and results
 
@@ -82,15 +90,75 @@ does not match. It ran after the release run and read every view back. The
 release notes are `doc/release.rst`, and the integration notes
 (`doc/integration.rst`) describe the views.
 
+## Release 1.1 (in trial)
+
+Release 1.0 closes every open blob once no line has been accepted for a
+fixed 4,224 cycles, so below a line rate of about 28.4 kHz one object is
+reported as a series of one-line blobs. Release 1.1 adds the register
+`IDLE_CLOSE` (0x03C, bits [19:0], reset 4,224), whose reset value behaves
+as release 1.0 to the cycle (specification, "Blob labeling", idle closing;
+interface document, "Configuration and status registers").
+
+The change is built the way a block is changed after its sign-off. The
+committed RTL, bench, model, case generator and flow of release 1.0 stay as
+they are, so `make` still rebuilds the release 1.0 databases.
+
+| Step | Where | Make target |
+|---|---|---|
+| RTL, model, generator and bench changes, one patch applied to a copy in `build/eco1` | `eco/idle_close.patch` | `eco-source` |
+| Synthesis of the patched top with the top's settings (the ECO's `files.synth`) | `flow/fbd_top/config.mk` of the copy | `eco-synth` |
+| Region: the released and patched netlists compared, each equal pair proved with z3 | `eco/region.py`, `eco/db_nets.tcl` | `eco-region` |
+| Netlist edit on the released top database, placement with every released cell held, clock gate with its own small tree, scan stitching, repair of the new nets, incremental route | `flow/fbd_top_eco1/edit.tcl` | `eco-edit` |
+| Timing repair on the extracted wires, antenna repair with the top's margin, final views, GDS with the partitions merged | `flow/fbd_top_eco1/timing.tcl`, `antenna.tcl`, `final.tcl` | `eco-route` |
+| Sign-off, same limits, corners and modes as the top, with a `[frozen]` table | `signoff/fbd_top_eco1.toml` (exceptions written by `eco/frozen_except.py`) | `make signoff` |
+
+The partition is not touched. `make signoff` now builds and signs off
+`fbd_part`, `fbd_top` (the ECO's start) and `fbd_top_eco1`, and runs the
+project's own checks on the partition and on the ECO top. `make handoff`
+takes the top's views from the ECO (the partition's from release 1.0).
+
+Trial figures, from runs on a copy of the release build (the run record is
+`runs/eco1_idle_close.rst`); they are not release figures:
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| ECO region | reported | 519 cells, 432 inputs, 42 changed endpoints, 29 new registers, 301 released cells dead | `eco-region` on the final patch |
+| ECO sign-off | SIGNOFF PASS | every check but `slack` (hold -0.027 ns at the fast corner, one scan link) and `record` | X6 |
+| Setup, ECO top | 0 ns (release 1.0: +0.195 ns) | see the run record | X6 |
+| Frozen check | ports, pins, pin order, outline, placement and clock tree kept | passed, with 333 listed exceptions | X6 |
+| Cells moved | 0 | 0 | X6 |
+
 ## RTL freeze
 
 The RTL is frozen at commit afee9e5 ("Close placed timing on the partition
 and split two lane adders"). A later RTL change needs a reason from a
 report, a review or a failing test, written in its commit. No RTL file has
-changed since.
+changed since. Release 1.1 changes `top_regs`, `top_ingress` and `fbd_top`
+only through `eco/idle_close.patch`, for the reason given in its section
+above.
 
 ## What is open
 
+- Release 1.1 is not signed off. Its sign-off needs `make signoff` from an
+  empty build folder at one commit, which builds release 1.0's levels, the
+  ECO and the three sign-off runs (about 3 hours at 8 threads). Trial X6
+  missed hold by 0.027 ns on one scan link, which the edit stage now buffers
+  (commit 1a4d2d0); the trial after that change (X7) is in the run record
+  as far as it ran. `runs/signoff.csv` has no row for `fbd_top_eco1` yet, so
+  sign-off's record check fails until a run with `--record` is committed.
+- The ECO's own checks (scan shift, flat timing, clock-pin transition,
+  TopMetal2 spacing, power figures, IR sum, gated flops, latency probe) are
+  wired into `make signoff` but have run only on the patched copy so
+  far: the latency and SRAM-enable probe passed (`make eco-probe`) and the
+  gated-flop count reads 98.61% (`make eco-gated-flops`); the checks on the
+  routed ECO top have not run.
+- The bench cannot tell at its ports a compare that takes a written
+  `IDLE_CLOSE` one cycle early, because the interface document does not fix
+  the core cycle of an AHB write; the model's own tests hold the two-cycle
+  rule (verification plan, idle closing).
+- The ECO's edit stage keeps the wires of released nets that only lost
+  loads, which left 10,362 violations for the detailed router's first pass
+  and made the stage's route take 33 minutes (X6). It ends clean.
 - The partition's hold margin is +0.031 ns at the fast corner, on the scan
   data input of `u_run.start[6]`, below the +0.034 ns of S5. The timing
   stage repairs hold to 0.05 ns, but it times the nets that it adds by the
