@@ -1,4 +1,4 @@
-Release 1.1: the idle-closing ECO on the released top (trials X1 to X7)
+Release 1.1: the idle-closing ECO on the released top (trials X1 to X8)
 =======================================================================
 
 Release 1.1 makes the idle closing time a register (``IDLE_CLOSE``) and is
@@ -8,8 +8,10 @@ synthesized with the top's settings, ``eco/region.py`` finds the region by
 comparing the released and patched netlists, and the stages in
 ``flow/fbd_top_eco1`` copy it into the released top database (release 1.0,
 run S29). This record follows the trials of those stages on a copy of the
-release build at 8 threads, from the first database to one that signs off
-but for one hold path, and what each changed.
+release build at 8 threads, from the first database to one (X8) that
+passes every sign-off check but the record of its figures, and what each
+changed. None of these is the release run, which ``make signoff`` makes from
+an empty build folder.
 
 Region
 ------
@@ -48,7 +50,7 @@ Trials
 
 Each trial ran the edit stage (netlist edit, placement, clock, scan,
 repair of the new nets, incremental route), extraction and the timing
-stage on a copy of the release build; X4, X6 and X7 went on through the
+stage on a copy of the release build; X4, X6 and X8 went on through the
 antenna and final stages and GDS to a whole sign-off run.
 
 .. list-table::
@@ -98,13 +100,22 @@ antenna and final stages and GDS to a whole sign-off run.
    * - X6
      - The compare made for both next counts and selected after; gates
        fixed within 800 um; only released nets of the change buffered
-     - Setup met (+0.083 ns before the timing stage). Sign-off: hold
-       -0.027 ns at the fast corner on the scan link from the released flop
-       ``u_mq0.g_entry[2].entry[11]`` to the first new count flop, whose net
-       has a released driver and so is held from hold repair
+     - Sign-off: everything but ``slack``, ``electrical`` and ``record``.
+       Setup +0.078 ns; hold -0.027 ns at the fast corner on the scan link
+       from the released flop ``u_mq0.g_entry[2].entry[11]`` to the first
+       new count flop, whose net has a released driver and so is held from
+       hold repair; 1.557 ns of slew on ``u_label.blob_wdata[3]``, a
+       released net with its released wires (1.236 ns in release 1.0),
+       beside the new wires
    * - X7
-     - That link passes a new sg13g2_buf_2
-     - See below
+     - That scan link passes a new sg13g2_buf_2
+     - Hold +0.032 ns after the timing stage's repair, in its own session.
+       Stopped after the timing stage, because it left the blob write data
+       as in X6
+   * - X8
+     - X7's edit; the timing stage buffers every released net over the slew
+       limit, not only those with a new pin
+     - Three released nets buffered. See the sign-off below
 
 Causes and fixes
 ----------------
@@ -139,6 +150,122 @@ moved from Metal5 to 2.5 mm detours on Metal3). Repair touches only nets
 driven by new cells: rebuffering a released net rerouted in an earlier
 session stopped on its stale global route (RSZ-0074).
 
+Sign-off of X6
+--------------
+
+The whole sign-off run on X6 (``signoff run``, 6 threads, 37 minutes, DRC
+the longest at 2,230 s)::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 3 pins over; worst place7901/A 1.557 ns (at most 1.5)
+    FAIL  slack        37 of 39 items passed
+            fail hold/func/fast_1p32V_m40C: -0.026619 ns (at least 0),
+            u_mq0.g_entry[2].entry[11]$_DFF_PN0_/Q to u_ingress.idle_count[13]$_DFFE_PN0P_/SCD
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  lvs          13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    ERROR record       0 of 1 items passed
+    SIGNOFF FAIL fbd_top_eco1 (not signed off): 29 passed; failed: slack, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 top (S29)
+     - X6
+   * - Setup, slow corner
+     - +0.195 ns (``u_label.s2_b`` to the blob SRAM enable)
+     - +0.078 ns (``u_label.state[1]`` to a run-list SRAM enable)
+   * - Hold, fast corner
+     - +0.045 ns
+     - -0.027 ns (the scan link); +0.018 ns in X4 on the blob SRAM's data
+       pin
+   * - Power, sign-off's workload
+     - 180.88 mW
+     - 181.06 mW
+   * - Cells added, removed, resized, moved
+     - -
+     - 1,005, 301, 0, 0
+   * - Nets rerouted
+     - -
+     - 2,389
+
+Setup fell by 0.117 ns because ``u_label.state[1]``, whose next state is in
+the region, now also drives the new labeler logic. The frozen check passed
+with the 333 exceptions that ``eco/frozen_except.py`` wrote from the stage's
+reports: 301 released cells swept and 32 clock-tree changes (28 new flops,
+the new clock gate and its three buffers). Its first run on X4, without
+exceptions, printed the same kinds of names::
+
+    fail placement: 306 changes: _14040_ (removed), _14041_ (removed), ...
+    fail clock_tree: 31 changes: u_ingress.idle_count[13]$_DFFE_PN0P_ (added), ...
+
+The ceiling on added cells in the sign-off configuration, 1,081, is the
+region's own size: 519 cells, 29 new registers, one buffer for each of the
+432 region inputs and 3 clock-tree buffers make 983, and a tenth more leaves
+room for repair buffers and antenna diodes.
+
+Sign-off of X8
+--------------
+
+X8 is X7's edit stage with the timing stage of commit f6ba409 (every
+released net over the slew limit buffered at its driver; three were), then
+the antenna stage (33 nets gained a diode in one round, none broke the rule
+after it), the final stage and the GDS, run by hand on a copy of the release
+build. ``signoff run`` on it at 8 threads (36 minutes) failed only the
+record check, because ``runs/signoff.csv`` has no row for the ECO level yet
+(``make signoff`` runs it with ``--record``)::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  lvs          13 of 13 items passed
+    PASS  drc          3 of 3 items passed, 2216 s
+    PASS  goals        4 of 4 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for fbd_top_eco1: run once with --record, and commit it
+    SIGNOFF FAIL fbd_top_eco1 (not signed off): 31 passed; failed: record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 top (S29)
+     - X8
+   * - Setup, slow corner
+     - +0.195 ns
+     - +0.095 ns (``u_label.state[1]`` to ``u_runs_b`` ``A_MEN``)
+   * - Hold, fast corner
+     - +0.045 ns
+     - +0.006 ns (``u_label.acc[2]`` to ``u_blobs`` ``A_DIN[3]``)
+   * - Hold, slow corner
+     - +0.169 ns
+     - +0.164 ns
+   * - Power, sign-off's workload
+     - 180.88 mW
+     - 181.05 mW
+   * - Cells added, removed, resized, moved
+     - -
+     - 1,010 (ceiling 1,081), 301, 0, 0
+   * - Nets rerouted
+     - -
+     - 2,417
+
+Both margins fell. Setup fell because ``u_label.state[1]``, whose next state
+is in the region, now also drives the new labeler logic. Hold fell on the
+blob SRAM's data pin behind ``u_label.blob_wdata[3]``: the released net
+reached 1.557 ns of slew beside the new wires (X6), the timing stage put a
+sg13g2_buf_8 beside its driver, and the faster edge took the pin's hold
+slack from 0.184 ns (S29) to 0.006 ns. The timing stage's hold repair
+(margin 0.06 ns) found 25 endpoints, inserted 7 hold buffers and read
++0.032 ns at worst after it, but it times the nets that it adds, the new
+buffer's output among them, by the library's wire-load model, and did not
+delay that net.
+
 What failed on the way
 ----------------------
 
@@ -153,3 +280,9 @@ What failed on the way
   ``scan_en`` at the core period, which no mode applies (the functional mode
   holds it at 0, the shift mode runs at 40 ns); its repair of setup runs with
   ``scan_en`` held at 0.
+- The routed picture of the ECO top with its cells marked has not been
+  drawn; ``flow/common/layout_image.py`` draws the layout but marks no cell
+  set.
+- The make chain of the ECO (``make eco-route``) ran in a clean clone through
+  ``eco-source``, ``eco-synth`` and ``eco-region`` into the edit stage, and
+  was stopped there for time; the trials ran the same stage scripts by hand.

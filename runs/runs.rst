@@ -1053,10 +1053,30 @@ the last column.
      - eco1_idle_close
    * - X6
      - top ECO
-     - GDS; sign-off failed slack (hold) and record
-     - +
+     - GDS; sign-off failed slack (hold), electrical and record
+     - +0.078
      - -
      - -0.027
+     - 0
+     - 0
+     - 90.3%
+     - eco1_idle_close
+   * - X7
+     - top ECO
+     - timing stage; hold in its own session (stopped there)
+     - -
+     - -
+     - +0.032
+     - 0
+     - 0
+     - 90%
+     - eco1_idle_close
+   * - X8
+     - top ECO
+     - GDS; sign-off passed every check but record (no row yet)
+     - +0.095
+     - -
+     - +0.006
      - 0
      - 0
      - 90.3%

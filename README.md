@@ -23,9 +23,9 @@ marks no gate of either level over 200. The run record is
 
 Release 1.1 makes the idle closing time a register (`IDLE_CLOSE`) and is
 built as an ECO on the released top (see "Release 1.1" below). Its patch,
-stages and sign-off configuration are in place, and trial X6 on a copy of
-the release build passed every sign-off check but one hold path, which the
-stage now mends (trial X7). `make signoff` from an empty build folder has
+stages and sign-off configuration are in place, and trial X8, run by hand
+on a copy of the release build with the committed stages, passed every
+sign-off check but `record` (no row yet for the new level). `make signoff` from an empty build folder has
 not yet been run at a commit with the ECO, so release 1.1 is not signed off.
 
 ## Targets and results
@@ -123,10 +123,18 @@ Trial figures, from runs on a copy of the release build (the run record is
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | ECO region | reported | 519 cells, 432 inputs, 42 changed endpoints, 29 new registers, 301 released cells dead | `eco-region` on the final patch |
-| ECO sign-off | SIGNOFF PASS | every check but `slack` (hold -0.027 ns at the fast corner, one scan link) and `record` | X6 |
-| Setup, ECO top | 0 ns (release 1.0: +0.195 ns) | see the run record | X6 |
-| Frozen check | ports, pins, pin order, outline, placement and clock tree kept | passed, with 333 listed exceptions | X6 |
-| Cells moved | 0 | 0 | X6 |
+| ECO sign-off | SIGNOFF PASS | every check but `record`, which needs a row in `runs/signoff.csv` that a `--record` run writes | X8 |
+| Setup and hold, ECO top | 0 ns (release 1.0: +0.195 ns and +0.045 ns) | setup +0.095 ns (labeler state to a run-list SRAM enable), hold +0.006 ns fast and +0.164 ns slow | X8 |
+| Frozen check | ports, pins, pin order, outline, placement and clock tree kept | passed, with 333 listed exceptions | X8 |
+| Cells added, removed, resized, moved; nets rerouted | moved 0; added at most 1,081 | 1,010 added, 301 removed, 0 resized, 0 moved; 2,417 nets rerouted | X8 |
+| Power, ECO top, sign-off's workload | reported | 181.05 mW (release 1.0: 180.88 mW) | X8 |
+| DRC, LVS, antenna, equivalence, gate-level bench, mutants, coverage | pass | pass | X8 |
+| Latency and SRAM-enable probe, gated flops, on the patched copy | 12 cycles, no stray enable, 90% | 10 cycles, none, 98.61% | `make eco-probe`, `make eco-gated-flops` |
+
+Trial X6 before it failed hold on one scan link (-0.027 ns) and the slew
+limit on one released net beside the new wires (1.557 ns); the stages now
+buffer both. Both margins of X8 fell from release 1.0's, as the run record
+explains.
 
 ## RTL freeze
 
@@ -143,8 +151,15 @@ above.
   empty build folder at one commit, which builds release 1.0's levels, the
   ECO and the three sign-off runs (about 3 hours at 8 threads). Trial X6
   missed hold by 0.027 ns on one scan link, which the edit stage now buffers
-  (commit 1a4d2d0); the trial after that change (X7) is in the run record
-  as far as it ran. `runs/signoff.csv` has no row for `fbd_top_eco1` yet, so
+  (commit 1a4d2d0), and the slew limit on one released net, which the timing
+  stage now buffers (commit f6ba409); trial X8 with both passed every check
+  but `record`.
+- Release 1.1's margins fell from release 1.0's: setup +0.095 ns against
+  +0.195 ns, and hold +0.006 ns at the fast corner against +0.045 ns, on the
+  blob SRAM's data pin behind the buffer that the timing stage put on the
+  released net `u_label.blob_wdata[3]` (run record). The timing stage's hold
+  repair times the nets that it adds by the wire-load model and did not
+  delay that buffer's output. `runs/signoff.csv` has no row for `fbd_top_eco1` yet, so
   sign-off's record check fails until a run with `--record` is committed.
 - The ECO's own checks (scan shift, flat timing, clock-pin transition,
   TopMetal2 spacing, power figures, IR sum, gated flops, latency probe) are
