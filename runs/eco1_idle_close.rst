@@ -255,6 +255,14 @@ record check, because ``runs/signoff.csv`` has no row for the ECO level yet
      - -
      - 2,417
 
+On X8's sign-off exports the project's own scripts were run by hand: the
+scan shift passed every chain (4 in the partition, 21 at the top; the 28 new
+flops and the link buffer's chain, top chain 16, is now 708 flops long),
+flat timing read func setup +0.095 ns and hold +0.006 ns and shift +1.185 ns
+and +0.006 ns, the clock-pin transition 0.226 ns at the slow corner over
+5,387 pins, and the TopMetal2 spacing check passed. The power figures and
+the IR sum were not run on the ECO top.
+
 Both margins fell. Setup fell because ``u_label.state[1]``, whose next state
 is in the region, now also drives the new labeler logic. Hold fell on the
 blob SRAM's data pin behind ``u_label.blob_wdata[3]``: the released net

@@ -130,6 +130,10 @@ Trial figures, from runs on a copy of the release build (the run record is
 | Power, ECO top, sign-off's workload | reported | 181.05 mW (release 1.0: 180.88 mW) | X8 |
 | DRC, LVS, antenna, equivalence, gate-level bench, mutants, coverage | pass | pass | X8 |
 | Latency and SRAM-enable probe, gated flops, on the patched copy | 12 cycles, no stray enable, 90% | 10 cycles, none, 98.61% | `make eco-probe`, `make eco-gated-flops` |
+| Scan shift, every chain | each out after exactly its length | 4 partition and 21 top chains pass; the new flops lengthen top chain 16 to 708 flops | `scan-shift` on X8's sign-off exports |
+| Flat timing across both levels | 0 ns | func setup +0.095 ns, hold +0.006 ns; shift setup +1.185 ns, hold +0.006 ns | `flat-timing` on X8's exports |
+| Clock-pin transition, ECO top | 0.4 ns | 0.226 ns (slow corner), 5,387 clock pins | `scripts/clock_slew.tcl` on X8 |
+| TopMetal2 spacing, ECO top | 5 um beside a line over 5 um wide | no pair closer | `check_tm2_spacing.py` on X8's GDS |
 
 Trial X6 before it failed hold on one scan link (-0.027 ns) and the slew
 limit on one released net beside the new wires (1.557 ns); the stages now
@@ -159,14 +163,19 @@ above.
   blob SRAM's data pin behind the buffer that the timing stage put on the
   released net `u_label.blob_wdata[3]` (run record). The timing stage's hold
   repair times the nets that it adds by the wire-load model and did not
-  delay that buffer's output. `runs/signoff.csv` has no row for `fbd_top_eco1` yet, so
-  sign-off's record check fails until a run with `--record` is committed.
+  delay that buffer's output.
+- `runs/signoff.csv` has no row for `fbd_top_eco1` yet, so sign-off's record
+  check fails until a run with `--record` (as `make signoff` makes) is
+  committed.
+- The routed picture of the ECO top with its cells marked has not been
+  drawn.
 - The ECO's own checks (scan shift, flat timing, clock-pin transition,
   TopMetal2 spacing, power figures, IR sum, gated flops, latency probe) are
-  wired into `make signoff` but have run only on the patched copy so
-  far: the latency and SRAM-enable probe passed (`make eco-probe`) and the
-  gated-flop count reads 98.61% (`make eco-gated-flops`); the checks on the
-  routed ECO top have not run.
+  wired into `make signoff`. On trial X8 the scan shift, flat timing,
+  clock-pin transition and TopMetal2 spacing were run by hand and passed,
+  and the probe and gated-flop count passed on the patched copy; the three
+  power figures at slow and typical and the IR sum have not run on the ECO
+  top.
 - The bench cannot tell at its ports a compare that takes a written
   `IDLE_CLOSE` one cycle early, because the interface document does not fix
   the core cycle of an AHB write; the model's own tests hold the two-cycle
