@@ -75,7 +75,7 @@ foreach driver [drivers_over_limit] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     if {![dict exists $released [$inst getName]] || [[$inst getMaster] isBlock]} continue
-    if {[lsearch -exact $held $net] < 0} continue
+    if {![$net isDoNotTouch]} continue
     $net setDoNotTouch 0
     buffer_beside [get_nets -of_objects $pin] $inst sg13g2_buf_8 eco1_released_buffer eco1_released
     $net setDoNotTouch 1
