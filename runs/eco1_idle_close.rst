@@ -288,9 +288,9 @@ What failed on the way
   ``scan_en`` at the core period, which no mode applies (the functional mode
   holds it at 0, the shift mode runs at 40 ns); its repair of setup runs with
   ``scan_en`` held at 0.
-- The routed picture of the ECO top with its cells marked has not been
-  drawn; ``flow/common/layout_image.py`` draws the layout but marks no cell
-  set.
+- ``runs/fbd_top_eco1_routed.png`` is X8's routed top, drawn by
+  ``flow/common/layout_image.py``, which marks no cell set, so the ECO's
+  cells are not marked in it.
 - The make chain of the ECO (``make eco-route``) ran in a clean clone through
   ``eco-source``, ``eco-synth`` and ``eco-region`` into the edit stage, and
   was stopped there for time; the trials ran the same stage scripts by hand.

@@ -167,8 +167,8 @@ above.
 - `runs/signoff.csv` has no row for `fbd_top_eco1` yet, so sign-off's record
   check fails until a run with `--record` (as `make signoff` makes) is
   committed.
-- The routed picture of the ECO top with its cells marked has not been
-  drawn.
+- The routed picture of trial X8 (`runs/fbd_top_eco1_routed.png`) does not
+  mark the ECO's cells, because the drawing script marks no cell set.
 - The ECO's own checks (scan shift, flat timing, clock-pin transition,
   TopMetal2 spacing, power figures, IR sum, gated flops, latency probe) are
   wired into `make signoff`. On trial X8 the scan shift, flat timing,
