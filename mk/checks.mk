@@ -28,6 +28,7 @@ PART_CORNER_SPEF ?= build/signoff/fbd_part/parasitics/CORNER.spef
 TOP_CORNER_SPEF ?= build/signoff/fbd_top/parasitics/CORNER.spef
 SIGNOFF_TOP_REPORT ?= build/signoff/fbd_top/report.json
 SIGNOFF_PART_REPORT ?= build/signoff/fbd_part/report.json
+SIGNOFF_TOP_NAME ?= fbd_top
 
 .PHONY: scan-shift flat-timing power-figures power-figures-case ir-sum signoff-own
 
@@ -63,7 +64,7 @@ power-figures-case:
 	fi
 
 ir-sum:
-	python3 scripts/ir_sum.py --part $(SIGNOFF_PART_REPORT) --top $(SIGNOFF_TOP_REPORT) --power $(CHECKS2_DIR)/power/figures.json
+	python3 scripts/ir_sum.py --part $(SIGNOFF_PART_REPORT) --top $(SIGNOFF_TOP_REPORT) --top-name $(SIGNOFF_TOP_NAME) --power $(CHECKS2_DIR)/power/figures.json
 
 # Run every own check that needs both routed levels, and go on past a failure so that all are reported
 signoff-own:

@@ -90,6 +90,13 @@ eco-gds: $(ECO_TOP)/6_final.gds
 eco-tm2-spacing: $(ECO_TOP)/reports/tm2_spacing.txt top-tm2-spacing-case
 eco-route: eco-final eco-gds eco-tm2-spacing $(ECO_TOP)/6_final.png
 
+# Routed picture with the cells that the ECO added and removed marked, against the released top
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/6_final_marked.png
+$(ECO_TOP)/6_final_marked.png: $(TOP)/6_final.def $(ECO_TOP)/6_final.def eco/marked_image.py
+	$(PYTHON_EXE) eco/marked_image.py --released $(TOP)/6_final.def --eco $(ECO_TOP)/6_final.def --out $@ \
+	    --lef $(KIT_LEFS) $(SRAM_LEFS) $(PART_LEF)
+
 # Early sign-off on the patched top's netlist
 .PHONY: eco-early
 eco-early: $(ECO)/fbd_top/1_synth.v
@@ -117,4 +124,4 @@ eco-probe: $(ECO)/design.signoff.json
 eco-own:
 	$(MAKE) --no-print-directory signoff-own CHECKS2_DIR=$(ECO_CHECKS_DIR) \
 	    TOP_FINAL_NETLIST=$(ECO_SIGNOFF)/layout/final.v TOP_CORNER_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef \
-	    SIGNOFF_TOP_REPORT=$(ECO_SIGNOFF)/report.json
+	    SIGNOFF_TOP_REPORT=$(ECO_SIGNOFF)/report.json SIGNOFF_TOP_NAME=fbd_top_eco1

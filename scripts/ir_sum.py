@@ -66,6 +66,7 @@ def main():
     parser = argparse.ArgumentParser(description="Add the static IR drops of the partition and the top.")
     parser.add_argument("--part", default="build/signoff/fbd_part/report.json")
     parser.add_argument("--top", default="build/signoff/fbd_top/report.json")
+    parser.add_argument("--top-name", default="fbd_top", help="the sign-off level that --top reports (fbd_top_eco1 for the ECO top)")
     parser.add_argument("--power", default="build/checks2/power/figures.json")
     parser.add_argument("--limit", type=float, default=2.0, help="limit in percent at 1.25 times full-load power")
     options = parser.parse_args()
@@ -73,13 +74,13 @@ def main():
     # Read each level's drop at sign-off's power, and scale it to full load
     # The top's drop follows both its own currents and the partitions', so it takes the larger ratio.
     part = level_drop(options.part, "fbd_part")
-    top = level_drop(options.top, "fbd_top")
+    top = level_drop(options.top, options.top_name)
     part_scale, whole_scale = full_load_scales(options.power)
     top_scale = max(part_scale, whole_scale)
     part_full = part * part_scale
     top_full = top * top_scale
-    print("[%s] fbd_part %.3f%% at full load (%.3f times), fbd_top %.3f%% (%.3f times)" % (
-        TAG, part_full, part_scale, top_full, top_scale))
+    print("[%s] fbd_part %.3f%% at full load (%.3f times), %s %.3f%% (%.3f times)" % (
+        TAG, part_full, part_scale, options.top_name, top_full, top_scale))
 
     # Scale the sum to 1.25 times the power, because the drop follows the current
     total = part_full + top_full
