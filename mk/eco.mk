@@ -97,6 +97,21 @@ $(ECO_TOP)/6_final_marked.png: $(TOP)/6_final.def $(ECO_TOP)/6_final.def eco/mar
 	$(PYTHON_EXE) eco/marked_image.py --released $(TOP)/6_final.def --eco $(ECO_TOP)/6_final.def --out $@ \
 	    --lef $(KIT_LEFS) $(SRAM_LEFS) $(PART_LEF)
 
+# The committed [frozen] exceptions must be those that the edit stage's reports give
+# The list is written again into a copy of the configuration, and the two lists are compared.
+.PHONY: eco-frozen-list
+eco-frozen-list:
+	@mkdir -p $(ECO_CHECKS_DIR)
+	cp signoff/fbd_top_eco1.toml $(ECO_CHECKS_DIR)/frozen.toml
+	python3 eco/frozen_except.py --reports $(ECO_TOP)/reports --region $(ECO_TOP)/region.json \
+	    --config $(ECO_CHECKS_DIR)/frozen.toml
+	@if diff <(sed -n '/^except = \[/,/^]/p' signoff/fbd_top_eco1.toml) \
+	    <(sed -n '/^except = \[/,/^]/p' $(ECO_CHECKS_DIR)/frozen.toml) > $(ECO_CHECKS_DIR)/frozen.diff; then \
+	    echo "eco-frozen-list: PASS, the committed exceptions are those of $(ECO_TOP)/reports"; \
+	else \
+	    cat $(ECO_CHECKS_DIR)/frozen.diff; echo "eco-frozen-list: FAIL, the committed exceptions differ"; exit 1; \
+	fi
+
 # Early sign-off on the patched top's netlist
 .PHONY: eco-early
 eco-early: $(ECO)/fbd_top/1_synth.v
