@@ -211,7 +211,8 @@ named by their ``+test`` argument.
        in the second cycle after the write.
      - ``idlewrite`` run (the 60,000 and 4,224 case, writes of the running
        count and the count less one, a held count raised), on the patched
-       RTL and on the ECO's final netlist (sign-off's gate-level runs)
+       RTL and on the ECO's final netlist (sign-off's gate-level runs);
+       passed in the release run's sign-off S32
    * - E2
      - Release 1.0 compares a count that restarts two cycles after
        ``det_sol`` with 4,222. Compared directly with the register, the reset
@@ -225,7 +226,8 @@ named by their ``+test`` argument.
        release 1.0.
      - ``spacing`` run (spacings ``IDLE_CLOSE`` - 3 to ``IDLE_CLOSE`` + 4 at
        the reset value, and - 1 to + 1 at 6,000), ``slowbelt`` run, and the
-       values 0 to 2 in ``idlewrite``
+       values 0 to 2 in ``idlewrite``, on the patched RTL and the ECO's
+       final netlist; passed in S32
    * - E3
      - The new register's clock gate would drive its 20 flops with no tree,
        over the fanout limit of 8 and, with about 55 fF of pins and 30 to
@@ -238,7 +240,8 @@ named by their ``+test`` argument.
        under 8 sinks: the gate a net that already clocks clock gates, the
        flops nets that already clock flops.
      - Sign-off's fanout and slew checks and ``make eco-clock-slew`` on the
-       ECO top
+       ECO top: S32's electrical check passed, and the release run's
+       ``eco-clock-slew`` read 0.226 ns at worst of 5,387 clock pins
    * - E4
      - Copying only the cones of the registers that the patch touches misses
        ``idle_flush``, which feeds the labeler's clock-gate enable and flush
@@ -251,7 +254,7 @@ named by their ``+test`` argument.
        labeler's state, idle_closing, eol_real, edge_cursor and clock-gate
        enable are among its endpoints, and the old decode is swept.
      - Sign-off's equivalence check on the ECO top, and the ``slowbelt`` run
-       on the ECO's final netlist
+       on the ECO's final netlist; both passed in S32
    * - E5
      - With ``keep`` limited to ports, pins, pin order, outline and
        placement, the added clock cells and a leaf that gains sinks show
@@ -263,4 +266,6 @@ named by their ``+test`` argument.
        the stage swept and the clock-tree cells that it added, which a first
        run's failure list printed by the same names. The script stops if a
        swept cell is not dead by the region's own count.
-     - Sign-off's frozen check on the ECO top
+     - Sign-off's frozen check on the ECO top (S32, 7 of 7 with 333
+       exceptions), and ``make eco-frozen-list``, which wrote the same list
+       from the release run's reports

@@ -1,8 +1,8 @@
 Bianca-FBD release notes
 ========================
 
-Release 1.1 (in trial, not released)
-------------------------------------
+Release 1.1
+-----------
 
 Release 1.1 makes the idle closing time programmable. The new register
 ``IDLE_CLOSE`` (0x03C, bits [19:0], reset 0x0000_1080) holds the number of
@@ -28,10 +28,86 @@ Notes for software:
 * No boundary case of the new bench runs showed a fault that release 1.0
   also has.
 
-The layout is an ECO on release 1.0's top (run S29): the partition, its
-views and every released cell of the top keep their places. Release 1.1 is
-not signed off yet; see the README's "What is open" and the run record
-``runs/eco1_idle_close.rst``.
+The layout is an ECO on release 1.0's top: the partition, its views and
+every released cell of the top keep their places. It is the layout of run
+X9 (sign-off S32), built with release 1.0's partition and top (S30, S31) by
+``make signoff`` from an empty build folder at commit 2eea5c9 (20:37 to
+00:34 UTC, 3 h 56 min 42 s of wall time at 8 threads), which ended in
+``signoff: PASS``: SIGNOFF PASS for ``fbd_part``, ``fbd_top`` and
+``fbd_top_eco1``, the frozen check included, and every check of the
+project's own on the partition and on the ECO top. The run is described in
+the run record "Release 1.1: the idle-closing ECO on the released top"
+(section "Release run") and listed in *Bianca-FBD runs*. Later commits
+change documents and run records only.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Run
+   * - Partition, every check of the sign-off command
+     - SIGNOFF PASS, 29 checks; figures equal to release 1.0's
+     - S30
+   * - Release 1.0's top, the ECO's start
+     - SIGNOFF PASS, 30 checks; figures equal to release 1.0's
+     - S31
+   * - ECO top, every check of the sign-off command, frozen included
+     - SIGNOFF PASS, 31 checks
+     - S32
+   * - Setup and hold, ECO top
+     - +0.104 ns slow, +0.034 ns fast (release 1.0: +0.195 ns, +0.045 ns)
+     - S32
+   * - Cells added, removed, resized, moved; nets rerouted
+     - 1,008 (ceiling 1,081), 301, 0, 0; 2,399
+     - S32
+   * - New bench runs (slow belt, spacings around ``IDLE_CLOSE``, writes
+       against the running count, resets) on the final netlist
+     - pass
+     - S32 (gate-level runs)
+   * - Scan shift, flat timing, power figures, summed IR drop, clock-tree
+       transition, TopMetal2 spacing, gated flops, run latency and SRAM
+       enables, on the ECO top or the patched copy
+     - every check passes
+     - ``make signoff`` of S30 to S32
+
+Both timing margins fell from release 1.0's. The setup path starts at the
+labeler state, which now also drives the new labeler logic; the hold path
+ends on the blob SRAM's data pin behind a buffer that the ECO put on a
+released net whose transition the new wires beside it had raised over the
+limit. The run record explains both.
+
+Power of release 1.1, from the ``make signoff`` run's power figures on the
+ECO top (standard cells at the slow corner): full load 109.46 mW, partial
+load 33.46 mW (30.6%, limit 40%), idle 7.89 mW (7.2%, limit 15%); whole
+design at full load 223.52 mW slow and 272.95 mW typical. Sign-off's own
+power run reads 181.05 mW for the whole workload at typical (release 1.0:
+180.88 mW), and the project's run of the same workload 180.70 mW (-0.2%).
+
+Hand-off views of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` takes the top's views from the ECO top (``fbd_top_eco1``
+and its sign-off S32) and the partition's from release 1.0's partition
+(rebuilt in S30, equal to S28). The top's views keep the name ``fbd_top``;
+the manifest names the ECO's stages (``eco-final``, ``eco-gds``) and the
+folder they came from. It ran after the release run, in the same build, at
+commit f28042b (2eea5c9 with the sign-off row of the ECO top added): 16 views
+of each level written, each read back, in 2 min 54 s.
+
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- The hold margin at the fast corner is +0.034 ns, below release 1.0's
+  +0.045 ns, and the setup margin +0.104 ns, below +0.195 ns.
+- The ECO's incremental routes added 306 mm of wire (+11.8%); the detours
+  were not traced net by net.
+- The stricter antenna deck probe was not run on the ECO top's GDS.
+- The bench cannot tell at its ports a compare that takes a written
+  ``IDLE_CLOSE`` one cycle early (verification plan, idle closing).
 
 Release 1.0
 -----------
@@ -44,7 +120,7 @@ its four copies of the hardened partition ``fbd_part``, in IHP SG13G2 at
 SIGNOFF PASS to both levels, and every check of the project's own passed on
 the same build. The runs are described in the run record "Guard slots, the
 top's repair rounds and the release build" and listed in *Bianca-FBD runs*.
-Later commits change documents and run records only.
+Release 1.1 changes no input of release 1.0's flow stages.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
@@ -89,7 +165,7 @@ netlists, the LEF abstract with antenna figures on every signal pin, the
 Liberty models at the slow, typical and fast corners, the SPEF of each
 corner, the SDC of each mode and corner and a manifest of checksums, and it
 reads every view back before it writes the manifest. The integration notes
-describe each file (Hand-off views). It ran after the release run and read
+describe each file (Hand-off views). It ran after release 1.0's run and read
 every view back.
 
 Power

@@ -1,5 +1,5 @@
-Release 1.1: the idle-closing ECO on the released top (trials X1 to X8)
-=======================================================================
+Release 1.1: the idle-closing ECO on the released top (trials X1 to X8, release run X9)
+======================================================================================
 
 Release 1.1 makes the idle closing time a register (``IDLE_CLOSE``) and is
 built as a functional ECO on the released top: the patch
@@ -10,8 +10,9 @@ comparing the released and patched netlists, and the stages in
 run S29). This record follows the trials of those stages on a copy of the
 release build at 8 threads, from the first database to one (X8) that
 passes every sign-off check but the record of its figures, and what each
-changed. None of these is the release run, which ``make signoff`` makes from
-an empty build folder.
+changed. None of the trials is the release run: that is run X9 (sign-off
+S32), which ``make signoff`` made from an empty build folder at commit
+2eea5c9 (section "Release run" below).
 
 Region
 ------
@@ -260,8 +261,11 @@ scan shift passed every chain (4 in the partition, 21 at the top; the 28 new
 flops and the link buffer's chain, top chain 16, is now 708 flops long),
 flat timing read func setup +0.095 ns and hold +0.006 ns and shift +1.185 ns
 and +0.006 ns, the clock-pin transition 0.226 ns at the slow corner over
-5,387 pins, and the TopMetal2 spacing check passed. The power figures and
-the IR sum were not run on the ECO top.
+5,387 pins, and the TopMetal2 spacing check passed. ``make eco-own`` on
+X8's exports then ran the power figures (slow idle 7.2% and partial 30.6%
+of full load; the whole run 180.698 mW at typical against sign-off's
+181.052 mW) and, after the fix below, the IR sum (1.264% at 1.25 times
+full load); both passed.
 
 Both margins fell. Setup fell because ``u_label.state[1]``, whose next state
 is in the region, now also drives the new labeler logic. Hold fell on the
@@ -273,6 +277,190 @@ slack from 0.184 ns (S29) to 0.006 ns. The timing stage's hold repair
 +0.032 ns at worst after it, but it times the nets that it adds, the new
 buffer's output among them, by the library's wire-load model, and did not
 delay that net.
+
+Release run
+-----------
+
+``make signoff`` ran in a fresh clone at commit 2eea5c9, with its build
+folder empty at the start and 8 threads, from 20:37:37 to 00:34:19 UTC
+(3 h 56 min 42 s of wall time, ``/usr/bin/time``; 56,110 s of user time,
+6.4 GB peak resident memory). It rebuilt release 1.0's partition (P33,
+sign-off S30) and top (T38, sign-off S31), ran the ECO stages on T38 (X9,
+sign-off S32) and every own check, and ended in ``signoff: PASS``::
+
+    SIGNOFF PASS fbd_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS fbd_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS fbd_top_eco1: 31 passed; not applicable: rebuilt, faults, record
+    signoff: fbd_part PASS
+    signoff: fbd_top PASS
+    signoff: fbd_top_eco1 PASS
+    ...
+    signoff-own: PASS
+    signoff: PASS
+
+The ``record`` check is not applicable in a ``--record`` run, which writes
+the figures to ``runs/signoff.csv`` instead of comparing them; the row of
+``fbd_top_eco1`` is committed from this run. The figures of S30 and S31
+equal those of S28 and S29 (same setup, hold, power, wire length and
+cells), so the ECO started from release 1.0's top.
+
+Times of the run, from the files it wrote: partition routed and final
+21:16, top final 22:13, patched top synthesized 22:54, region 22:55 (the
+same 519 cells, 301 dead), edit stage 23:19 (548 cells added, 28 of them
+flops and one clock gate; 18 long nets buffered; the detailed router's
+first pass 10,632 violations, then 2,202, ending at 0), timing stage 23:24
+(hold repair found 23 endpoints and inserted 7 buffers), antenna stage
+23:29 (no net breaks the rule after it), GDS 23:29, ECO sign-off to about
+00:17 (DRC the longest, 2,775 s), own checks to 00:34.
+
+The sign-off command on the ECO top::
+
+    PASS  size         2 of 2 items passed, 5 s
+    PASS  antenna      1 of 1 items passed, 58 s
+    PASS  bench        16 of 16 items passed, 90 s
+    PASS  electrical   19 of 19 items passed, 101 s
+    PASS  slack        39 of 39 items passed, 103 s
+    PASS  frozen       7 of 7 items passed, 176 s
+            note: placement: frozen.except allows 301 changes
+            note: clock_tree: frozen.except allows 32 changes
+    PASS  equiv        6 of 6 items passed, 178 s
+    PASS  coverage     3 of 3 items passed, 244 s
+    PASS  gatesim      24 of 24 items passed, 320 s
+    PASS  power        4 of 4 items passed, 636 s
+    PASS  ir           2 of 2 items passed, 876 s
+    PASS  mutants      2 of 2 items passed, 923 s
+            note: survivor 24 (all): .../eco1/rtl/top_label.v:759: u_label.free_found is never reset
+    PASS  lvs          13 of 13 items passed, 1114 s
+    PASS  drc          3 of 3 items passed, 2775 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: ... setup_slack_ns=0.10365 hold_slack_ns=0.034478 timed_endpoints=18228 ...
+    SIGNOFF PASS fbd_top_eco1: 31 passed; not applicable: rebuilt, faults, record
+
+(Lines of the other passing checks are left out here; the surviving mutant
+is one of those listed in the verification plan, "Mutants and coverage".) The gate-level
+runs (``gatesim``) include the new bench runs ``slowbelt``, ``spacing``,
+``idlewrite`` and ``resets`` on the ECO's final netlist, each with the
+committed cases from four initial register states (all ones and three
+random seeds), and every one of these logs ends in ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 top (S29, and S31 of this run)
+     - Trial X8
+     - Release 1.1 (X9, S32)
+   * - Setup, slow corner
+     - +0.195 ns
+     - +0.095 ns
+     - +0.104 ns (``u_label.state[1]`` to ``u_runs_b`` ``A_MEN``)
+   * - Hold, fast corner
+     - +0.045 ns
+     - +0.006 ns
+     - +0.034 ns (``u_label.acc[2]`` to ``u_blobs`` ``A_DIN[3]``)
+   * - Hold, slow corner
+     - +0.169 ns
+     - +0.164 ns
+     - +0.160 ns
+   * - Setup, shift mode, slow corner
+     - +1.765 ns
+     - +1.185 ns
+     - +1.189 ns
+   * - Power, sign-off's workload
+     - 180.88 mW
+     - 181.05 mW
+     - 181.05 mW
+   * - IR drop, top with partitions
+     - 0.512%
+     - -
+     - 0.512%
+   * - Cells added (ceiling 1,081), removed, resized, moved
+     - -
+     - 1,010, 301, 0, 0
+     - 1,008, 301, 0, 0
+   * - Nets rerouted
+     - -
+     - 2,417
+     - 2,399
+   * - Wire length
+     - 2,588,865 um
+     - -
+     - 2,895,348 um (+11.8%)
+   * - Logic cells, top
+     - 14,936
+     - -
+     - 15,189
+   * - Placed utilization of the core
+     - 90.27%
+     - -
+     - 90.39%
+
+X9 differs from X8 because X8 ran X7's edit stage and the later timing
+stage by hand on a copy, while X9 ran every committed stage in order at
+one thread count: its hold repair found 23 endpoints against X8's 25, and
+the hold margin at the fast corner came out +0.034 ns against +0.006 ns.
+
+Both margins are below release 1.0's, for the reasons found on X8 above:
+setup, because ``u_label.state[1]``, whose next state is in the region, now
+also drives the new labeler logic; hold, on the blob SRAM's data pin behind
+the sg13g2_buf_8 that the timing stage put at the driver of the released
+net ``u_label.blob_wdata[3]`` (``eco1_released_buffer_15122`` in the path),
+whose faster edge took that pin's slack from S29's 0.184 ns. The timing
+stage's hold repair times the nets that it adds by the library's wire-load
+model and did not delay that buffer's output.
+
+The wire length grew by 306 mm (Metal5 +168 mm, Metal3 +72 mm, Metal4
++56 mm) and the wire capacitance at the slow corner from 563 pF to 648 pF,
+because the edit stage's incremental route rerouted 2,399 nets, released
+ones among them, around the new cells in the spine; the sign-off power grew
+by 0.17 mW and the IR drop by 0.0003 points. The rerouting was not traced
+net by net.
+
+The project's own checks on the ECO top in this run (``eco-own`` and the
+targets before it, on S32's exports and the patched copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift
+     - PASS: 4 partition chains of 514 and 21 top chains, each out after
+       exactly its length
+   * - Flat timing, both levels
+     - PASS: func setup +0.104 ns, hold +0.031 ns (fast) and +0.080 ns
+       (slow); shift setup +1.189 ns, hold +0.031 ns
+   * - Clock-pin transition, ECO top
+     - PASS: 0.226 ns at the slow corner, worst of 5,387 clock pins
+   * - TopMetal2 spacing, ECO top
+     - PASS; the check failed on its case of lines 3 um apart, as it must
+   * - Power figures, slow corner
+     - PASS: idle 7.891 mW, 7.2% of full load 109.464 mW (limit 15%);
+       partial 33.456 mW, 30.6% (limit 40%); whole design at full load
+       223.522 mW
+   * - Power figures, typical corner
+     - idle 7.2%, partial 30.5%, whole design 272.950 mW at full load; the
+       whole run 180.698 mW against sign-off's 181.051 mW (-0.2%, limit 10%)
+   * - Power check's case (idle activity equal to full load)
+     - failed, as it must
+   * - IR sum
+     - PASS: 1.011% at full load, 1.264% at 1.25 times (limit 2%);
+       fbd_top_eco1 0.512% from its sign-off report
+   * - Gated flops, patched copy
+     - PASS: 98.61% (10,922 of 11,076), limit 90%
+   * - Latency and SRAM-enable probe, patched copy
+     - PASS: 63 runs, worst latency 10 cycles (limit 12), no stray SRAM
+       enable
+
+After the run, in the same clone: ``make eco-frozen-list`` wrote the 333
+exceptions again from the run's reports (301 swept cells, all dead by the
+region, and 32 clock-tree changes) and found them equal to the committed
+list; ``make eco-picture`` drew ``runs/fbd_top_eco1_marked.png`` (1,067
+cells added, 59 of them antenna diodes, which sign-off's count of 1,008
+leaves out, and 301 removed, red and blue); ``make handoff`` built and
+read back the views (see the README). ``runs/fbd_top_eco1_routed.png`` is
+the same layout drawn by the flow's own picture.
 
 What failed on the way
 ----------------------
@@ -288,9 +476,23 @@ What failed on the way
   ``scan_en`` at the core period, which no mode applies (the functional mode
   holds it at 0, the shift mode runs at 40 ns); its repair of setup runs with
   ``scan_en`` held at 0.
-- ``runs/fbd_top_eco1_routed.png`` is X8's routed top, drawn by
-  ``flow/common/layout_image.py``, which marks no cell set, so the ECO's
-  cells are not marked in it.
-- The make chain of the ECO (``make eco-route``) ran in a clean clone through
-  ``eco-source``, ``eco-synth`` and ``eco-region`` into the edit stage, and
-  was stopped there for time; the trials ran the same stage scripts by hand.
+- The trials ran the stage scripts by hand; the whole make chain of the
+  ECO first ran end to end in the release run X9.
+- On X8's exports, ``make eco-own`` failed its IR sum: ``scripts/ir_sum.py``
+  looked for the top's figures under the name ``fbd_top`` and found none in
+  the ECO's report. It now takes the top's name (commit e677b33), and
+  ``eco-own`` passes ``fbd_top_eco1``; with the old default it still fails
+  on the ECO's report, as a check must on a bad input.
+- ``make eco-picture`` with the ECO folder overridden to a trial's folder
+  followed the stage dependencies and ran that trial's edit and timing
+  stages again for 30 minutes before it was stopped; X8's final views were
+  not touched, and the rerun edit stage wrote the same 333 frozen
+  exceptions. The picture of the release run was drawn in the release
+  build, where every stage was current.
+- The first launch of the release run, at commit c04c8b8, was stopped in
+  the partition's flow after 32 minutes to take the IR sum fix. The second,
+  P32 at commit e677b33, signed off the partition (SIGNOFF PASS, 29 checks)
+  and was ended in the top's detailed route by a shutdown of the machine,
+  which also lost its build folder, so none of its figures are used. X9,
+  at 2eea5c9 (which adds only ``make eco-frozen-list``, outside ``make
+  signoff``), started again from an empty folder.

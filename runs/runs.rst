@@ -1081,3 +1081,73 @@ the last column.
      - 0
      - 90.3%
      - eco1_idle_close
+   * - P32
+     - part
+     - make signoff at e677b33 from an empty folder; partition sign-off PASS (29 checks), then the machine shut down in the top's detailed route and the build folder was lost
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1_idle_close
+   * - P33
+     - part
+     - make signoff at 2eea5c9 from an empty folder (release 1.1)
+     - +0.169
+     - -
+     - +0.031
+     - 0
+     - 0
+     - 53.2%
+     - eco1_idle_close
+   * - S30
+     - part
+     - sign-off of P33, PASS; figures equal to S28's
+     - +0.169
+     - -
+     - +0.031
+     - 0
+     - 0
+     - 53.2%
+     - eco1_idle_close
+   * - T38
+     - top
+     - the same run, top to GDS, the ECO's start
+     - +0.195
+     - -
+     - +0.045
+     - 0
+     - 0
+     - 90.3%
+     - eco1_idle_close
+   * - S31
+     - top
+     - sign-off of T38, PASS; figures equal to S29's
+     - +0.195
+     - -
+     - +0.045
+     - 0
+     - 0
+     - 90.3%
+     - eco1_idle_close
+   * - X9
+     - top ECO
+     - the same run, ECO stages on T38 to GDS (release 1.1)
+     - +0.104
+     - -
+     - +0.034
+     - 0
+     - 0
+     - 90.4%
+     - eco1_idle_close
+   * - S32
+     - top ECO
+     - sign-off of X9, PASS; make signoff ended in signoff: PASS
+     - +0.104
+     - -
+     - +0.034
+     - 0
+     - 0
+     - 90.4%
+     - eco1_idle_close

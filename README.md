@@ -10,66 +10,67 @@ banks), hardened once and placed four times, and the top `fbd_top` (ingress,
 merge queues, blob labeler with four SRAMs, eject path and AHB-Lite
 configuration).
 
-![Routed top: four partitions over the spine, with the SRAM row at the south](runs/fbd_top_routed.png)
+![Routed top of release 1.1: four partitions over the spine, with the SRAM row at the south](runs/fbd_top_eco1_routed.png)
 
-**Status: release 1.0, both levels signed off; release 1.1 in trial, not
-signed off.** `make signoff`, run from an empty build folder at commit
-700ed18, rebuilt both levels from the committed files and ended in
-`signoff: PASS` (partition run S28, top run S29): SIGNOFF PASS at both levels
-and every own check of the project passing, in 1 h 55 min at 8 threads. A
-stricter reading of the kit's antenna rule, which sign-off does not apply,
-marks no gate of either level over 200. The run record is
-`runs/p27_guard_slots.rst`.
+**Status: release 1.1 signed off.** `make signoff`, run from an empty build
+folder at commit 2eea5c9, rebuilt release 1.0's partition and top from the
+committed files, built release 1.1 as an ECO on that top, and ended in
+`signoff: PASS` (partition sign-off S30, top S31, ECO top S32): SIGNOFF PASS
+at all three levels, the ECO's frozen check included, and every own check
+of the project passing, in 3 h 56 min at 8 threads. The run record is
+`runs/eco1_idle_close.rst`. Release 1.0 (runs S28 and S29 at commit
+700ed18) is described below and in `runs/p27_guard_slots.rst`.
 
 Release 1.1 makes the idle closing time a register (`IDLE_CLOSE`) and is
-built as an ECO on the released top (see "Release 1.1" below). Its patch,
-stages and sign-off configuration are in place, and trial X8, run by hand
-on a copy of the release build with the committed stages, passed every
-sign-off check but `record` (no row yet for the new level). `make signoff` from an empty build folder has
-not yet been run at a commit with the ECO, so release 1.1 is not signed off.
+built as an ECO on the released top (see "Release 1.1" below).
 
 ## Targets and results
 
-Every figure below comes from the release run, `make signoff` from an empty
-build folder at commit 700ed18 (S28 for the partition, S29 for the top, with
-its own checks on their exports), unless the run column names another.
+Every figure below comes from the release 1.1 run, `make signoff` from an
+empty build folder at commit 2eea5c9: sign-off runs S30 (partition), S31
+(release 1.0's top, the ECO's start) and S32 (the ECO top, `fbd_top_eco1`,
+which is the top of release 1.1), and the own checks that the same run made
+on the partition and on the ECO top, unless the run column names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S28 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | S29 |
-| Partition setup and hold | 0 ns | +0.169 ns slow, hold +0.080 ns slow and +0.031 ns fast | S28 |
-| Top setup and hold | 0 ns | +0.195 ns slow, hold +0.169 ns slow and +0.045 ns fast | S29 |
-| Flat timing across both levels | 0 ns | setup +0.169 ns, hold +0.031 ns (func); setup +1.765 ns, hold +0.031 ns (shift) | `make flat-timing` |
-| Clock-pin transition, every tree pin | 0.4 ns | 0.362 ns partition, 0.226 ns top (slow corner) | `make clock-slew` |
-| Data-pin transition | 1.5 ns | no pin over (sign-off's electrical check) | S28, S29 |
-| Antenna, kit's rule | no violation | none (sign-off's antenna check); the stricter deck, a probe, marks no gate over 200 at either level | S28, S29, probe in the run record |
-| Throughput, back-to-back lines | 528 cycles per line | 528 (`FIGURE line_cycles`) | bench `+test=workload` |
-| Runs dropped in the sustained workload | 0 | 0, `det_line_ready` never low | bench `+test=workload` |
-| Run latency, last pixel to merge queue | 12 cycles | 10 cycles | `make probe` |
-| SRAM enables only with a pixel, run or register access | no stray enable | none | `make probe` |
-| Flops behind clock gates | 90% | 98.7% (10,902 of 11,048) | `make gated-flops` |
-| Full-load power, whole design | reported | 223.37 mW at slow, 272.78 mW at typical (standard cells 109.32 and 133.61 mW) | `make power-figures` |
-| Idle standard-cell power, slow corner | 15% of full load | 7.1% (7.77 of 109.32 mW); 7.1% at typical | `make power-figures` |
-| Partial-load standard-cell power, slow corner | 40% of full load | 30.5% (33.32 of 109.32 mW); 30.5% at typical | `make power-figures` |
-| Partition IR drop, sign-off's power | 0.6% | 0.143% | S28 |
-| Top IR drop, sign-off's power, partitions included | 1.0% | 0.512% | S29 |
-| IR drops of both levels added | 2% at 1.25 times full load | 1.264% (1.011% at full load, sign-off's drops scaled from its whole-run power) | `make ir-sum` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S30 |
+| Release 1.0 top, the ECO's start | SIGNOFF PASS | SIGNOFF PASS, 30 checks; every figure equal to S29's | S31 |
+| Top sign-off (ECO top), with the frozen check | SIGNOFF PASS | SIGNOFF PASS, 31 checks; frozen 7 of 7 with 333 listed exceptions | S32 |
+| Partition setup and hold | 0 ns | +0.169 ns slow, hold +0.080 ns slow and +0.031 ns fast | S30 |
+| Top setup and hold | 0 ns | +0.104 ns slow, hold +0.160 ns slow and +0.034 ns fast (release 1.0: +0.195 ns and +0.045 ns; the run record says why both fell) | S32 |
+| Flat timing across both levels | 0 ns | setup +0.104 ns, hold +0.031 ns (func); setup +1.189 ns, hold +0.031 ns (shift) | `flat-timing` in `make eco-own` |
+| Clock-pin transition, every tree pin | 0.4 ns | 0.362 ns partition, 0.226 ns top (slow corner, 5,387 clock pins) | `make clock-slew`, `make eco-clock-slew` |
+| Data-pin transition | 1.5 ns | no pin over (sign-off's electrical check) | S30, S32 |
+| Antenna, kit's rule | no violation | none (sign-off's antenna check); the stricter deck, a probe, was run on release 1.0's GDS only and marked no gate over 200 | S30, S32; probe in `runs/p27_guard_slots.rst` |
+| Throughput, back-to-back lines | 528 cycles per line | 528 (`FIGURE line_cycles`) | bench `+test=workload`, S32 |
+| Runs dropped in the sustained workload | 0 | 0, `det_line_ready` never low | bench `+test=workload`, S32 |
+| Run latency, last pixel to merge queue | 12 cycles | 10 cycles (63 runs) | `make eco-probe` on the patched copy |
+| SRAM enables only with a pixel, run or register access | no stray enable | none | `make eco-probe` on the patched copy |
+| Flops behind clock gates | 90% | 98.61% (10,922 of 11,076) | `make eco-gated-flops` |
+| Full-load power, whole design | reported | 223.52 mW at slow, 272.95 mW at typical (standard cells 109.46 and 133.78 mW) | `power-figures` in `make eco-own` |
+| Idle standard-cell power, slow corner | 15% of full load | 7.2% (7.89 of 109.46 mW); 7.2% at typical | `power-figures` in `make eco-own` |
+| Partial-load standard-cell power, slow corner | 40% of full load | 30.6% (33.46 of 109.46 mW); 30.5% at typical | `power-figures` in `make eco-own` |
+| Partition IR drop, sign-off's power | 0.6% | 0.143% | S30 |
+| Top IR drop, sign-off's power, partitions included | 1.0% | 0.512% | S32 |
+| IR drops of both levels added | 2% at 1.25 times full load | 1.264% (1.011% at full load, sign-off's drops scaled from its whole-run power) | `ir-sum` in `make eco-own` |
 | Partition utilization | 53% within one point | 53.22% routed | `make utilization` |
-| Die area, partition | 1,796,531 um² | 1,796,530 um² (1,132.80 x 1,585.92 um, 1.40 times as tall as wide) | S28 |
-| Die area, top | 9,836,180 um² | 9,836,180 um² (4,605.60 x 2,135.70 um) | S29 |
-| SRAMs placed | 20 | 20: four banks in each partition, four in the top | `make part-check`, `make top-check` |
-| Pin sides and routing layers | ports south (partition); ingress south, fabric, belt and eject west (top); Metal5 and TopMetal1 | every pin on its edge, signal pins and routing up to Metal5 (partition) and TopMetal1 (top), supply pins on TopMetal1 and TopMetal2 | `make part-check`, `make top-check` |
+| Die area, partition | 1,796,531 um² | 1,796,530 um² (1,132.80 x 1,585.92 um, 1.40 times as tall as wide) | S30 |
+| Die area, top | 9,836,180 um² | 9,836,180 um² (4,605.60 x 2,135.70 um) | S32 |
+| SRAMs placed | 20 | 20: four banks in each partition, four in the top; the ECO moved no cell | `make part-check`, `make top-check`; S32 frozen check |
+| Pin sides and routing layers | ports south (partition); ingress south, fabric, belt and eject west (top); Metal5 and TopMetal1 | every pin on its edge, signal pins and routing up to Metal5 (partition) and TopMetal1 (top), supply pins on TopMetal1 and TopMetal2; the ECO kept ports, pins and pin order | `make part-check`, `make top-check`; S32 frozen check |
 | Channels between partitions | at most 40 um | 1.44 um | `make top-check` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no pair closer | `make top-tm2-spacing` |
-| Scan chains | every flop on a chain | 4 x 514 per partition, 16 + 5 at the top, each out after exactly its length | `make scan-shift` |
-| Cells, all levels (estimate 78,000) | reported | 74,996 logic cells: 15,015 in each of four partitions (60,060) and 14,936 in the top | S28, S29 |
-| Testbench, mutants, coverage | every run, 85% and 70%, 90% | every run; mutants 93.3% and 90.0% (partition), 96.7% and 100% (top); lines 100% at both levels, branches 100% (partition) and 99.8% (top) | S28, S29 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no pair closer | `make eco-tm2-spacing` |
+| Scan chains | every flop on a chain | 4 x 514 per partition, 16 + 5 at the top (top chain 16 now 708 flops with the ECO's 28 flops), each out after exactly its length | `scan-shift` in `make eco-own` |
+| Cells, all levels (estimate 78,000) | reported | 75,249 logic cells: 15,015 in each of four partitions (60,060) and 15,189 in the top | S30, S32 |
+| Testbench, mutants, coverage | every run, 85% and 70%, 90% | every run; mutants 93.3% and 90.0% (partition), 96.7% and 100% (top); lines 100% at both levels, branches 100% (partition) and 99.8% (top) | S30, S32 |
 
 The run records are in `runs/` (`runs/runs.rst` is the table), and the
-sign-off figures of both levels are recorded in `runs/signoff.csv`. The
-routed layouts are drawn in `runs/fbd_part_routed.png` and
-`runs/fbd_top_routed.png`.
+sign-off figures of the three levels are recorded in `runs/signoff.csv`. The
+routed layouts are drawn in `runs/fbd_part_routed.png`,
+`runs/fbd_top_routed.png` (release 1.0) and `runs/fbd_top_eco1_routed.png`
+(release 1.1), and `runs/fbd_top_eco1_marked.png` marks the cells that the
+ECO added (red) and removed (blue).
 
 ## Release 1.0
 
@@ -77,8 +78,9 @@ Release 1.0 is the layout of sign-off runs S28 (partition) and S29 (top),
 built by `make signoff` from an empty build folder at commit 700ed18
 (08:07 to 10:02 UTC, 1 h 55 min of wall time at 8 threads), which
 ended in `signoff: PASS`. It signs off both levels and every own check of the
-project. Commits after 700ed18 change documents and run records only, and no
-input of a flow stage.
+project. Release 1.1 changes no input of release 1.0's flow stages: its
+release run rebuilt the partition and top of release 1.0 (S30, S31) with
+every sign-off figure equal to S28's and S29's.
 
 `make handoff` builds the views for chip integration from the signed-off
 databases, without rerunning a flow stage, into `build/handoff/fbd_part` and
@@ -86,11 +88,13 @@ databases, without rerunning a flow stage, into `build/handoff/fbd_part` and
 figures on every signal pin, Liberty at the slow, typical and fast corners,
 SPEF at each corner, SDC by mode and corner, and a manifest with the checksum
 of every file. It reads every view back and fails if one does not load or
-does not match. It ran after the release run and read every view back. The
+does not match. Since release 1.1 it takes the top's views from the ECO
+top (`build/fbd_top_eco1` and sign-off S32) and the partition's from
+release 1.0's partition, and the manifest names the ECO's stages. The
 release notes are `doc/release.rst`, and the integration notes
 (`doc/integration.rst`) describe the views.
 
-## Release 1.1 (in trial)
+## Release 1.1
 
 Release 1.0 closes every open blob once no line has been accepted for a
 fixed 4,224 cycles, so below a line rate of about 28.4 kHz one object is
@@ -117,28 +121,36 @@ The partition is not touched. `make signoff` now builds and signs off
 project's own checks on the partition and on the ECO top. `make handoff`
 takes the top's views from the ECO (the partition's from release 1.0).
 
-Trial figures, from runs on a copy of the release build (the run record is
-`runs/eco1_idle_close.rst`); they are not release figures:
+Release 1.1 is the layout of X9 (the ECO top, sign-off S32) on top of
+release 1.0's partition and top as rebuilt in the same run (S30, S31), all
+built by `make signoff` from an empty build folder at commit 2eea5c9
+(20:37 to 00:34 UTC, 3 h 56 min 42 s of wall time at 8 threads), which ended
+in `signoff: PASS`. Its sign-off figures are in `runs/signoff.csv` (row
+`fbd_top_eco1`, committed from that run). After the run, in the same build,
+`make handoff` built and read back the views of release 1.1 (manifest
+commit f28042b, which adds only that row to 2eea5c9), and
+`make eco-frozen-list` and `make eco-picture` passed. Later commits change
+documents and run records only.
+
+The ECO's own figures, from the release run:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| ECO region | reported | 519 cells, 432 inputs, 42 changed endpoints, 29 new registers, 301 released cells dead | `eco-region` on the final patch |
-| ECO sign-off | SIGNOFF PASS | every check but `record`, which needs a row in `runs/signoff.csv` that a `--record` run writes | X8 |
-| Setup and hold, ECO top | 0 ns (release 1.0: +0.195 ns and +0.045 ns) | setup +0.095 ns (labeler state to a run-list SRAM enable), hold +0.006 ns fast and +0.164 ns slow | X8 |
-| Frozen check | ports, pins, pin order, outline, placement and clock tree kept | passed, with 333 listed exceptions | X8 |
-| Cells added, removed, resized, moved; nets rerouted | moved 0; added at most 1,081 | 1,010 added, 301 removed, 0 resized, 0 moved; 2,417 nets rerouted | X8 |
-| Power, ECO top, sign-off's workload | reported | 181.05 mW (release 1.0: 180.88 mW) | X8 |
-| DRC, LVS, antenna, equivalence, gate-level bench, mutants, coverage | pass | pass | X8 |
-| Latency and SRAM-enable probe, gated flops, on the patched copy | 12 cycles, no stray enable, 90% | 10 cycles, none, 98.61% | `make eco-probe`, `make eco-gated-flops` |
-| Scan shift, every chain | each out after exactly its length | 4 partition and 21 top chains pass; the new flops lengthen top chain 16 to 708 flops | `scan-shift` on X8's sign-off exports |
-| Flat timing across both levels | 0 ns | func setup +0.095 ns, hold +0.006 ns; shift setup +1.185 ns, hold +0.006 ns | `flat-timing` on X8's exports |
-| Clock-pin transition, ECO top | 0.4 ns | 0.226 ns (slow corner), 5,387 clock pins | `scripts/clock_slew.tcl` on X8 |
-| TopMetal2 spacing, ECO top | 5 um beside a line over 5 um wide | no pair closer | `check_tm2_spacing.py` on X8's GDS |
+| ECO region | reported | 519 cells, 432 inputs, 42 changed endpoints, 29 new registers, 301 released cells dead | `eco-region` in the release run |
+| Cells added, removed, resized, moved | moved 0; added at most 1,081 (the region's size with room for repair buffers and diodes, derived in the run record) | 1,008 added, 301 removed, 0 resized, 0 moved (sign-off's goals; the picture's count of 1,067 added includes 59 antenna diodes) | S32 |
+| Nets rerouted | reported | 2,399 | S32 |
+| Frozen check | ports, pins, pin order, outline, placement and clock tree kept | 7 of 7 passed, with the 333 listed exceptions (301 removed cells, 32 clock-tree changes); `make eco-frozen-list` writes the same list from the run's reports | S32, `make eco-frozen-list` |
+| Setup and hold, ECO top | 0 ns (release 1.0: +0.195 ns and +0.045 ns) | setup +0.104 ns (labeler state to a run-list SRAM enable), hold +0.034 ns fast and +0.160 ns slow | S32 |
+| Power, sign-off's workload | reported | 181.05 mW (release 1.0: 180.88 mW) | S32 |
+| Wire length | reported | 2,895,348 um (release 1.0: 2,588,865 um, +11.8%) | S32 |
+| New bench runs on the ECO's final netlist | pass | `slowbelt`, `spacing`, `idlewrite`, `resets` and the rest pass at gate level, 24 of 24 | S32 (`gatesim`) |
 
-Trial X6 before it failed hold on one scan link (-0.027 ns) and the slew
-limit on one released net beside the new wires (1.557 ns); the stages now
-buffer both. Both margins of X8 fell from release 1.0's, as the run record
-explains.
+Both margins of the ECO top are below release 1.0's: setup because the
+labeler state `u_label.state[1]`, whose next state is in the region, now
+also drives the new labeler logic; hold on the blob SRAM's data pin behind
+the buffer that the timing stage put on the released net
+`u_label.blob_wdata[3]` (run record, "Release run"). The trials X1 to X8
+that led to the stages are in the same record.
 
 ## RTL freeze
 
@@ -151,38 +163,25 @@ above.
 
 ## What is open
 
-- Release 1.1 is not signed off. Its sign-off needs `make signoff` from an
-  empty build folder at one commit, which builds release 1.0's levels, the
-  ECO and the three sign-off runs (about 3 hours at 8 threads). Trial X6
-  missed hold by 0.027 ns on one scan link, which the edit stage now buffers
-  (commit 1a4d2d0), and the slew limit on one released net, which the timing
-  stage now buffers (commit f6ba409); trial X8 with both passed every check
-  but `record`.
-- Release 1.1's margins fell from release 1.0's: setup +0.095 ns against
-  +0.195 ns, and hold +0.006 ns at the fast corner against +0.045 ns, on the
+- The ECO top's margins fell from release 1.0's: setup +0.104 ns against
+  +0.195 ns, and hold +0.034 ns at the fast corner against +0.045 ns, on the
   blob SRAM's data pin behind the buffer that the timing stage put on the
-  released net `u_label.blob_wdata[3]` (run record). The timing stage's hold
-  repair times the nets that it adds by the wire-load model and did not
-  delay that buffer's output.
-- `runs/signoff.csv` has no row for `fbd_top_eco1` yet, so sign-off's record
-  check fails until a run with `--record` (as `make signoff` makes) is
-  committed.
-- The routed picture of trial X8 (`runs/fbd_top_eco1_routed.png`) does not
-  mark the ECO's cells, because the drawing script marks no cell set.
-- The ECO's own checks (scan shift, flat timing, clock-pin transition,
-  TopMetal2 spacing, power figures, IR sum, gated flops, latency probe) are
-  wired into `make signoff`. On trial X8 the scan shift, flat timing,
-  clock-pin transition and TopMetal2 spacing were run by hand and passed,
-  and the probe and gated-flop count passed on the patched copy; the three
-  power figures at slow and typical and the IR sum have not run on the ECO
-  top.
+  released net `u_label.blob_wdata[3]` (run record). The timing stage's
+  hold repair times the nets that it adds by the wire-load model and did
+  not delay that buffer's output.
+- The ECO's incremental routes rerouted 2,399 nets and added 306 mm of wire
+  (+11.8%) and 85 pF of wire capacitance at the slow corner; sign-off's
+  power rose by 0.17 mW. Which reroutes made the detours was not traced.
+- The stricter copy of the kit's antenna deck (a probe) was run on release
+  1.0's GDS only, not on the ECO top's.
 - The bench cannot tell at its ports a compare that takes a written
   `IDLE_CLOSE` one cycle early, because the interface document does not fix
   the core cycle of an AHB write; the model's own tests hold the two-cycle
   rule (verification plan, idle closing).
 - The ECO's edit stage keeps the wires of released nets that only lost
   loads, which left 10,362 violations for the detailed router's first pass
-  and made the stage's route take 33 minutes (X6). It ends clean.
+  in X6 and 10,632 in the release run X9, where the whole edit stage took
+  24 minutes. It ends clean.
 - The partition's hold margin is +0.031 ns at the fast corner, on the scan
   data input of `u_run.start[6]`, below the +0.034 ns of S5. The timing
   stage repairs hold to 0.05 ns, but it times the nets that it adds by the
@@ -201,7 +200,7 @@ above.
   upper lane's branches crossed the middle banks 22 times and the port skew
   reached 0.87 ns (run S11).
 - The top's antenna stage still runs after its last repair round. In the
-  release run it found no net to repair, because each round repairs
+  release runs it found no net to repair, because each round repairs
   antennas with the margin ahead of its timing repair.
 - The hand-off views were read back in OpenROAD and KLayout only, and no
   chip-level LVS or antenna check has been run with them.
@@ -220,9 +219,10 @@ The test command, which CI runs, is:
 
 It runs the model's own tests, checks that the committed bench cases equal
 the generator's output, runs the testbench, its mutants and coverage at both
-levels through `signoff run --only lock,design,bench,mutants,coverage`,
-places the partition (with the floorplan check) and synthesizes the top, runs
-`signoff run --early` on both levels, and runs the project's own checks (the
+levels and on the ECO's patched copy through `signoff run --only
+lock,design,bench,mutants,coverage`, places the partition (with the
+floorplan check) and synthesizes the top, runs `signoff run --early` on both
+levels and on the ECO's synthesized netlist, and runs the project's own checks (the
 gate-enable proof, the four-state simulation, the latency and SRAM-enable
 probe, the gated-flop count, and the utilization and clock-slew checks on
 databases that must fail them).
@@ -240,14 +240,18 @@ Make targets by stage:
 | `utilization`, `clock-slew`, `top-tm2-spacing` | routed utilization of the partition, transition at every clock-tree pin of both levels, TopMetal2 spacing of the top |
 | `signoff-own` | scan shift, flat timing, power figures at the slow and typical corners and IR sum on the routed levels |
 | `pin-map`, `clock-insertion`, `tap-currents`, `part-latency` | the generated pin map of the integration notes, the flat clock insertion at the slow and fast corners, the current of each supply tap from the top's sign-off IR analysis, and the clock latency inside the partition at each corner |
-| `signoff` | every level from the committed files to GDS, the sign-off command on each, and every own check |
+| `eco-source` to `eco-route` | release 1.1's ECO: patched copy, its synthesis, region, edit, timing, antenna and final stages, GDS (see "Release 1.1") |
+| `eco-clock-slew`, `eco-tm2-spacing`, `eco-gated-flops`, `eco-probe`, `eco-own`, `eco-early` | the own checks on the ECO top and the patched copy (`eco-own`: scan shift, flat timing, power figures and IR sum on the ECO's sign-off exports), and the early sign-off of the patched netlist |
+| `eco-picture`, `eco-frozen-list` | the routed ECO top with its added and removed cells marked; the committed frozen exceptions written again from the edit stage's reports and compared |
+| `signoff` | every level from the committed files to GDS, the ECO, the sign-off command on each, and every own check |
 | `handoff`, `handoff-case` | hand-off views of both levels from the signed-off databases, read back, and the read-back's failing case |
 
 Every stage saves a database under `build/` and runs again only when the
 content of its inputs changes. `make signoff` runs `signoff run --record` on
-the partition and then on the top, because the top's IR drop takes each
-partition's power from the partition's own run. From an empty build folder
-it took 1 h 55 min on 8 threads for the release (S28, S29), and it runs
+the partition, then on the top and then on the ECO top, because the top's IR
+drop takes each partition's power from the partition's own run. From an
+empty build folder it took 3 h 56 min on 8 threads for release 1.1 (S30,
+S31, S32; 1 h 55 min for release 1.0's two levels, S28 and S29), and it runs
 outside CI.
 
 ## Documents
