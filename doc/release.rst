@@ -80,6 +80,10 @@ ends on the blob SRAM's data pin behind a buffer that the ECO put on a
 released net whose transition the new wires beside it had raised over the
 limit. The run record explains both.
 
+The stricter copy of the kit's antenna deck, which sign-off does not apply,
+marks no gate of the ECO top's GDS (partitions merged) over 200 (a probe
+after the release run, in the run record).
+
 Power of release 1.1, from the ``make signoff`` run's power figures on the
 ECO top (standard cells at the slow corner): full load 109.46 mW, partial
 load 33.46 mW (30.6%, limit 40%), idle 7.89 mW (7.2%, limit 15%); whole
@@ -105,7 +109,6 @@ Open in release 1.1
   +0.045 ns, and the setup margin +0.104 ns, below +0.195 ns.
 - The ECO's incremental routes added 306 mm of wire (+11.8%); the detours
   were not traced net by net.
-- The stricter antenna deck probe was not run on the ECO top's GDS.
 - The bench cannot tell at its ports a compare that takes a written
   ``IDLE_CLOSE`` one cycle early (verification plan, idle closing).
 

@@ -42,7 +42,7 @@ on the partition and on the ECO top, unless the run column names another.
 | Flat timing across both levels | 0 ns | setup +0.104 ns, hold +0.031 ns (func); setup +1.189 ns, hold +0.031 ns (shift) | `flat-timing` in `make eco-own` |
 | Clock-pin transition, every tree pin | 0.4 ns | 0.362 ns partition, 0.226 ns top (slow corner, 5,387 clock pins) | `make clock-slew`, `make eco-clock-slew` |
 | Data-pin transition | 1.5 ns | no pin over (sign-off's electrical check) | S30, S32 |
-| Antenna, kit's rule | no violation | none (sign-off's antenna check); the stricter deck, a probe, was run on release 1.0's GDS only and marked no gate over 200 | S30, S32; probe in `runs/p27_guard_slots.rst` |
+| Antenna, kit's rule | no violation | none (sign-off's antenna check); the stricter deck, a probe, marks no gate over 200 on the ECO top's GDS with the partitions merged (nor on release 1.0's) | S30, S32; probe in the run records |
 | Throughput, back-to-back lines | 528 cycles per line | 528 (`FIGURE line_cycles`) | bench `+test=workload`, S32 |
 | Runs dropped in the sustained workload | 0 | 0, `det_line_ready` never low | bench `+test=workload`, S32 |
 | Run latency, last pixel to merge queue | 12 cycles | 10 cycles (63 runs) | `make eco-probe` on the patched copy |
@@ -172,8 +172,6 @@ above.
 - The ECO's incremental routes rerouted 2,399 nets and added 306 mm of wire
   (+11.8%) and 85 pF of wire capacitance at the slow corner; sign-off's
   power rose by 0.17 mW. Which reroutes made the detours was not traced.
-- The stricter copy of the kit's antenna deck (a probe) was run on release
-  1.0's GDS only, not on the ECO top's.
 - The bench cannot tell at its ports a compare that takes a written
   `IDLE_CLOSE` one cycle early, because the interface document does not fix
   the core cycle of an AHB write; the model's own tests hold the two-cycle
