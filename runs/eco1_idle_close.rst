@@ -463,9 +463,10 @@ read back the views (see the README). ``runs/fbd_top_eco1_routed.png`` is
 the same layout drawn by the flow's own picture.
 
 The stricter copy of the kit's antenna deck (the recipe of the sign-off
-command's ``help closing``, as in the run record "Antenna margin and the release rebuild"), run by
-hand after the release run on ``build/fbd_top_eco1/6_final.gds`` with the
-partitions merged, in 20 minutes (a probe, not a project check)::
+command's ``help closing``, as in the run record "Antenna margin and the
+release rebuild"), run by hand after the release run on
+``build/fbd_top_eco1/6_final.gds`` with the partitions merged, in 20
+minutes (a probe, not a project check)::
 
     eco_top.lyrdb (X9 with P33 merged, fbd_top): 0 items, 0 gate polygons
 
