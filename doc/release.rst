@@ -107,8 +107,8 @@ Open in release 1.1
 
 - The hold margin at the fast corner is +0.034 ns, below release 1.0's
   +0.045 ns, and the setup margin +0.104 ns, below +0.195 ns.
-- The ECO's incremental routes added 306 mm of wire (+11.8%); the detours
-  were not traced net by net.
+- The ECO's routes added 306 mm of wire (+11.8%); how the growth splits
+  between the new nets and the rerouted released nets was not traced.
 - The bench cannot tell at its ports a compare that takes a written
   ``IDLE_CLOSE`` one cycle early (verification plan, idle closing).
 

@@ -1,5 +1,5 @@
 Release 1.1: the idle-closing ECO on the released top (trials X1 to X8, release run X9)
-======================================================================================
+=======================================================================================
 
 Release 1.1 makes the idle closing time a register (``IDLE_CLOSE``) and is
 built as a functional ECO on the released top: the patch
@@ -337,9 +337,9 @@ The sign-off command on the ECO top::
     figures: ... setup_slack_ns=0.10365 hold_slack_ns=0.034478 timed_endpoints=18228 ...
     SIGNOFF PASS fbd_top_eco1: 31 passed; not applicable: rebuilt, faults, record
 
-(Lines of the other passing checks are left out here; the surviving mutant
-is one of those listed in the verification plan, "Mutants and coverage".) The gate-level
-runs (``gatesim``) include the new bench runs ``slowbelt``, ``spacing``,
+(Lines of the other passing checks are left out here; the surviving
+mutant is one of those listed in the verification plan, "Mutants and
+coverage".) The gate-level runs (``gatesim``) include the new bench runs ``slowbelt``, ``spacing``,
 ``idlewrite`` and ``resets`` on the ECO's final netlist, each with the
 committed cases from four initial register states (all ones and three
 random seeds), and every one of these logs ends in ``BENCH PASS``.
@@ -396,10 +396,11 @@ random seeds), and every one of these logs ends in ``BENCH PASS``.
      - -
      - 90.39%
 
-X9 differs from X8 because X8 ran X7's edit stage and the later timing
-stage by hand on a copy, while X9 ran every committed stage in order at
-one thread count: its hold repair found 23 endpoints against X8's 25, and
-the hold margin at the fast corner came out +0.034 ns against +0.006 ns.
+X9 and X8 differ: X8 ran X7's edit stage (commit 1a4d2d0) and the timing
+stage of f6ba409 by hand on a copy, while X9 ran the committed stages of
+2eea5c9 in order. X9's hold repair found 23 endpoints against X8's 25, and
+its hold margin at the fast corner came out +0.034 ns against +0.006 ns.
+Which difference between the two made this was not traced.
 
 Both margins are below release 1.0's, for the reasons found on X8 above:
 setup, because ``u_label.state[1]``, whose next state is in the region, now
@@ -412,10 +413,9 @@ model and did not delay that buffer's output.
 
 The wire length grew by 306 mm (Metal5 +168 mm, Metal3 +72 mm, Metal4
 +56 mm) and the wire capacitance at the slow corner from 563 pF to 648 pF,
-because the edit stage's incremental route rerouted 2,399 nets, released
-ones among them, around the new cells in the spine; the sign-off power grew
-by 0.17 mW and the IR drop by 0.0003 points. The rerouting was not traced
-net by net.
+with the new cells' nets and 2,399 rerouted nets, released ones among
+them; the sign-off power grew by 0.17 mW and the IR drop by 0.0003 points.
+How the growth splits between new and rerouted nets was not traced.
 
 The project's own checks on the ECO top in this run (``eco-own`` and the
 targets before it, on S32's exports and the patched copy):

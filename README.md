@@ -145,12 +145,9 @@ The ECO's own figures, from the release run:
 | Wire length | reported | 2,895,348 um (release 1.0: 2,588,865 um, +11.8%) | S32 |
 | New bench runs on the ECO's final netlist | pass | `slowbelt`, `spacing`, `idlewrite`, `resets` and the rest pass at gate level, 24 of 24 | S32 (`gatesim`) |
 
-Both margins of the ECO top are below release 1.0's: setup because the
-labeler state `u_label.state[1]`, whose next state is in the region, now
-also drives the new labeler logic; hold on the blob SRAM's data pin behind
-the buffer that the timing stage put on the released net
-`u_label.blob_wdata[3]` (run record, "Release run"). The trials X1 to X8
-that led to the stages are in the same record.
+Both margins of the ECO top are below release 1.0's ("What is open", and
+the run record, "Release run"). The trials X1 to X8 that led to the stages
+are in the same record.
 
 ## RTL freeze
 
@@ -164,14 +161,17 @@ above.
 ## What is open
 
 - The ECO top's margins fell from release 1.0's: setup +0.104 ns against
-  +0.195 ns, and hold +0.034 ns at the fast corner against +0.045 ns, on the
-  blob SRAM's data pin behind the buffer that the timing stage put on the
+  +0.195 ns, because the labeler state `u_label.state[1]`, whose next state
+  is in the region, now also drives the new labeler logic; and hold
+  +0.034 ns at the fast corner against +0.045 ns, on the blob SRAM's data
+  pin behind the buffer that the timing stage put on the
   released net `u_label.blob_wdata[3]` (run record). The timing stage's
   hold repair times the nets that it adds by the wire-load model and did
   not delay that buffer's output.
 - The ECO's incremental routes rerouted 2,399 nets and added 306 mm of wire
   (+11.8%) and 85 pF of wire capacitance at the slow corner; sign-off's
-  power rose by 0.17 mW. Which reroutes made the detours was not traced.
+  power rose by 0.17 mW. How the growth splits between the new nets and
+  the rerouted released nets was not traced.
 - The bench cannot tell at its ports a compare that takes a written
   `IDLE_CLOSE` one cycle early, because the interface document does not fix
   the core cycle of an AHB write; the model's own tests hold the two-cycle
@@ -220,8 +220,8 @@ the generator's output, runs the testbench, its mutants and coverage at both
 levels and on the ECO's patched copy through `signoff run --only
 lock,design,bench,mutants,coverage`, places the partition (with the
 floorplan check) and synthesizes the top, runs `signoff run --early` on both
-levels and on the ECO's synthesized netlist, and runs the project's own checks (the
-gate-enable proof, the four-state simulation, the latency and SRAM-enable
+levels and on the ECO's synthesized netlist, and runs the project's own
+checks (the gate-enable proof, the four-state simulation, the latency and SRAM-enable
 probe, the gated-flop count, and the utilization and clock-slew checks on
 databases that must fail them).
 
