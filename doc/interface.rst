@@ -224,10 +224,11 @@ Configuration and status registers
 ----------------------------------
 
 Every register is 32 bits wide and is reached by 32-bit transfers on the AHB
-port. All live in the ``clk`` domain. Unlisted addresses read 0 and ignore
-writes. Counters are 16-bit and saturate at 65,535 unless stated, and a write
-of any value to a counter clears it. A read returns the value after every
-earlier write has taken effect.
+port. All live in the ``clk`` domain. Bits outside a register's listed
+fields read 0 and ignore writes, and so do unlisted addresses. Counters
+(access RC) are 16-bit and saturate at 65,535 unless stated. A write of any
+value to a counter clears it, and a read leaves it unchanged. A read returns
+the value after every earlier write has taken effect.
 
 .. list-table::
    :header-rows: 1
@@ -271,12 +272,12 @@ earlier write has taken effect.
      - ``VAR_INIT``
      - RW
      - 0x0000_1000
-     - Variance loaded by a learn line
+     - [31:0] variance loaded by a learn line
    * - 0x018
      - ``VAR_MIN``
      - RW
      - 0x0000_0040
-     - Variance floor
+     - [31:0] variance floor
    * - 0x01C
      - ``SHIFT_INIT``
      - RW
@@ -323,7 +324,7 @@ earlier write has taken effect.
      - 0x0000_1080
      - Release 1.1. [19:0] idle closing time in ``clk`` cycles, counted from
        the last accepted ``det_sol`` (reset 4,224, the fixed time of release
-       1.0). [31:20] read 0 and ignore writes. See idle closing in the
+       1.0). See idle closing in the
        specification for the outcome of every value. In release 1.0 the
        address is unlisted: it reads 0 and ignores writes.
    * - 0x040 + 4p
@@ -366,6 +367,10 @@ Memory windows
      - as in the specification (mean and shift, or variance)
 
 The run list entry index *i* is 64 times the region (partition) plus the slot.
+Bits outside the listed fields ([31:26] of a run list entry, [15:9] of a
+``u_uf`` entry and [31:30] of a blob entry's high word) keep what a window
+write gives them, and the labeler writes them 0. Bits 31 to 16 of a ``u_uf``
+read are 0.
 A 64-bit blob entry is written 32 bits at a time with the SRAM's bit mask.
 SRAM words keep their contents through a reset, so a word that neither the
 design nor a register write has written since power-up reads as an undefined
@@ -396,7 +401,9 @@ Requests that meet
    * - AHB transfer and ``hresetn``
      - The transfer is abandoned. The core performs it once, with its own
        address and data, or not at all. The next transfer after the release
-       is served normally.
+       waits until the core has finished the abandoned one, which for a
+       memory window waiting for its grant can take up to one line time, and
+       is then served normally.
    * - Two requests for a line start (``det_sol`` while a line is open)
      - See line readiness and protocol errors in the specification.
    * - A configuration write and a line
@@ -416,6 +423,11 @@ Requests that meet
        register; its time is fixed at 4,224 cycles.
    * - A write of ``CTRL.LEARN`` = 1 in the cycle a learn line is accepted
      - The request was already pending, so the accepted line clears it.
+   * - A write of ``CTRL.LEARN`` = 1 in the cycle a line is accepted, with no
+       request pending
+     - Order free. Either that line is the learn line and the request is
+       cleared, or the line is an ordinary one and the next accepted line is
+       the learn line.
 
 AHB-Lite
 --------
@@ -424,7 +436,14 @@ The slave takes one transfer at a time. It holds ``cfg_hreadyout`` low from
 the data phase until the core answers, which takes at least two ``clk`` and
 four ``hclk`` cycles, and longer while a memory window waits for its grant.
 A transfer that is not 32 bits wide, or that meets a core reset, gets the
-two-cycle ERROR response. Start no transfer before the second rising edge of
-``hclk`` after ``hresetn`` rises: an address phase that the slave samples
-while still in reset is ignored and answered with a zero-wait OKAY. ``IDLE`` and ``BUSY`` transfers get a zero-wait
+two-cycle ERROR response. ``IDLE`` and ``BUSY`` transfers get a zero-wait
 OKAY.
+
+The slave leaves reset on the second rising edge of ``hclk`` after
+``hresetn`` rises. An address phase that it samples at either of these two
+edges gets the two-cycle ERROR response and is not performed, so the master
+must repeat the transfer. A transfer held behind such a response is taken at
+the next edge with ``cfg_hready`` high and served normally. While ``hresetn``
+is low, ``cfg_hreadyout`` is high and ``cfg_hresp`` is OKAY from the first
+rising edge of ``hclk``, as long as the master drives ``IDLE``, which
+AHB-Lite requires in reset.

@@ -42,7 +42,8 @@ decides, a ``det_sol`` is also legal in the two cycles after
 *T* is accepted when all of these hold:
 
 * ``det_line_ready`` was high in cycle *T*, *T* - 1 or *T* - 2,
-* no line was accepted in cycles *T* - 527 to *T* - 1,
+* no line was accepted in cycles *T* - 527 to *T* - 1 since the last core
+  reset,
 * the core is out of reset.
 
 ``belt_pos[31:0]`` is sampled in the cycle after an accepted ``det_sol``
@@ -334,7 +335,10 @@ The rule, cycle by cycle, with *I* = 4,224 in release 1.0 and *I* =
   with its merge queues empty, and the previous line was a real line (the
   last line switch was not itself an idle closing, and a line has been
   accepted since the core reset). Without such a line the condition stays
-  true and nothing runs, so one silence gives one closing.
+  true and nothing runs, so one silence gives one closing. A memory window
+  access to a top SRAM keeps the labeler busy for a few cycles
+  (``LABELER_BUSY`` reads 1 meanwhile), so it can delay a closing by as
+  much.
 * ``det_line_ready`` falls in cycle *C* + 2 and stays low until the closing
   has walked the previous list. It is high again from the cycle after the
   walk's end, if the other conditions of line readiness hold.
@@ -699,8 +703,9 @@ modes, ``scan_mode`` bypasses the reset synchronizers.
      - The AHB slave and the fabric side of the handshake reset. The core
        keeps running with its configuration. A register access in flight
        when ``hresetn`` falls is performed once, with its own address and
-       data, or not at all. The first access after the release completes
-       normally.
+       data, or not at all. An address phase sampled at the first or second
+       rising edge of ``hclk`` after ``hresetn`` rises gets the two-cycle
+       ERROR response, and the first one after that completes normally.
    * - both
      - 80 ns
      - Both of the above.

@@ -90,9 +90,20 @@ module top_ahb (
         end
     end
 
+    // Refuse an address phase sampled in the two cycles after hresetn rises.
+    // These flops have no reset, because the synchronized reset still holds the
+    // rest of the slave then. They settle at the first edge with the bus idle.
+    reg refuse_first;
+    reg refuse_second;
+
+    always @(posedge hclk) begin
+        refuse_first <= sample & ~hresetn;
+        refuse_second <= refuse_first;
+    end
+
     // Drive the outputs
-    assign cfg_hreadyout = ready;
-    assign cfg_hresp = error;
+    assign cfg_hreadyout = ready & ~refuse_first;
+    assign cfg_hresp = error | refuse_first | refuse_second;
     assign cfg_hrdata = h_rdata;
 
     assign h_req = pending;
