@@ -223,12 +223,10 @@ $(TOP)/1_synth.v: $(TOP)/synth.hash
 .PHONY: top-synth
 top-synth: $(TOP)/1_synth.v
 
-# Early sign-off on the placed partition and the synthesized top
-.PHONY: part-early top-early
+# Early sign-off on the placed partition (the placed top's is in mk/top.mk)
+.PHONY: part-early
 part-early: $(PART)/3_3_detail_place.odb
 	signoff run signoff/fbd_part.toml --early $<
-top-early: $(TOP)/1_synth.v
-	signoff run signoff/fbd_top.toml --early $<
 
 # Layout pictures
 KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef

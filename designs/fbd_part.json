@@ -51,17 +51,17 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=partial",
-      "+test=idle",
-      "+test=flush",
+      "+test=partial,idle",
+      "+test=flush,pause",
       "+test=regs",
-      "+test=learn",
-      "+test=protocol",
+      "+test=learn,protocol",
       "+test=overload",
       "+test=edges",
-      "+test=pause",
       "+test=labels",
-      "+test=resets"
+      "+test=resets",
+      "+test=slowbelt",
+      "+test=spacing",
+      "+test=idlewrite"
     ]
   },
   "spec": "doc/spec.rst",

@@ -31,7 +31,7 @@ CI_PART_VIEWS := build/ci/part_views
 .PHONY: ci-part-views ci-top-place
 ci-part-views: $(PART)/3_3_detail_place.odb
 	@mkdir -p $(CI_PART_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	    CORNER=$$corner ODB=$< VIEWS=$(CI_PART_VIEWS) $(OPENROAD) flow/fbd_part/abstract.tcl \
 	        > $(CI_PART_VIEWS)/abstract_$$corner.log 2>&1 || { tail -20 $(CI_PART_VIEWS)/abstract_$$corner.log; exit 1; }; \
 	done
@@ -39,8 +39,9 @@ ci-part-views: $(PART)/3_3_detail_place.odb
 ci-top-place: ci-part-views
 	$(MAKE) --no-print-directory top-place PART_VIEWS=$(CI_PART_VIEWS)
 
-# Hold both levels' constraints to the limits
-ci-early: part-early top-early
+# Hold both levels' constraints to the limits, each on the database that CI placed
+ci-early: part-early ci-top-place
+	$(MAKE) --no-print-directory top-place-early PART_VIEWS=$(CI_PART_VIEWS)
 
 # Run the project's own checks
 ci-checks: proof fourstate probe gated-flops utilization-case clock-slew-case part-check-case

@@ -70,9 +70,9 @@ top-check: $(TOP)/3_3_detail_place.odb
 	DESIGN=fbd_top $(OPENROAD) flow/check_floorplan.tcl
 top-images: $(TOP)/2_1_floorplan.png $(TOP)/2_3_pdn.png $(TOP)/3_3_detail_place.png
 
-# Early sign-off on the placed top
+# Early sign-off on the placed top, with the partition's views that placed it
 top-place-early: $(TOP)/3_3_detail_place.odb
-	signoff run signoff/fbd_top.toml --early $< --out build/signoff/fbd_top.early
+	signoff run signoff/fbd_top.toml --early $< -D part_views=$(PART_VIEWS) --out build/signoff/fbd_top.early
 
 # Clock tree, routing and final views
 TOP_FINAL := $(addprefix $(TOP)/6_final., odb def v sdc)
