@@ -30,7 +30,9 @@ in the metal layers alone.
 - RTL: the idle closing of release 1.1 (`IDLE_CLOSE`, 0x03C) is in the
   committed RTL, model, case generator and bench, unchanged in behaviour.
   The bench's twelve runs, `slowbelt`, `spacing` and `idlewrite` among them,
-  pass on the RTL and, in P39's sign-off, on the partition's final netlist.
+  pass on the RTL. P39's sign-off ran the partition's netlists with the
+  twelve runs from before release 2.0, without those three; the partition's
+  sign-off configuration now lists the same twelve runs as the top's.
 - Spare cells: a stage between global placement and scan stitching places
   groups of spare gates, a buffer, two scan flops and, beside register
   banks, a scan clock gate, with their own tie cells (at most eight inputs
