@@ -4,7 +4,7 @@ CHECKS_DIR ?= build/checks
 PART_NETLIST ?= build/fbd_part/1_synth.v
 TOP_NETLIST ?= build/fbd_top/1_synth.v
 
-.PHONY: proof fourstate probe gated-flops
+.PHONY: proof fourstate probe merge-cost gated-flops
 
 proof:
 	@mkdir -p $(CHECKS_DIR)/proof
@@ -15,6 +15,12 @@ fourstate:
 
 probe:
 	./scripts/icarus_check.sh probe
+
+# Labeler run cost at both ends of the accepted merge-queue depths, going on past a failure
+merge-cost:
+	@status=0; for depth in 4 16; do \
+	    ./scripts/icarus_check.sh merge_cost MERGE_QUEUE_DEPTH=$$depth || status=1; \
+	done; exit $$status
 
 gated-flops: $(PART_NETLIST) $(TOP_NETLIST)
 	python3 scripts/gated_flops.py --part $(PART_NETLIST) --top $(TOP_NETLIST)
@@ -111,9 +117,10 @@ clock-targets-case:
 	    echo "clock-targets-case: FAIL, the check did not fail on the pin spread"; exit 1; \
 	fi
 
-# Run every own check that needs both routed levels, and go on past a failure so that all are reported
+# Run every own check that needs both routed levels, and the merge cost check on the RTL
+# Go on past a failure so that all are reported.
 signoff-own:
-	@status=0; for check in scan-shift flat-timing power-figures power-figures-case ir-sum clock-targets; do \
+	@status=0; for check in scan-shift flat-timing power-figures power-figures-case ir-sum clock-targets merge-cost; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff-own: $$check FAILED"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff-own: PASS"; else echo "signoff-own: FAIL"; fi; exit $$status

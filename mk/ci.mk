@@ -43,4 +43,4 @@ ci-top-place: ci-part-views
 ci-early: part-early top-early
 
 # Run the project's own checks
-ci-checks: proof fourstate probe gated-flops utilization-case clock-slew-case part-check-case
+ci-checks: proof fourstate probe merge-cost gated-flops utilization-case clock-slew-case part-check-case

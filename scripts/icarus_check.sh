@@ -2,16 +2,31 @@
 # Icarus check of the whole top
 set -euo pipefail
 
-# Take the check name: fourstate or probe
-check=${1:?usage: icarus_check.sh fourstate|probe}
+# Take the check name and any parameter of its bench (NAME=VALUE)
+check=${1:?usage: icarus_check.sh fourstate|probe|merge_cost [NAME=VALUE ...]}
+shift
 if [ ! -f "$(dirname "$0")/../tests/${check}_tb.v" ]; then
     echo "[$check] FAIL: no bench tests/${check}_tb.v"
     exit 1
 fi
 
+# Give each parameter set its own work folder and result line
+overrides=()
+label=$check
+folder=$check
+for setting in "$@"; do
+    if [[ ! $setting =~ ^[A-Za-z_][A-Za-z0-9_]*=[0-9]+$ ]]; then
+        echo "[$check] FAIL: parameter '$setting' is not NAME=NUMBER"
+        exit 1
+    fi
+    overrides+=("-P${check}_tb.$setting")
+    label="$label $setting"
+    folder="${folder}_${setting/=/}"
+done
+
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
-work=${WORK_DIR:-$root/build/checks/$check}
+work=${WORK_DIR:-$root/build/checks/$folder}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 mkdir -p "$work"
 
@@ -29,8 +44,8 @@ fi
 # Compile
 sram=$kit/sg13g2_sram/verilog
 rm -f "$work/$check.vvp"
-echo "[$check] compiling $rtl"
-iverilog -g2012 -DFUNCTIONAL -I "$root/tests" -o "$work/$check.vvp" -s ${check}_tb \
+echo "[$label] compiling $rtl"
+iverilog -g2012 -DFUNCTIONAL -I "$root/tests" -o "$work/$check.vvp" -s ${check}_tb "${overrides[@]}" \
     "$root/tests/${check}_tb.v" "$rtl"/*.v \
     "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
@@ -40,23 +55,23 @@ iverilog -g2012 -DFUNCTIONAL -I "$root/tests" -o "$work/$check.vvp" -s ${check}_
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$work/sg13g2_slgcp_1.v" "$cells/sg13g2_udp.v" > "$work/compile.log" 2>&1 || {
     cat "$work/compile.log"
-    echo "[$check] FAIL: compile error"
+    echo "[$label] FAIL: compile error"
     exit 1
 }
 cat "$work/compile.log"
 
 # Simulate
-echo "[$check] simulating"
+echo "[$label] simulating"
 set +e
 timeout 1200 vvp -n "$work/$check.vvp" | tee "$work/sim.log"
 status=${PIPESTATUS[0]}
 set -e
 if [ "$status" -ne 0 ]; then
-    echo "[$check] FAIL: simulator exit status $status"
+    echo "[$label] FAIL: simulator exit status $status"
     exit 1
 fi
 if grep -q "\[$check\] FAIL" "$work/sim.log" || ! grep -q "^\[$check\] PASS$" "$work/sim.log"; then
-    echo "[$check] FAIL"
+    echo "[$label] FAIL"
     exit 1
 fi
-echo "[$check] PASS"
+echo "[$label] PASS"

@@ -1,5 +1,8 @@
 // Top-level harness for the Icarus checks
 
+// Queue depth of the top, overridden with iverilog -P
+parameter MERGE_QUEUE_DEPTH = 4;
+
 reg          clk;
 reg          hclk;
 reg          rst_n;
@@ -34,7 +37,9 @@ wire [20:0]  scan_out;
 // Close the bus loop without passing an unknown back into the slave
 wire cfg_hready = (cfg_hreadyout === 1'b0) ? 1'b0 : 1'b1;
 
-fbd_top dut (
+fbd_top #(
+    .MERGE_QUEUE_DEPTH(MERGE_QUEUE_DEPTH)
+) dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .hclk           (hclk),
@@ -66,3 +71,53 @@ fbd_top dut (
     .scan_in        (scan_in),
     .scan_out       (scan_out)
 );
+
+// Hold scan off and start with the detector and the bus idle
+initial begin
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 21'd0;
+    det_data = 128'd0;
+    det_valid = 1'b0;
+    det_sol = 1'b0;
+    cfg_hsel = 1'b0;
+    cfg_haddr = 16'd0;
+    cfg_htrans = 2'b00;
+    cfg_hwrite = 1'b0;
+    cfg_hsize = 3'd2;
+    cfg_hwdata = 32'd0;
+end
+
+// Clocks
+initial clk = 1'b0;
+always #4.1665 clk = ~clk;
+
+initial hclk = 1'b0;
+always #10 hclk = ~hclk;
+
+// Every driver and monitor acts at the falling edge, so cycle n is the
+// clock period that ends with rising edge n + 1.
+integer cycle;
+initial cycle = 0;
+always @(posedge clk) cycle <= cycle + 1;
+
+// Run one AHB-Lite transfer, waiting for the slave in both phases
+task ahb_bus(input write, input [15:0] address, input [31:0] wdata, output [31:0] rdata, output error);
+    begin
+        @(negedge hclk);
+        while (cfg_hreadyout !== 1'b1) @(negedge hclk);
+        cfg_hsel = 1'b1;
+        cfg_haddr = address;
+        cfg_htrans = 2'b10;
+        cfg_hwrite = write;
+        cfg_hsize = 3'd2;
+        @(negedge hclk);
+        cfg_hsel = 1'b0;
+        cfg_htrans = 2'b00;
+        cfg_hwrite = 1'b0;
+        cfg_hwdata = wdata;
+        while (cfg_hreadyout !== 1'b1) @(negedge hclk);
+        rdata = cfg_hrdata;
+        error = cfg_hresp;
+    end
+endtask

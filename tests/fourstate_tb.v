@@ -5,17 +5,6 @@ module fourstate_tb;
 
     `include "fbd_top_harness.vh"
 
-    // Clocks
-    initial clk = 1'b0;
-    always #4.1665 clk = ~clk;
-
-    initial hclk = 1'b0;
-    always #10 hclk = ~hclk;
-
-    integer cycle;
-    initial cycle = 0;
-    always @(posedge clk) cycle <= cycle + 1;
-
     // Control outputs seen through the hierarchy
     wire [3:0] run_valid = {dut.u_part3.run_valid, dut.u_part2.run_valid,
                             dut.u_part1.run_valid, dut.u_part0.run_valid};
@@ -90,21 +79,7 @@ module fourstate_tb;
     task ahb_transfer(input write, input [15:0] address, input [31:0] wdata,
                       output [31:0] rdata, output error);
         begin
-            @(negedge hclk);
-            while (cfg_hreadyout !== 1'b1) @(negedge hclk);
-            cfg_hsel = 1'b1;
-            cfg_haddr = address;
-            cfg_htrans = 2'b10;
-            cfg_hwrite = write;
-            cfg_hsize = 3'd2;
-            @(negedge hclk);
-            cfg_hsel = 1'b0;
-            cfg_htrans = 2'b00;
-            cfg_hwrite = 1'b0;
-            cfg_hwdata = wdata;
-            while (cfg_hreadyout !== 1'b1) @(negedge hclk);
-            rdata = cfg_hrdata;
-            error = cfg_hresp;
+            ahb_bus(write, address, wdata, rdata, error);
             // Run lists and label memories hold unknown words until the labeler writes them
             if (!write && !error && (address < 16'h4000 || address >= 16'h8000) && ^rdata === 1'bx) begin
                 report_unknown("cfg_hrdata", rdata);
@@ -185,20 +160,7 @@ module fourstate_tb;
     initial begin
         rst_n = 1'bx;
         hresetn = 1'bx;
-        det_data = 128'd0;
-        det_valid = 1'b0;
-        det_sol = 1'b0;
         belt_pos = 32'd1000;
-        cfg_hsel = 1'b0;
-        cfg_haddr = 16'd0;
-        cfg_htrans = 2'b00;
-        cfg_hwrite = 1'b0;
-        cfg_hsize = 3'd2;
-        cfg_hwdata = 32'd0;
-        scan_en = 1'b0;
-        scan_mode = 1'b0;
-        scan_in = 21'd0;
-
         #20;
         rst_n = 1'b0;
         hresetn = 1'b0;

@@ -17,26 +17,6 @@ module probe_tb;
 
     `include "fbd_top_harness.vh"
 
-    // Hold scan off
-    initial begin
-        scan_en = 1'b0;
-        scan_mode = 1'b0;
-        scan_in = 21'd0;
-    end
-
-    // Clocks
-    initial clk = 1'b0;
-    always #4.1665 clk = ~clk;
-
-    initial hclk = 1'b0;
-    always #10 hclk = ~hclk;
-
-    // Every driver and monitor acts at the falling edge, so cycle n is the
-    // clock period that ends with rising edge n + 1.
-    integer cycle;
-    initial cycle = 0;
-    always @(posedge clk) cycle <= cycle + 1;
-
     integer failures;
     initial failures = 0;
 
@@ -46,21 +26,7 @@ module probe_tb;
 
     task ahb_transfer(input write, input [15:0] address, input [31:0] wdata);
         begin
-            @(negedge hclk);
-            while (cfg_hreadyout !== 1'b1) @(negedge hclk);
-            cfg_hsel = 1'b1;
-            cfg_haddr = address;
-            cfg_htrans = 2'b10;
-            cfg_hwrite = write;
-            cfg_hsize = 3'd2;
-            @(negedge hclk);
-            cfg_hsel = 1'b0;
-            cfg_htrans = 2'b00;
-            cfg_hwrite = 1'b0;
-            cfg_hwdata = wdata;
-            while (cfg_hreadyout !== 1'b1) @(negedge hclk);
-            read_data = cfg_hrdata;
-            read_error = cfg_hresp;
+            ahb_bus(write, address, wdata, read_data, read_error);
             $display("[probe] cycle %0d: %0s 0x%04h = 0x%08h%0s", cycle, write ? "write" : "read",
                      address, write ? wdata : read_data, read_error ? " ERROR" : "");
             if (read_error) begin
@@ -343,16 +309,7 @@ module probe_tb;
     initial begin
         rst_n = 1'b0;
         hresetn = 1'b0;
-        det_data = 128'd0;
-        det_valid = 1'b0;
-        det_sol = 1'b0;
         belt_pos = 32'd5000;
-        cfg_hsel = 1'b0;
-        cfg_haddr = 16'd0;
-        cfg_htrans = 2'b00;
-        cfg_hwrite = 1'b0;
-        cfg_hsize = 3'd2;
-        cfg_hwdata = 32'd0;
         expect_runs;
         for (partition = 0; partition < 4; partition = partition + 1) begin
             $display("[probe] partition %0d: %0d runs expected per scored line", partition, expected_count[partition]);
