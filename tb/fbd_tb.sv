@@ -179,6 +179,7 @@ module fbd_tb;
   logic [31:0] config_known [0:CONFIG_COUNT-1];
   logic [31:0] config_mask [0:CONFIG_COUNT-1];
   logic [31:0] shadow [0:CONFIG_COUNT-1];
+  localparam int K_LOW_INDEX = 1;
   localparam int VAR_INIT_INDEX = 3;
 
   initial begin
@@ -445,19 +446,50 @@ module fbd_tb;
       fail("det_line_ready or eject_valid is unknown after reset");
   end
 
+  // fabric edges since hresetn fell or rose, and the address phases taken
+  int fabric_reset_edges = 0;
+  int ahb_taken_edge = 0;
+  longint ahb_taken_count = 0;
+  int reset_cycles_checked = 0;
+
+  always @(negedge hresetn) begin
+    fabric_reset_edges = 0;
+    bus_idle();
+  end
+
+  // The edge count saturates at 3, which stands for every edge after the slave has left reset.
   always @(posedge hclk) begin
-    if (!hresetn) fabric_release_edges = 0;
-    else if (fabric_release_edges < 3) fabric_release_edges = fabric_release_edges + 1;
+    if (!hresetn) begin
+      fabric_release_edges = 0;
+      if (fabric_reset_edges < 3) fabric_reset_edges = fabric_reset_edges + 1;
+    end else begin
+      fabric_reset_edges = 0;
+      if (fabric_release_edges < 3) fabric_release_edges = fabric_release_edges + 1;
+    end
+    if (hresetn && cfg_hsel && cfg_htrans[1] && cfg_hready === 1'b1) begin
+      ahb_taken_edge = fabric_release_edges;
+      ahb_taken_count++;
+    end
   end
 
   always @(negedge hclk) begin
     if (!hresetn) fabric_reset_seen = 1'b1;
     if (fabric_reset_seen && $isunknown({cfg_hreadyout, cfg_hresp}))
       fail("cfg_hreadyout or cfg_hresp is unknown after reset");
+
+    // in reset with the bus idle, from the first edge
+    if (!hresetn && fabric_reset_edges >= 1 && !cfg_hsel && cfg_htrans == 2'b00) begin
+      reset_cycles_checked++;
+      if (cfg_hreadyout !== 1'b1 || cfg_hresp !== 1'b0)
+        fail($sformatf("cfg_hreadyout %b and cfg_hresp %b while hresetn is low, %0d edges into the reset",
+                       cfg_hreadyout, cfg_hresp, fabric_reset_edges));
+    end
   end
 
   // AHB-Lite master
   real ahb_started_ns = 0.0;
+  int ahb_last_taken_edge = 3;
+  int ahb_refusals_checked = 0;
   logic ahb_busy = 1'b0;
   real ahb_finished_ns = 0.0;
   longint ahb_data_cycle = 0;
@@ -484,27 +516,25 @@ module fbd_tb;
     end
   endtask
 
-  // An immediate transfer drives its address phase as soon as the slave may
-  // take it, so that it meets the first hclk edge after a reset has ended.
+  // Like a master that hresetn also holds, the bench may start a transfer at
+  // the first hclk edge after the release. An immediate transfer drives its
+  // address phase at once, so that this edge takes it.
   task automatic ahb_cycle(input logic write, input logic [15:0] address, input logic [31:0] wdata,
                            input logic immediate, output logic [31:0] rdata, output int outcome);
     int waited;
-    logic accepted;
+    longint taken_before;
+    int taken_edge;
+    logic [1:0] first_cycle;
     rdata = '0;
     outcome = AHB_TIMEOUT;
 
-    // The slave ignores an address phase that it samples in reset, so start
-    // no earlier than the second hclk edge after hresetn rises.
     if (immediate) begin
-      while (!hresetn || fabric_release_edges < 2) begin
-        @(posedge hclk);
-        #1;
-      end
+      if (!hresetn) @(posedge hresetn);
     end else begin
       @(negedge hclk);
-      while (!hresetn || fabric_release_edges < 2) @(negedge hclk);
+      while (!hresetn) @(negedge hclk);
     end
-    accepted = cfg_hreadyout;
+    taken_before = ahb_taken_count;
     cfg_hsel = 1'b1;
     cfg_htrans = 2'b10;
     cfg_haddr = address;
@@ -513,32 +543,26 @@ module fbd_tb;
     ahb_started_ns = $realtime;
     if (write) note_write(address, wdata);
 
-    // An immediate address phase may be driven between a rising and a falling
-    // edge, so judge its acceptance at the next falling edge.
-    if (immediate) accepted = 1'b0;
+    // wait for the edge that takes the address phase
     waited = 0;
-    while (accepted !== 1'b1) begin
+    while (ahb_taken_count == taken_before) begin
       @(negedge hclk);
       if (!hresetn) begin
         bus_idle();
         outcome = AHB_ABORTED;
         return;
       end
-      accepted = cfg_hreadyout;
       waited++;
       if (waited > AHB_TIMEOUT_CYCLES) begin
         bus_idle();
         return;
       end
     end
+    taken_edge = ahb_taken_edge;
+    ahb_last_taken_edge = taken_edge;
 
     // data phase
-    @(negedge hclk);
-    if (!hresetn) begin
-      bus_idle();
-      outcome = AHB_ABORTED;
-      return;
-    end
+    first_cycle = {cfg_hreadyout, cfg_hresp};
     bus_idle();
     ahb_data_cycle = cycle + 1;
     if (write && since_write) wdata = 32'(cycle + 1 - last_sol_sent + since_offset);
@@ -558,6 +582,13 @@ module fbd_tb;
     outcome = (cfg_hresp === 1'b0) ? AHB_OKAY : AHB_ERROR;
     ahb_finished_ns = $realtime;
     ahb_done_cycle = cycle;
+
+    // The slave leaves reset at the second edge after hresetn rises and refuses what it takes at either edge.
+    if (taken_edge <= 2) ahb_refusals_checked++;
+    if (taken_edge <= 2 && (outcome != AHB_ERROR || first_cycle !== 2'b01))
+      fail($sformatf("%s 0x%04h taken at edge %0d after hresetn rose: %s, ready %b response %b in its first cycle, %s",
+                     direction_name(write), address, taken_edge, outcome_text(outcome), first_cycle[1], first_cycle[0],
+                     "expected the two-cycle ERROR"));
   endtask
 
   task automatic ahb_transfer(input logic write, input logic [15:0] address, input logic [31:0] wdata,
@@ -566,6 +597,11 @@ module fbd_tb;
     ahb_cycle(write, address, wdata, immediate, rdata, outcome);
     ahb_busy = 1'b0;
   endtask
+
+  function automatic string response_text(input logic response);
+    if (response === 1'b1) return "ERROR";
+    return "OKAY";
+  endfunction
 
   function automatic string outcome_text(input int outcome);
     case (outcome)
@@ -1248,7 +1284,11 @@ module fbd_tb;
   endtask
 
   // Read a register until the core answers. ERROR is allowed only while the
-  // fabric side may still see the core reset.
+  // fabric side may still see the core reset, or for an address phase taken
+  // at the first or second edge after hresetn rises, which ahb_cycle checks.
+  int first_attempt_edge = 3;
+  int first_attempt_outcome = AHB_OKAY;
+
   task automatic first_read_after(input real release_ns, input logic core, input logic immediate,
                                   input logic [15:0] address, input logic [31:0] expected, input string why);
     logic [31:0] data;
@@ -1257,6 +1297,11 @@ module fbd_tb;
     window_ns = 2.0 * period_ns + 4.0 * HCLK_PERIOD_NS;
     for (int attempt = 0; attempt < 12; attempt++) begin
       ahb_transfer(1'b0, address, 32'h0, immediate && attempt == 0, data, outcome);
+      if (attempt == 0) begin
+        first_attempt_edge = ahb_last_taken_edge;
+        first_attempt_outcome = outcome;
+      end
+      if (outcome == AHB_ERROR && ahb_last_taken_edge <= 2) continue;
       if (outcome == AHB_OKAY) begin
         if (data !== expected)
           fail($sformatf("%s: read 0x%04h returned 0x%08h with OKAY, expected 0x%08h", why, address, data, expected));
@@ -1434,7 +1479,12 @@ module fbd_tb;
     reset_pulse(core, fabric, RESET_LOW_NS);
     release_ns = $realtime;
     fork
-      first_access_after(release_ns, core, 1'b1, why);
+      begin
+        first_access_after(release_ns, core, 1'b1, why);
+        if (fabric && (first_attempt_edge != 1 || first_attempt_outcome != AHB_ERROR))
+          fail($sformatf("%s: the first read was taken at edge %0d after hresetn rose and got %s, %s", why,
+                         first_attempt_edge, outcome_text(first_attempt_outcome), "expected edge 1 and ERROR"));
+      end
       begin
         protocol_line = 1'b1;
         @(posedge clk);
@@ -1504,12 +1554,13 @@ module fbd_tb;
     after_release = (ahb_started_ns >= release_ns);
     settled = core ? config_reset[VAR_INIT_INDEX] : held;
 
-    // A transfer held back by the fabric reset starts after the release and
-    // is an ordinary access.
+    // A transfer held back by the fabric reset starts in the first cycle after
+    // the release, so the slave still in reset refuses it (checked in ahb_cycle).
     if (outcome == AHB_TIMEOUT) fail($sformatf("%s: the transfer timed out", why));
     if (outcome == AHB_ABORTED && !fabric) fail($sformatf("%s: aborted without a fabric reset", why));
     if (after_release) begin
-      if (outcome == AHB_ERROR && (!core || ahb_started_ns - release_ns > 2.0 * period_ns + 4.0 * HCLK_PERIOD_NS))
+      if (outcome == AHB_ERROR && ahb_last_taken_edge > 2 &&
+          (!core || ahb_started_ns - release_ns > 2.0 * period_ns + 4.0 * HCLK_PERIOD_NS))
         fail($sformatf("%s: access started %0.1f ns after the release got ERROR", why, ahb_started_ns - release_ns));
       if (outcome == AHB_OKAY && !write && data !== settled)
         fail($sformatf("%s: read after the release returned 0x%08h, expected 0x%08h", why, data, settled));
@@ -1638,12 +1689,15 @@ module fbd_tb;
   endtask
 
   // Reset the fabric side with hclk stopped, then hold a write address phase
-  // over the first two edges, which the slave still samples in reset.
+  // from before the first edge, which the slave takes and refuses. The ERROR
+  // keeps HREADY low at the second edge, and the bench then cancels the phase.
   task automatic fabric_reset_clock_stopped();
     logic [31:0] value;
+    int failed;
     string why;
     why = "fabric reset with hclk stopped";
     write_known_config();
+    failed = failures;
     @(negedge hclk);
     hclk_hold = 1'b1;
     #(20.0);
@@ -1659,20 +1713,126 @@ module fbd_tb;
     #(10.0);
     hclk_hold = 1'b0;
     @(posedge hclk);
-    @(posedge hclk);
+    @(negedge hclk);
+    cfg_hwdata = 32'hDEAD_0000;
+    if (cfg_hreadyout !== 1'b0 || cfg_hresp !== 1'b1)
+      fail($sformatf("%s: the write taken at the first edge got ready %b response %b in its first cycle, %s", why,
+                     cfg_hreadyout, cfg_hresp, "expected ready 0 and ERROR"));
     @(negedge hclk);
     bus_idle();
-    cfg_hwdata = 32'hDEAD_0000;
-    if (cfg_hreadyout !== 1'b1 || cfg_hresp !== 1'b0)
-      fail($sformatf("%s: an address phase in reset got ready %b response %b", why, cfg_hreadyout, cfg_hresp));
-    @(negedge hclk);
-    if (cfg_hreadyout !== 1'b1 || cfg_hresp !== 1'b0)
-      fail($sformatf("%s: the data phase after it got ready %b response %b", why, cfg_hreadyout, cfg_hresp));
+    if (cfg_hreadyout !== 1'b1 || cfg_hresp !== 1'b1)
+      fail($sformatf("%s: the write got ready %b response %b in its second cycle, expected ready 1 and ERROR", why,
+                     cfg_hreadyout, cfg_hresp));
     ahb_read(REG_VAR_INIT, value);
     if (value !== shadow[VAR_INIT_INDEX])
-      fail($sformatf("%s: VAR_INIT reads 0x%08h, so a write sampled in reset was performed", why, value));
+      fail($sformatf("%s: VAR_INIT reads 0x%08h, so the refused write was performed", why, value));
     check_config(why);
-    progress($sformatf("%s: the address phase at the second edge was ignored", why));
+    if (failures == failed)
+      progress($sformatf("%s: the write at the first edge got the two-cycle ERROR and was not performed", why));
+  endtask
+
+  // Hold hresetn low with hclk running and release it 1 ns after a rising edge.
+  task automatic fabric_reset_to_edge(input string why);
+    real low_ns;
+    int checked;
+    @(negedge hclk);
+    hresetn = 1'b0;
+    low_ns = $realtime;
+    checked = reset_cycles_checked;
+    @(posedge hclk);
+    while ($realtime - low_ns < RESET_LOW_NS) @(posedge hclk);
+    #(1.0);
+    hresetn = 1'b1;
+    if (reset_cycles_checked - checked < 4)
+      fail($sformatf("%s: ready and response checked in %0d cycles of the reset", why, reset_cycles_checked - checked));
+    progress($sformatf("%s: hresetn low for %0.1f ns, ready high and OKAY in all %0d cycles from the first edge", why,
+                       $realtime - low_ns, reset_cycles_checked - checked));
+  endtask
+
+  // Follow one data phase to its end and check the two-cycle ERROR.
+  task automatic expect_refusal(input string what, input string why);
+    logic [1:0] first_cycle;
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge hclk);
+      cycles++;
+      if (cycles == 1) first_cycle = {cfg_hreadyout, cfg_hresp};
+    end while (cfg_hreadyout !== 1'b1 && cycles < 8);
+    if (cycles != 2 || first_cycle !== 2'b01 || cfg_hresp !== 1'b1)
+      fail($sformatf("%s: %s ended after %0d cycles with %s and data 0x%08h (ready %b response %b in the first cycle)",
+                     why, what, cycles, response_text(cfg_hresp), cfg_hrdata, first_cycle[1], first_cycle[0]));
+    else
+      progress($sformatf("%s: %s got the two-cycle ERROR", why, what));
+  endtask
+
+  // Drive a read of ID and check that the next edge, counted from the release, takes it.
+  task automatic read_id_at_edge(input int expected_edge, input string why);
+    longint taken_before;
+    taken_before = ahb_taken_count;
+    cfg_hsel = 1'b1;
+    cfg_htrans = 2'b10;
+    cfg_haddr = REG_ID;
+    cfg_hwrite = 1'b0;
+    cfg_hsize = 3'd2;
+    @(posedge hclk);
+    #(1.0);
+    if (ahb_taken_count != taken_before + 1 || ahb_taken_edge != expected_edge)
+      fail($sformatf("%s: the read of ID was not taken at edge %0d after the release", why, expected_edge));
+  endtask
+
+  // Run transfers at the first and second edges after hresetn rises. A read
+  // of ID is taken at the first edge and a write of K_LOW is held behind it.
+  // Both edges refuse, so the write waits for HREADY and is then served.
+  task automatic fabric_release_transfers();
+    logic [31:0] value;
+    longint taken_before;
+    int write_edge;
+    logic response;
+    int failed;
+    string why;
+    why = "transfers at the hresetn release";
+    write_known_config();
+    failed = failures;
+
+    // read at the first edge, write behind it
+    fabric_reset_to_edge(why);
+    read_id_at_edge(1, why);
+    taken_before = ahb_taken_count;
+    cfg_haddr = REG_K_LOW;
+    cfg_hwrite = 1'b1;
+    expect_refusal("the read of ID taken at the first edge", why);
+
+    // The edge that ends the read takes the write.
+    @(posedge hclk);
+    #(1.0);
+    write_edge = ahb_taken_count != taken_before ? ahb_taken_edge : 0;
+    bus_idle();
+    cfg_hwdata = 32'h0000_1010;
+    @(negedge hclk);
+    while (cfg_hreadyout !== 1'b1) @(negedge hclk);
+    if (write_edge != 3 || cfg_hresp !== 1'b0)
+      fail($sformatf("%s: the write of K_LOW was taken at edge %0d after the release and ended with %s, %s", why,
+                     write_edge, response_text(cfg_hresp), "expected edge 3 and OKAY"));
+    response = cfg_hresp;
+    ahb_read(REG_K_LOW, value);
+    if (value[15:0] !== 16'h1010)
+      fail($sformatf("%s: K_LOW reads 0x%08h after the write of 0x00001010 ended with %s", why, value,
+                     response_text(response)));
+    else
+      progress($sformatf("%s: the write held behind the refused read was taken at edge 3 and served", why));
+    shadow[K_LOW_INDEX] = value;
+    check_config(why);
+
+    // read at the second edge, the first idle
+    fabric_reset_to_edge(why);
+    @(posedge hclk);
+    #(1.0);
+    read_id_at_edge(2, why);
+    bus_idle();
+    expect_refusal("the read of ID taken at the second edge", why);
+    ahb_read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    if (failures == failed) progress($sformatf("%s: the next read returned ID", why));
   endtask
 
   task automatic reset_tests();
@@ -1687,6 +1847,9 @@ module fbd_tb;
     reset_sweep();
     core_reset_clock_stopped();
     fabric_reset_clock_stopped();
+    fabric_release_transfers();
+    progress($sformatf("%0d transfers of the master taken at the first or second edge after hresetn rose",
+                       ahb_refusals_checked));
   endtask
 
 endmodule
