@@ -27,6 +27,9 @@ error, a time-out or an undecided proof) exits non-zero.
    * - ``make probe``
      - Run latency and SRAM enables at the top
      - 12 cycles, no stray enable
+   * - ``make merge-cost``
+     - Runs spaced at their stated labeler cost, at queue depths 4 and 16
+     - No run dropped, every eject exact
    * - ``make gated-flops``
      - Share of flops clocked through a clock gate
      - At least 90%
@@ -308,7 +311,8 @@ Checks on the routed levels
 
 ``make signoff-own`` runs the four checks that need both routed levels:
 ``scan-shift``, ``flat-timing``, ``power-figures`` and ``ir-sum``, with
-``power-figures-case`` after the power figures. It runs all of them even
+``power-figures-case`` after the power figures, and then ``merge-cost`` on
+the RTL. It runs all of them even
 when one fails, and exits non-zero if any failed. By default the checks
 read what the sign-off runs of both levels exported and
 reported: the netlist ``layout/final.v``, the extracted wires

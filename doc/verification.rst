@@ -280,7 +280,9 @@ register values.
        missing from the line, so the line itself leaves it alone.
    * - ``det_sol`` and an AHB read in the first cycle after each reset
      - The line is counted in ``ERR_SOL`` and ``ERR_STRAY`` after a core
-       reset and accepted after a fabric reset.
+       reset and accepted after a fabric reset. After a fabric reset the
+       read is taken at the first rising edge of ``hclk`` and gets the
+       two-cycle ERROR, and the next read returns ``ID``.
    * - Each reset in every 6 ns step of a register read and write
      - Every outcome that the interface document allows for a transfer
        that meets a reset, and nothing else.
@@ -288,9 +290,73 @@ register values.
        third rising edges after the release
      - ``ERR_SOL`` reads 1, because the core leaves reset on the second
        edge and sees only the third.
-   * - Fabric reset with ``hclk`` stopped, a write address phase held over
-       the first two rising edges
-     - Both phases get a zero-wait OKAY and ``VAR_INIT`` keeps its value.
+   * - Fabric reset with ``hclk`` stopped, a write address phase driven
+       before the first rising edge
+     - The write is taken at the first edge and gets the two-cycle ERROR,
+       so ``cfg_hready`` is low at the second edge and the phase is
+       cancelled there. ``VAR_INIT`` keeps its value.
+   * - Fabric reset of at least 80 ns with ``hclk`` running, released 1 ns
+       after a rising edge, with a read of ``ID`` taken at the first edge
+       and a write of 0x1010 to ``K_LOW`` held behind it. Then the same
+       reset with the first edge idle and a read at the second.
+     - Both reads get the two-cycle ERROR. The write is taken at the third
+       edge, gets OKAY, and ``K_LOW`` then reads 0x1010.
+
+The bench drives the bus as a master that ``hresetn`` also holds. It drives
+``IDLE`` from the moment ``hresetn`` falls and may start a transfer at the
+first rising edge of ``hclk`` after it rises. Two checks follow the AHB-Lite
+section of the interface document in every run:
+
+* Every transfer that the slave takes at the first or second rising edge
+  after ``hresetn`` rises must end with the two-cycle ERROR: ``cfg_hreadyout``
+  low and ``cfg_hresp`` high in the first cycle, both high in the second. The
+  reset sweeps and the first reads after a fabric reset meet this case about
+  130 times in ``resets``.
+* In every cycle of a fabric reset, from its first rising edge of ``hclk``,
+  ``cfg_hreadyout`` must be high and ``cfg_hresp`` low.
+
+Merge cost check
+----------------
+
+``make merge-cost`` holds the labeler to the run cost of the specification
+(merge queues) in Icarus, with ``MERGE_QUEUE_DEPTH`` at 4 and at 16, the ends
+of the accepted range. The bench (``tests/merge_cost_tb.v``) learns the
+belt, sets ``MIN_AREA`` to 1 and ``IDLE_CLOSE`` to 0xFFFFF, and sends lines
+3,000 cycles apart with runs in partition 1 alone. Each case ends with an
+empty line that closes its blobs. A case passes when ``RUN_DROPS1`` and
+``LABEL_DROPS`` stay 0 and every eject matches in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 12 28
+
+   * - Case
+     - Runs under test
+     - Cost and spacing
+     - Expected ejects
+   * - main
+     - 60 runs, each joining two one-blob runs of the line before, the
+       first of which the previous run has already joined under a root
+     - 6 cycles, 7 columns
+     - One blob, columns 516 to 937, area 422, 2 lines
+   * - chain
+     - 45 runs over four lines, where a run reaches a label that two
+       earlier runs of its line have put two parents away from its root
+     - 6 cycles, 6 columns
+     - 15 one-pixel blobs after the second line, then 15 blobs of area 41
+       over 4 lines
+   * - union
+     - 31 runs, each joining two roots that nothing in the line has joined
+     - 7 cycles, 7 columns
+     - 31 blobs of area 7 over 2 lines
+
+The bench reads ``RUN_DROPS1`` after every line and prints one result line
+for each case and depth. On the labeler of release 2.0 the main and chain
+cases fail at both depths, because a run whose label must be looked up
+through a parent takes 10 cycles instead of 6, and 12 through two parents.
+``RUN_DROPS1`` then reads 12 for both cases at depth 4, and 3 and 1 at depth
+16. The union case passes at both depths, and fails once its spacing is one
+column below its cost.
 
 Case tape format
 ----------------

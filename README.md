@@ -241,7 +241,7 @@ Make targets by stage:
 | `part-cts`, `part-route`, `part-gds`, `part-abstract` | clock tree, routing and repair stages, GDS, views for the top |
 | `part-latency-flow` | the routed partition's clock latency at each corner, which the top's clock tree stage reads |
 | `top-floorplan` to `top-place` (with `top-spares`), `top-cts`, `top-route`, `top-eco`, `top-antenna` | the same stages for the top, with the designed clock distribution, the routed repair rounds and the antenna repair on the routed database |
-| `proof`, `fourstate`, `probe`, `gated-flops` | the project's own checks on the RTL and synthesis |
+| `proof`, `fourstate`, `probe`, `merge-cost`, `gated-flops` | the project's own checks on the RTL and synthesis |
 | `part-check`, `top-check`, `part-check-case` | floorplan, scan and spare-cell checks of the placed levels, and the case without the spare groups beside the partition's control, which must fail |
 | `utilization`, `clock-slew`, `top-tm2-spacing` | routed utilization of the partition, transition at every clock-tree pin of both levels and at every register and macro clock pin at the typical corner, TopMetal2 spacing of the top |
 | `clock-targets`, `clock-targets-flow`, `clock-targets-case` | the clock distribution targets, flat over both levels, on sign-off's exports or the flow's own final databases, and the case that must fail |
