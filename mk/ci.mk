@@ -44,4 +44,4 @@ ci-early: part-early ci-top-place
 	$(MAKE) --no-print-directory top-place-early PART_VIEWS=$(CI_PART_VIEWS)
 
 # Run the project's own checks
-ci-checks: proof fourstate probe gated-flops utilization-case clock-slew-case part-check-case
+ci-checks: proof fourstate probe merge-cost gated-flops utilization-case clock-slew-case part-check-case
