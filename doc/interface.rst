@@ -444,6 +444,8 @@ The slave leaves reset on the second rising edge of ``hclk`` after
 edges gets the two-cycle ERROR response and is not performed, so the master
 must repeat the transfer. A transfer held behind such a response is taken at
 the next edge with ``cfg_hready`` high and served normally. While ``hresetn``
-is low, ``cfg_hreadyout`` is high and ``cfg_hresp`` is OKAY from the first
-rising edge of ``hclk``, as long as the master drives ``IDLE``, which
-AHB-Lite requires in reset.
+is low and the master drives ``IDLE``, as AHB-Lite requires in reset,
+``cfg_hreadyout`` is high from the first rising edge of ``hclk`` and
+``cfg_hresp`` is OKAY from the second. The two flops that refuse these
+transfers have no reset, because the synchronized reset still holds the rest
+of the slave when they act, so at power-up they take these edges to settle.
