@@ -32,7 +32,7 @@ proc repair_drivers {drivers {steps 1}} {
         set stronger_masters {}
         if {[regexp {^(.*)_(\d+)$} $master -> stem strength]} {
             foreach step {2 4 8 16} {
-                if {$step > $strength && [$db findMaster ${stem}_$step] ne "NULL" && ${stem}_$step ni $dont_use_cells} {
+                if {$step > $strength && [$db findMaster ${stem}_$step] ne "NULL" && "${stem}_$step" ni $dont_use_cells} {
                     lappend stronger_masters ${stem}_$step
                 }
             }
