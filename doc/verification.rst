@@ -312,8 +312,12 @@ section of the interface document in every run:
   low and ``cfg_hresp`` high in the first cycle, both high in the second. The
   reset sweeps and the first reads after a fabric reset meet this case about
   130 times in ``resets``.
-* In every cycle of a fabric reset, from its first rising edge of ``hclk``,
-  ``cfg_hreadyout`` must be high and ``cfg_hresp`` low.
+* In every cycle of a fabric reset with the bus idle, ``cfg_hreadyout`` must
+  be high from the first rising edge of ``hclk`` and ``cfg_hresp`` low from
+  the second. The two flops that refuse transfers at the release have no
+  reset, so from a start of all ones the response is still ERROR after the
+  first edge. The check is therefore run from all ones and from random
+  starts as well (see mutants and coverage).
 
 Merge cost check
 ----------------
@@ -598,6 +602,14 @@ releases, and its figures below are those of release 1.0.
      - 18 of 20
      - the root clock gate's clock inverted, ``served`` stuck at 1 in
        ``busy``, ``issue`` and ``served`` without their resets
+
+Every run also passes from all ones and from random starts, which the
+mutant check tries first, so its runs start from all ones. A register that
+has lost its reset then reads all ones wherever a run reads it before
+writing it. You can repeat the starts of gate-level simulation on the RTL
+with the bench that sign-off builds, by adding ``+verilator+rand+reset+1``
+(all ones) or ``+verilator+rand+reset+2 +verilator+seed+N`` (random) to a
+run's command line.
 
 No test of the ports can catch these survivors:
 

@@ -477,10 +477,10 @@ module fbd_tb;
     if (fabric_reset_seen && $isunknown({cfg_hreadyout, cfg_hresp}))
       fail("cfg_hreadyout or cfg_hresp is unknown after reset");
 
-    // in reset with the bus idle, from the first edge
+    // in reset with the bus idle, ready from the first edge and OKAY from the second
     if (!hresetn && fabric_reset_edges >= 1 && !cfg_hsel && cfg_htrans == 2'b00) begin
       reset_cycles_checked++;
-      if (cfg_hreadyout !== 1'b1 || cfg_hresp !== 1'b0)
+      if (cfg_hreadyout !== 1'b1 || (fabric_reset_edges >= 2 && cfg_hresp !== 1'b0))
         fail($sformatf("cfg_hreadyout %b and cfg_hresp %b while hresetn is low, %0d edges into the reset",
                        cfg_hreadyout, cfg_hresp, fabric_reset_edges));
     end
@@ -1745,8 +1745,8 @@ module fbd_tb;
     hresetn = 1'b1;
     if (reset_cycles_checked - checked < 4)
       fail($sformatf("%s: ready and response checked in %0d cycles of the reset", why, reset_cycles_checked - checked));
-    progress($sformatf("%s: hresetn low for %0.1f ns, ready high and OKAY in all %0d cycles from the first edge", why,
-                       $realtime - low_ns, reset_cycles_checked - checked));
+    progress($sformatf("%s: hresetn low for %0.1f ns, %0d cycles checked for ready from the first edge and OKAY %s",
+                       why, $realtime - low_ns, reset_cycles_checked - checked, "from the second"));
   endtask
 
   // Follow one data phase to its end and check the two-cycle ERROR.
