@@ -137,8 +137,9 @@ is deterministic, so the files change only when the model or a case changes.
        row in all four partitions at once, 7 and then 8 in a row in each
        partition alone. Runs spread evenly at the spacing that the labeler
        just keeps up with, and below it. Then 32 clustered runs per
-       partition and 255 runs per partition. No eject is expected.
-     - R10, R11, the absorbed burst
+       partition and 255 runs per partition. No eject is expected. Then
+       the bench's own core reset after run drops (see reset checks).
+     - R10, R11, the absorbed burst, counters cleared by a core reset
    * - ``edges``
      - Bodies across each partition edge, high pixels on one side only,
        diagonal touches and a near miss, an edge run without a high pixel
@@ -259,7 +260,8 @@ Reset checks
 
 After the tape of ``resets`` the bench runs its own reset sequences, which
 need no model because each ends in an object of known size or in known
-register values.
+register values. One more follows the tape of ``overload``, whose lines
+already drop runs in every partition.
 
 .. list-table::
    :header-rows: 1
@@ -295,6 +297,13 @@ register values.
      - The write is taken at the first edge and gets the two-cycle ERROR,
        so ``cfg_hready`` is low at the second edge and the phase is
        cancelled there. ``VAR_INIT`` keeps its value.
+   * - Core reset alone for 80 ns at the end of ``overload``, after a learn
+       line, two lines of one-pixel runs in every second column (one with a
+       missing beat), a ``det_sol`` too early and a closing line, with
+       ``MIN_AREA`` at 1
+     - Before the reset every counter but ``LABEL_DROPS`` reads above 0,
+       each ``RUN_DROPS`` about 490. After it ``LINE_COUNT`` and every
+       counter read 0 and the configuration reads its reset values.
    * - Fabric reset of at least 80 ns with ``hclk`` running, released 1 ns
        after a rising edge, with a read of ``ID`` taken at the first edge
        and a write of 0x1010 to ``K_LOW`` held behind it. Then the same
@@ -579,7 +588,7 @@ project's root:
    signoff run signoff/fbd_part.toml --only lock,design,bench,mutants -j 4
    signoff run signoff/fbd_top.toml --only coverage -j 4
 
-The twelve runs take 4 to 7 s of simulation together, of which the
+The twelve runs take 5 to 8 s of simulation together, of which the
 three idle-closing runs take about 1.2 s. The partition has no bench of its
 own, so its mutants are judged by the same runs through the top, with every
 instance of ``fbd_part`` mutated. The partition is the same in both
@@ -606,7 +615,9 @@ releases, and its figures below are those of release 1.0.
 Every run also passes from all ones and from random starts, which the
 mutant check tries first, so its runs start from all ones. A register that
 has lost its reset then reads all ones wherever a run reads it before
-writing it. You can repeat the starts of gate-level simulation on the RTL
+writing it. The core reset at the end of ``overload`` catches a lost counter
+reset from any start, because every ``RUN_DROPS`` has counted when the
+reset comes. You can repeat the starts of gate-level simulation on the RTL
 with the bench that sign-off builds, by adding ``+verilator+rand+reset+1``
 (all ones) or ``+verilator+rand+reset+2 +verilator+seed+N`` (random) to a
 run's command line.

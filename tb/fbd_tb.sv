@@ -74,6 +74,7 @@ module fbd_tb;
   localparam int PIXELS_TAPE = 0;
   localparam int PIXELS_PATTERN = 1;
   localparam int PIXELS_RANDOM = 2;
+  localparam int PIXELS_STRIPES = 3;
 
   // ports
   logic clk = 1'b0;
@@ -702,6 +703,12 @@ module fbd_tb;
         if (column >= pattern_first && column <= pattern_last) energy0 = energy0 + pattern_delta[15:0];
         return {energy1, energy0};
       end
+      PIXELS_STRIPES: begin
+        energy1 = pattern_background[15:0];
+        energy0 = pattern_background[15:0];
+        if (beat % 2 == 1) energy0 = energy0 + pattern_delta[15:0];
+        return {energy1, energy0};
+      end
       default: begin
         energy0 = pattern_background[15:0] + 16'($urandom % 48);
         energy1 = pattern_background[15:0] + 16'($urandom % 48);
@@ -976,6 +983,19 @@ module fbd_tb;
     end
   endtask
 
+  // beats outside any line window
+  task automatic stray_beats(input int count);
+    protocol_line = 1'b1;
+    for (int beat = 0; beat < count; beat++) begin
+      @(negedge clk);
+      det_valid = 1'b1;
+      det_data = {$urandom, $urandom, $urandom, $urandom};
+    end
+    @(negedge clk);
+    det_valid = 1'b0;
+    det_data = '0;
+  endtask
+
   // tape execution
   task automatic run_tape();
     int at;
@@ -1026,17 +1046,7 @@ module fbd_tb;
         end
         OP_CLOSE: expect_closing(argument, $signed(tape[at + 1]), $signed(tape[at + 2]));
         OP_SINCE: ahb_write_since(argument[15:0], $signed(tape[at + 1]));
-        OP_STRAY: begin
-          protocol_line = 1'b1;
-          for (int beat = 0; beat < argument; beat++) begin
-            @(negedge clk);
-            det_valid = 1'b1;
-            det_data = {$urandom, $urandom, $urandom, $urandom};
-          end
-          @(negedge clk);
-          det_valid = 1'b0;
-          det_data = '0;
-        end
+        OP_STRAY: stray_beats(argument);
         OP_END: return;
         default: ;
       endcase
@@ -1244,7 +1254,10 @@ module fbd_tb;
       wait_quiet(200000, "END");
       check_counters();
       if (test_name == "workload") finish_workload();
-      if (test_name == "overload") finish_overload();
+      if (test_name == "overload") begin
+        finish_overload();
+        core_reset_counters();
+      end
       if (test_name == "resets") reset_tests();
     end
 
@@ -1395,6 +1408,61 @@ module fbd_tb;
     ahb_read(REG_STATUS, status);
     if (status[0] || status[1] || status[5:4] != 2'd0)
       fail($sformatf("%s: STATUS reads 0x%08h after the core reset", why, status));
+  endtask
+
+  // Make every counter count, with run drops in every partition, then check
+  // that a core reset alone returns each one to 0. LABEL_DROPS may stay at 0,
+  // because a line keeps at most 248 runs and the labels do not run out.
+  task automatic core_reset_counters();
+    logic [15:0] address [0:9];
+    logic [31:0] mask;
+    logic [31:0] value;
+    logic [511:0] missing;
+    logic sent;
+    real release_ns;
+    int failed;
+    string why;
+    why = "core reset after run drops";
+    address = '{REG_LINE_COUNT, REG_LABEL_DROPS, REG_EJECT_COUNT, REG_ERR_SOL, REG_ERR_STRAY, REG_ERR_MISSING,
+                REG_RUN_DROPS, REG_RUN_DROPS + 16'd4, REG_RUN_DROPS + 16'd8, REG_RUN_DROPS + 16'd12};
+    eject_mode = EJECT_LOOSE;
+
+    // learn an even belt, then two lines of runs in every second column
+    ahb_write(REG_MIN_AREA, 32'h1);
+    ahb_write(REG_CTRL, 32'h3);
+    pattern_first = -1;
+    pattern_last = -1;
+    send_line(1, 16, 32'h7100_0000, '0, PIXELS_PATTERN, 0, sent);
+    send_line(1, 16, 32'h7100_0100, '0, PIXELS_STRIPES, 0, sent);
+    missing = '0;
+    missing[300] = 1'b1;
+    send_line(1, 16, 32'h7100_0200, missing, PIXELS_STRIPES, 0, sent);
+
+    // start a line too early, so that its beats are stray, then close the blobs
+    send_line(4, 1, 32'h7100_0300, '0, PIXELS_PATTERN, 0, sent);
+    send_line(1, 16, 32'h7100_0400, '0, PIXELS_PATTERN, 0, sent);
+    wait_quiet(40000, why);
+
+    // read the counters before the reset
+    for (int index = 0; index < 10; index++) begin
+      mask = (index == 0) ? 32'hFFFF_FFFF : 32'h0000_FFFF;
+      ahb_read(address[index], value);
+      progress($sformatf("%s: register 0x%03h reads %0d before the reset", why, address[index], value & mask));
+      if (index != 1 && (value & mask) == 32'h0)
+        fail($sformatf("%s: register 0x%03h did not count, so its reset is not tested", why, address[index]));
+    end
+
+    // core reset alone at its minimum length
+    reset_pulse(1'b1, 1'b0, RESET_LOW_NS);
+    release_ns = $realtime;
+    first_access_after(release_ns, 1'b1, 1'b0, why);
+    failed = failures;
+    core_reset_checks(why);
+    for (int index = 0; index < 10; index++) begin
+      mask = (index == 0) ? 32'hFFFF_FFFF : 32'h0000_FFFF;
+      ahb_read_expect(address[index], 32'h0, mask);
+    end
+    if (failures == failed) progress($sformatf("%s: every counter reads 0 after the reset", why));
   endtask
 
   // core reset, alone or with the fabric reset, in mid-traffic
