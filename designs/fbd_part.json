@@ -35,6 +35,7 @@
       "rtl/label_first_free.v",
       "rtl/label_blob_merge.v",
       "rtl/label_edge_group.v",
+      "rtl/label_root_table.v",
       "rtl/top_label.v",
       "rtl/top_eject.v",
       "rtl/top_ahb.v",

@@ -83,6 +83,7 @@ module top_label (
     reg  [255:0] demoted;
     reg          demote_pending;
     reg  [7:0]   demote_label;
+    reg  [7:0]   demote_root;
     reg          free_found;
     reg  [7:0]   free_label;
     reg  [11:0]  line_number;
@@ -119,6 +120,9 @@ module top_label (
     reg  [8:0]   run_first;
     reg  [8:0]   run_last;
     reg          chase_on;
+    reg  [7:0]   chase_label;
+    reg          chase_record;
+    reg  [7:0]   chase_root;
     reg          uf_pending;
     reg          uf_ready;
     reg          blob_pending;
@@ -130,6 +134,17 @@ module top_label (
     reg  [7:0]   close_label;
     reg          kept_valid;
     reg  [7:0]   kept_label;
+
+    // Root of the last joined entry of each region's latest run
+    reg          last_join_valid;
+    reg  [5:0]   last_join_slot;
+    reg  [3:0]   rescan_valid;
+    reg  [23:0]  rescan_slot;
+    reg  [31:0]  rescan_root;
+
+    // Root of the run in slot 63 of each region, current and previous list
+    reg  [31:0]  edge_root_cur;
+    reg  [31:0]  edge_root_prev;
 
     // Memory read data, registered at the macro pins
     wire [31:0]  runs_a_rdata;
@@ -295,6 +310,22 @@ module top_label (
     wire        entry_in_use = in_use[entry_label];
     wire [7:0]  parent = uf_q[7:0];
     wire        parent_demoted = demoted[parent] | (demote_pending & (demote_label == parent));
+
+    // Root lookups without u_uf. The next run of a region joins at most the last entry that the
+    // previous one joined, whose root is kept for each region. The run in slot 63 is reached late in
+    // the line, long after its blob may have joined at the start of the next region, so its root is
+    // kept too. Other demoted labels are found in the table of recent demotions. All three already
+    // see the demotion of the last cycle, which is still pending.
+    wire        table_hit;
+    wire [7:0]  table_root;
+    wire [7:0]  rescan_kept = rescan_root[8*s2_region +: 8];
+    wire [7:0]  rescan_current = (demote_pending & (rescan_kept == demote_label)) ? demote_root : rescan_kept;
+    wire        rescan_hit = (state == S_RUN) & rescan_valid[s2_region] & (rescan_slot[6*s2_region +: 6] == s2_slot);
+    wire [7:0]  edge_kept = edge_root_prev[8*s2_region +: 8];
+    wire [7:0]  edge_current = (demote_pending & (edge_kept == demote_label)) ? demote_root : edge_kept;
+    wire        edge_hit = ((state == S_RUN) | (state == S_EDGE)) & prev_last[s2_region] & (s2_slot == 6'd63);
+    wire [7:0]  lookup_root = rescan_hit ? rescan_current : edge_hit ? edge_current : table_hit ? table_root : entry_label;
+    wire        lookup_known = rescan_hit | edge_hit | table_hit;
     wire        parity = line_number[0];
 
     // Modes of the list walk
@@ -310,7 +341,7 @@ module top_label (
     wire skip_now = (state == S_RUN) & entry_here & entry_left;
 
     // Root lookups through u_uf
-    wire chase_begin = (entry_joins | (mode_flat & entry_here)) & entry_demoted;
+    wire chase_begin = (entry_joins | (mode_flat & entry_here)) & entry_demoted & ~lookup_known;
     wire chase_step = chase_on & uf_ready;
     wire chase_more = chase_step & parent_demoted;
     wire chase_done = chase_step & ~parent_demoted;
@@ -328,8 +359,8 @@ module top_label (
     wire resume = chase_done | close_keep | close_done;
 
     // Roots found for the run being labeled
-    wire       root_now = (entry_joins & ~entry_demoted) | (mode_join & chase_done);
-    wire [7:0] root_value = chase_on ? parent : entry_label;
+    wire       root_now = (entry_joins & (~entry_demoted | lookup_known)) | (mode_join & chase_done);
+    wire [7:0] root_value = chase_on ? parent : lookup_root;
     wire       root_new = root_now & ~have_root;
     wire       root_other = root_now & have_root & (root_value != root_label);
     wire [7:0] union_high = (root_value > root_label) ? root_value : root_label;
@@ -344,9 +375,28 @@ module top_label (
     wire [63:0] final_blob = blob_ready ? merged : acc;
     wire        label_take = final_now & ~have_root & free_found;
     wire        store_now = final_now & final_ok;
-    wire        flat_write = mode_flat & chase_done;
+    wire        flat_found = mode_flat & entry_here & entry_demoted & lookup_known;
+    wire        flat_write = flat_found | (mode_flat & chase_done);
     wire        flat_end = mode_flat & job_done;
     wire        close_end = mode_close & job_done;
+
+    // Table of recent demotions and of the roots that u_uf gave, emptied with the demoted labels.
+    // A root from u_uf waits while a demotion is recorded.
+    wire        table_insert = demote_pending | chase_record;
+    wire [7:0]  table_label = demote_pending ? demote_label : chase_label;
+    wire [7:0]  table_new_root = demote_pending ? demote_root : chase_root;
+
+    label_root_table u_roots (
+        .clk    (gclk),
+        .rst_n  (rst_n),
+        .clear  (flat_end),
+        .insert (table_insert),
+        .high   (table_label),
+        .low    (table_new_root),
+        .label  (entry_label),
+        .hit    (table_hit),
+        .root   (table_root)
+    );
 
     // Work taken from the queues
     wire idle_ready = (state == S_IDLE) & ~win_req;
@@ -440,7 +490,10 @@ module top_label (
     reg  [31:0] list_write_data;
 
     always @* begin
-        if (flat_write) begin
+        if (flat_found) begin
+            list_write_addr = {s2_region, s2_slot};
+            list_write_data = {6'd0, lookup_root, entry_last, entry_first};
+        end else if (flat_write) begin
             list_write_addr = {hold_region, hold_slot};
             list_write_data = {6'd0, parent, hold_last, hold_first};
         end else if (parts_state) begin
@@ -762,14 +815,17 @@ module top_label (
             demoted <= 256'd0;
             demote_pending <= 1'b0;
             demote_label <= 8'd0;
+            demote_root <= 8'd0;
             free_found <= 1'b0;
             free_label <= 8'd0;
         end else begin
             free_found <= first_free_found;
             free_label <= first_free_label;
             demote_pending <= root_other;
-            if (root_other)
+            if (root_other) begin
                 demote_label <= union_high;
+                demote_root <= union_low;
+            end
             if (flat_end) begin
                 in_use <= in_use & ~demoted;
                 demoted <= 256'd0;
@@ -863,6 +919,9 @@ module top_label (
             have_root <= 1'b0;
             root_label <= 8'd0;
             chase_on <= 1'b0;
+            chase_label <= 8'd0;
+            chase_record <= 1'b0;
+            chase_root <= 8'd0;
             uf_pending <= 1'b0;
             uf_ready <= 1'b0;
             blob_pending <= 1'b0;
@@ -890,6 +949,19 @@ module top_label (
             else if (chase_done)
                 chase_on <= 1'b0;
 
+            if (chase_begin)
+                chase_label <= entry_label;
+
+            // Hold a root from u_uf until the table takes it, moved along by the union that goes first
+            if (chase_done) begin
+                chase_record <= 1'b1;
+                chase_root <= parent;
+            end else if (!demote_pending) begin
+                chase_record <= 1'b0;
+            end else if (chase_root == demote_label) begin
+                chase_root <= demote_root;
+            end
+
             if (close_begin)
                 close_label <= entry_label;
 
@@ -898,6 +970,47 @@ module top_label (
             end else if (close_keep) begin
                 kept_valid <= 1'b1;
                 kept_label <= close_label;
+            end
+        end
+    end
+
+    // Keep the roots of each region's last joined entry and of its run in slot 63, moved along by every union
+    always @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_join_valid <= 1'b0;
+            last_join_slot <= 6'd0;
+            rescan_valid <= 4'd0;
+            rescan_slot <= 24'd0;
+            rescan_root <= 32'd0;
+            edge_root_cur <= 32'd0;
+            edge_root_prev <= 32'd0;
+        end else begin
+            if (start_run)
+                last_join_valid <= 1'b0;
+            else if (state == S_RUN && entry_joins)
+                last_join_valid <= 1'b1;
+            if (state == S_RUN && entry_joins)
+                last_join_slot <= s2_slot;
+
+            for (region = 0; region < 4; region = region + 1) begin
+                if (close_end) begin
+                    edge_root_prev[8*region +: 8] <= edge_root_cur[8*region +: 8];
+                end else if (demote_pending && edge_root_prev[8*region +: 8] == demote_label) begin
+                    edge_root_prev[8*region +: 8] <= demote_root;
+                end
+
+                if (list_write && list_write_addr == {region[1:0], 6'd63})
+                    edge_root_cur[8*region +: 8] <= list_write_data[25:18];
+
+                if (close_end) begin
+                    rescan_valid[region] <= 1'b0;
+                end else if (run_store && run_region == region[1:0]) begin
+                    rescan_valid[region] <= last_join_valid;
+                    rescan_slot[6*region +: 6] <= last_join_slot;
+                    rescan_root[8*region +: 8] <= final_label;
+                end else if (demote_pending && rescan_root[8*region +: 8] == demote_label) begin
+                    rescan_root[8*region +: 8] <= demote_root;
+                end
             end
         end
     end
