@@ -142,9 +142,8 @@ module top_label (
     reg  [23:0]  rescan_slot;
     reg  [31:0]  rescan_root;
 
-    // Root of the run in slot 63 of each region, current and previous list
-    reg  [31:0]  edge_root_cur;
-    reg  [31:0]  edge_root_prev;
+    // Root of the run in slot 63 of each region
+    reg  [31:0]  edge_root;
 
     // Memory read data, registered at the macro pins
     wire [31:0]  runs_a_rdata;
@@ -314,16 +313,17 @@ module top_label (
     // Root lookups without u_uf. The next run of a region joins at most the last entry that the
     // previous one joined, whose root is kept for each region. The run in slot 63 is reached late in
     // the line, long after its blob may have joined at the start of the next region, so its root is
-    // kept too. Other demoted labels are found in the table of recent demotions. All three already
-    // see the demotion of the last cycle, which is still pending.
+    // kept from the end of the line that wrote it, and serves the interior runs only. Other demoted
+    // labels are found in the table of recent demotions. All three already see the demotion of the
+    // last cycle, which is still pending.
     wire        table_hit;
     wire [7:0]  table_root;
     wire [7:0]  rescan_kept = rescan_root[8*s2_region +: 8];
     wire [7:0]  rescan_current = (demote_pending & (rescan_kept == demote_label)) ? demote_root : rescan_kept;
     wire        rescan_hit = (state == S_RUN) & rescan_valid[s2_region] & (rescan_slot[6*s2_region +: 6] == s2_slot);
-    wire [7:0]  edge_kept = edge_root_prev[8*s2_region +: 8];
+    wire [7:0]  edge_kept = edge_root[8*s2_region +: 8];
     wire [7:0]  edge_current = (demote_pending & (edge_kept == demote_label)) ? demote_root : edge_kept;
-    wire        edge_hit = ((state == S_RUN) | (state == S_EDGE)) & prev_last[s2_region] & (s2_slot == 6'd63);
+    wire        edge_hit = (state == S_RUN) & prev_last[s2_region] & (s2_slot == 6'd63);
     wire [7:0]  lookup_root = rescan_hit ? rescan_current : edge_hit ? edge_current : table_hit ? table_root : entry_label;
     wire        lookup_known = rescan_hit | edge_hit | table_hit;
     wire        parity = line_number[0];
@@ -982,8 +982,7 @@ module top_label (
             rescan_valid <= 4'd0;
             rescan_slot <= 24'd0;
             rescan_root <= 32'd0;
-            edge_root_cur <= 32'd0;
-            edge_root_prev <= 32'd0;
+            edge_root <= 32'd0;
         end else begin
             if (start_run)
                 last_join_valid <= 1'b0;
@@ -993,14 +992,11 @@ module top_label (
                 last_join_slot <= s2_slot;
 
             for (region = 0; region < 4; region = region + 1) begin
-                if (close_end) begin
-                    edge_root_prev[8*region +: 8] <= edge_root_cur[8*region +: 8];
-                end else if (demote_pending && edge_root_prev[8*region +: 8] == demote_label) begin
-                    edge_root_prev[8*region +: 8] <= demote_root;
+                if (list_write && list_write_addr == {region[1:0], 6'd63}) begin
+                    edge_root[8*region +: 8] <= list_write_data[25:18];
+                end else if (demote_pending && edge_root[8*region +: 8] == demote_label) begin
+                    edge_root[8*region +: 8] <= demote_root;
                 end
-
-                if (list_write && list_write_addr == {region[1:0], 6'd63})
-                    edge_root_cur[8*region +: 8] <= list_write_data[25:18];
 
                 if (close_end) begin
                     rescan_valid[region] <= 1'b0;
