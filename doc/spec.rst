@@ -216,23 +216,79 @@ cycles, plus one for each run of the previous line that it joins and one for
 each run of the previous line in its region that the list scan passes over
 to reach it. A run written into an empty queue is taken two cycles later.
 
+The cost is the same when a run joins a blob that an earlier run of the line
+has joined under another root. The labeler keeps the current root of such a
+label for the run of the previous line that each partition's last run joined
+last, for the run in slot 63 of each region, and for the eight labels that
+were demoted or looked up most recently. A label that none of these holds is
+looked up in ``u_uf``, which adds 4 cycles, and 2 more for every further
+step of the lookup.
+
+The table gives the runs absorbed in a row without loss when the partitions
+emit one run every two columns, with nothing joined or passed over. One
+partition alone absorbs 3 x ``MERGE_QUEUE_DEPTH`` - 5 runs.
+
 .. list-table::
    :header-rows: 1
 
-   * - Runs that a partition emits at one every two columns
-     - Absorbed in a row without loss
-   * - All four partitions together, nothing joined or passed over
+   * - ``MERGE_QUEUE_DEPTH``
+     - All four partitions together
+     - One partition alone
+   * - 4
      - 3
-   * - One partition alone, nothing joined or passed over
      - 7
+   * - 5
+     - 4
+     - 10
+   * - 6
+     - 5
+     - 13
+   * - 7
+     - 7
+     - 16
+   * - 8
+     - 8
+     - 19
+   * - 9
+     - 9
+     - 22
+   * - 10
+     - 10
+     - 25
+   * - 11
+     - 11
+     - 28
+   * - 12
+     - 13
+     - 31
+   * - 13
+     - 14
+     - 34
+   * - 14
+     - 15
+     - 37
+   * - 15
+     - 16
+     - 40
+   * - 16
+     - 17
+     - 43
 
 Runs spread evenly keep up with the labeler when their spacing in columns is
 at least the sum of their costs over the active partitions, for example 16
 columns when all four partitions emit runs that each pass over one run of
-the previous line. The end of a line takes about 5 cycles for every run of
-the previous line, and 7 for each blob that it closes, and the first runs of
-the next line wait in their queues meanwhile, so a line that follows a busy
-one should start with few runs.
+the previous line.
+
+The end of a line takes about 8 cycles when it has nothing to do. Each run of
+the previous line whose blob goes on adds about 5 cycles, or 1 when it
+directly follows another run of the same blob, and each blob that it closes
+adds about 7, with 1 for each further run of that blob. When two blobs have
+joined in the line, the flattening adds about one cycle for every run of the
+line. The edge runs are labeled at the end of the line too. Each edge run
+held alone adds about 7 cycles and each pair joined across a partition edge
+about 9, plus one for every run of the previous line that they join. The
+first runs of the next line wait in their queues meanwhile, so a line that
+follows a busy one should start with few runs.
 
 Blob labeling
 ~~~~~~~~~~~~~
