@@ -218,12 +218,11 @@ each run of the previous line in its region that the list scan passes over
 to reach it. A run written into an empty queue is taken two cycles later.
 
 The cost is the same when a run joins a blob that an earlier run of the line
-has joined under another root. The labeler keeps the current root of such a
-label for the run of the previous line that each partition's last run joined
-last, for the run in slot 63 of each region, and for the eight labels that
-were demoted or looked up most recently. A label that none of these holds is
-looked up in ``u_uf``, which adds 4 cycles, and 2 more for every further
-step of the lookup.
+has joined under another root, directly or through a chain of such joins,
+and when a run unites two roots. The labeler keeps the current root of such
+a label for the run of the previous line that each partition's last run
+joined last, for the run in slot 63 of each region, and for the eight labels
+that were demoted or looked up most recently.
 
 The table gives the runs absorbed in a row without loss when the partitions
 emit one run every two columns, with nothing joined or passed over. One
