@@ -16,9 +16,12 @@ FORCE:
 # Input hashes
 # A stage reruns when the content of its inputs changes, so its hash file is rewritten only then.
 # Only the digests are kept, so that a copy of the partition's views in another folder counts as the same input.
+# A parasitics file is hashed without its date line, so that extracting the same wires again reruns nothing.
 %.hash: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1 > $@.new
+	@for file in $(filter-out FORCE,$^); do \
+	    case $$file in *.spef) grep -v '^\*DATE ' $$file ;; *) cat $$file ;; esac | sha256sum | cut -d' ' -f1; \
+	done > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 
 # Run one flow stage script, logged
