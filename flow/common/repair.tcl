@@ -141,6 +141,21 @@ proc repair_after_tree {} {
 namespace eval repair {
     variable cells {}
     variable nets {}
+    variable reroute_ndr_nets 0
+}
+
+# Route every net with a non-default rule again whole, where a level asks for it
+# The incremental router rips up parts of the kept wires of such nets, and left the top's trunk nets in pieces
+# in its second routed round (DRT-0206, pins not visited).
+proc unroute_ndr_nets {} {
+    if {!$repair::reroute_ndr_nets} return
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
+    }
+    puts "$count net(s) with a non-default rule rerouted whole"
 }
 
 proc net_pins {net} {
@@ -202,6 +217,7 @@ proc legalize_and_reroute {drc_report args} {
         }
     }
     puts "$rerouted net(s) rerouted"
+    unroute_ndr_nets
 
     global_route -end_incremental {*}$args
     lay_fill
@@ -543,6 +559,7 @@ proc repair_antenna_rounds {report_stem margin sram_limit} {
             }
         }
         puts "round $round: $added net(s) gained a diode and are rerouted"
+        unroute_ndr_nets
         global_route -end_incremental
         lay_fill
         detailed_route -output_drc ${report_stem}_drc.rpt -verbose 1

@@ -3,6 +3,9 @@
 source flow/fbd_top/views.tcl
 source flow/common/repair.tcl
 
+# Route the trunk nets again whole in every reroute, since the router breaks their kept wires
+set repair::reroute_ndr_nets 1
+
 # The last repair round reroutes its changed nets with nothing after it, and that reroute broke the rule on a
 # fanout net whose round had started clean, so the routed database is repaired here, with the margin of the
 # routing stages, until the check passes.

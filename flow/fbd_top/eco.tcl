@@ -4,6 +4,9 @@ source flow/fbd_top/views.tcl
 source flow/common/repair.tcl
 source flow/common/drivers.tcl
 
+# Route the trunk nets again whole in every reroute, since the router breaks their kept wires
+set repair::reroute_ndr_nets 1
+
 # The stage runs in rounds, each on the layout and extracted wires of the round before.
 set odb $::env(ODB)
 read_db $odb
