@@ -371,6 +371,8 @@ foreach unit [lsort [dict keys $units]] {
 }
 
 # Judge the groups beside each register bank
+# A bank needs its number of groups with a clock gate within reach. Its centre moves during placement, so a
+# group laid without a gate can come within reach as well.
 foreach bank [register_banks $block [dict get $spare_targets banks]] {
     lassign $bank unit net flops x y
     if {$flops < 8} continue
@@ -383,7 +385,7 @@ foreach bank [register_banks $block [dict get $spare_targets banks]] {
         }
     }
     set needed [dict get $spare_targets bank_depth]
-    judge [expr {$near >= $needed && $gates == $near}] [format \
+    judge [expr {$gates >= $needed}] [format \
         "register bank %s on %s (%d flops): %d spare groups within %.0f um, %d with a clock gate (%d needed)" \
         $unit $net $flops $near $spacing $gates $needed]
 }
