@@ -10,7 +10,8 @@ from the reading of the plan of release 1.1, the programmable idle closing
 built as an ECO on the released top (its scripts stay at that release's
 commit). Cases F1 to F5 come from the reading of the plan of release 2.0,
 the production base layers with spare cells and a designed clock
-distribution.
+distribution. Cases G1 and G2 were found by tests written from the
+specification after that reading, and each changed the RTL of release 2.0.
 Each row gives the failing case, its severity, the fix in the specification
 or the reason for none, and the test or run that covers it. Bench runs are
 named by their ``+test`` argument.
@@ -346,3 +347,34 @@ named by their ``+test`` argument.
      - Sign-off's clock check on both levels (C3: 35 ps at the partition's
        sinks) and ``make clock-slew`` at the slow and typical corners, with
        ``make clock-slew-case``
+   * - G1
+     - One partition sends 61 runs of two pixels 7 columns apart, and the
+       next line 60 runs of five pixels, each joining two of them. Each run
+       costs 6 cycles by the specification, but a run that reaches a label
+       that the run before it joined under another root stopped the list
+       scan for a lookup in ``u_uf`` and took 10, so 12 runs were dropped
+       at ``MERGE_QUEUE_DEPTH`` 4 (3 at 16) and the object came out as 13
+       ejects.
+     - High
+     - The labeler keeps the current root of demoted labels in records
+       beside the list scan (the last joined entry of each partition, the
+       slot-63 run of each region and a table of eight), so such a run and
+       a chain of them cost the stated cycles. A label that no record holds
+       still takes the lookup (listed as open in the README).
+     - ``make merge-cost`` at depths 4 and 16 (the case above, a chain and a
+       union), the bench's ``labels`` run
+   * - G2
+     - ``hresetn`` rises 1 ns after an ``hclk`` edge, and a master that the
+       same reset held starts a read at the next edge. The slave is held by
+       its synchronized reset for two more edges, so the read completed with
+       a zero-wait OKAY and data 0, and a write sampled at the second edge
+       completed with OKAY and no effect.
+     - Medium
+     - An address phase sampled at either of the two edges after the
+       release gets the two-cycle ERROR response from two flops without
+       reset, which settle at the first edges with the bus idle. The
+       interface document states the response and when the outputs settle
+       in reset.
+     - The bench's ``resets`` run (the read at the first edge with a write
+       behind it, a read at the second edge, and the check in every cycle
+       of a reset), and its in-reset check from all-ones and random starts
