@@ -80,6 +80,9 @@ RUN_TO_QUEUE = 12
 QUEUE_RUNS = 3
 QUEUE_RUNS_EXACT = 2
 
+# Entries of the labeler's table of recently demoted labels
+LABEL_TABLE = 8
+
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
 
@@ -1431,6 +1434,15 @@ def case_pause():
     return tape
 
 
+def send_rows(tape, belt, rows):
+    """Send one line for each list of (first, last) global columns of high runs."""
+    for runs in rows:
+        marks = {}
+        for first, last in runs:
+            marks.update(block(first, last))
+        tape.line(belt.pixels(marks))
+
+
 def spread_columns(pitch, first, last, clear=()):
     """Columns at least pitch apart that stay more than one column away from those in clear."""
     columns = []
@@ -1511,13 +1523,68 @@ def case_labels():
     ]
     for number in range(2):
         tape.comment("section: three blobs joined in one line and reached through a chain of parents, pass %d" % (number + 1))
-        for runs in chain:
-            marks = {}
-            for first, last in runs:
-                marks.update(block(first, last))
-            tape.line(belt.pixels(marks))
+        send_rows(tape, belt, chain)
     tape.flush()
     tape.read_counters("counters after the chained unions")
+
+    # Reach demoted labels through each of the labeler's root records, with
+    # every blob ejected so that a wrong root shows as a wrong eject.
+    tape.write(fm.ADDR_MIN_AREA, 1)
+
+    # A blob across each partition edge is joined in the next partition to a
+    # blob whose label is lower, because interior runs are labeled before edge
+    # runs. An interior run left of the edge then reaches the demoted run in
+    # slot 63. The last region's slot-63 run ends at the belt edge and goes on
+    # alone. Two dots take the lowest labels first, so that no root is label 0.
+    tape.comment("section: interior runs join the slot-63 runs of every region, most of them demoted earlier in the line")
+    first_line = [(5, 5), (10, 10), (2020, 2047)]
+    second_line = [(2025, 2035)]
+    for edge in range(fm.COLUMNS, fm.WIDTH, fm.COLUMNS):
+        first_line += [(edge - 22, edge + 18), (edge + 40, edge + 50)]
+        second_line += [(edge - 17, edge - 7), (edge + 8, edge + 45)]
+    send_rows(tape, belt, [first_line, second_line, []])
+
+    # Eight arches, two in each partition, each get a higher label than the
+    # blob that starts between their legs, while nine dots hold the lowest
+    # labels. One line joins each arch's left leg to its middle blob, and
+    # then its right leg, whose label only the table holds. The unions come
+    # one at a time, so each fills the next table entry and is looked up
+    # before the next union. A dot takes label 0 before the middle blobs
+    # start, so that no root in the table is label 0.
+    tape.comment("section: eight chains of one line, each reached through its own entry of the table of demoted labels")
+    arches = [fm.COLUMNS * p + 40 * p + first for first in (40, 240) for p in range(fm.PARTITIONS)]
+    rows = [[(first, first) for first in range(400, 490, 10)], [], [], [(5, 5)], [], []]
+    for first in arches:
+        rows[1] += [(first, first + 22)]
+        rows[2] += [(first, first + 2), (first + 20, first + 22)]
+        rows[3] += [(first, first + 2), (first + 10, first + 12), (first + 20, first + 22)]
+        rows[4] += [(first + 2, first + 10), (first + 20, first + 22)]
+    send_rows(tape, belt, rows)
+    if len(tape.model.closings[-1][1]) != len(arches):
+        raise CaseError("labels: the chains must close as %d blobs" % len(arches))
+
+    # An arch in partition 0 is joined to the blob between its legs after its
+    # left leg has been written with the arch's label. Twelve unions follow in
+    # the same line, more than the table holds, so the flattening finds that
+    # label only through u_uf. The next line goes on from the flattened entry,
+    # and a run in the gap beside it must start a blob of its own.
+    tape.comment("section: a flattened run whose label has left the table of demoted labels")
+    pairs = [fm.COLUMNS * p + first for p in range(1, fm.PARTITIONS) for first in range(250 + 20 * p, 500, 60)]
+    send_rows(tape, belt, [
+        [(450, 450), (460, 460)],
+        [(210, 232)],
+        [(210, 212), (230, 232)],
+        [(210, 212), (220, 222), (230, 232)] + [run for first in pairs for run in ((first, first + 1), (first + 3, first + 4))],
+        [(210, 212), (220, 232)] + [(first, first + 4) for first in pairs],
+    ])
+    if tape.model.last_stats["joins"] <= LABEL_TABLE + 1:
+        raise CaseError("labels: the unions after the arch's must outnumber the table's entries")
+    send_rows(tape, belt, [[(210, 212), (215, 217), (220, 232)], []])
+
+    # restore MIN_AREA once the last closing has run
+    tape.flush()
+    tape.write(fm.ADDR_MIN_AREA, fm.CONFIG_RESET[fm.ADDR_MIN_AREA][0])
+    tape.read_counters("counters after the root records")
 
     # read top memories while runs arrive
     tape.comment("section: top memory windows read throughout the lines of four partitions")
