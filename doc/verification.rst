@@ -161,10 +161,23 @@ is deterministic, so the files change only when the model or a case changes.
        sent with ``MIN_AREA`` at 1. Idle closing frees every label, and four
        bodies, one across a partition edge, are then ejected. Then three
        blobs joined in one line, twice, so that a later run reaches the
-       oldest blob through two parents, and bodies in all four partitions
-       while the bench reads the top memory windows throughout each line.
-     - Label exhaustion and recycling, root lookups, window accesses
-       against the labeler
+       oldest blob through two parents. With ``MIN_AREA`` at 1, three
+       scenes then reach demoted labels through each root record of the
+       labeler. In every region an interior run joins the run in slot 63,
+       whose blob crosses the partition edge and has been joined to another
+       blob earlier in the line (in region 3 the run ends at column 2,047
+       and goes on alone). Eight arches, two in each partition, are each
+       joined to the blob between their legs in one line, one after the
+       other, and each right leg is then reached through its own entry of
+       the table before the next union. An arch in partition 0 is joined in
+       the same way after its left leg has been written, and twelve unions
+       follow in that line, so the flattening finds the leg's label only in
+       ``u_uf``. The next line goes on from the flattened leg and puts a
+       run of its own in the gap beside it. Last, bodies in all four
+       partitions while the bench reads the top memory windows throughout
+       each line.
+     - Label exhaustion and recycling, root lookups and the roots kept for
+       them, window accesses against the labeler
    * - ``resets``
      - A fabric reset with a body on the belt, a core reset with a body
        half seen, and both resets together, each followed by a learn line
@@ -217,13 +230,25 @@ match one for one. The generator keeps such a case within the timing that
 the model cannot see and refuses it otherwise:
 
 * No run may find its merge queue full. The generator serves the four
-  queues round robin at the rates in the specification (3 cycles for a run,
-  one more for each run of the previous line that it joins or that the
-  list scan passes over, and about 5 cycles for each run and 7 for each
-  closed blob at the end of the line before), and refuses a line in which
-  a queue would hold three runs. This keeps one queue entry spare. ``regs``
-  sends 64 runs from partition 3 in one line, and ``labels`` sends runs 12
-  and 18 columns apart from every partition.
+  queues round robin at the run cost of the specification (3 cycles for a
+  run, one more for each run of the previous line that it joins or that the
+  list scan passes over), and refuses a line in which a queue would hold
+  three runs. This keeps one queue entry spare. ``regs`` sends 64 runs from
+  partition 3 in one line, and ``labels`` sends runs 12 and 18 columns
+  apart from every partition.
+* The generator takes the end of the line before as 16 cycles, plus 5 for
+  each run of that line and 7 for each blob that it closes. This is at or
+  above the end-of-line costs that the specification gives (merge queues)
+  for the fixed part, for the runs whose blob goes on and for the blobs
+  closed, but the generator leaves out the edge runs and the flattening.
+  The 300 cycles of slack below cover them in the closing window. The queue
+  check has no such margin, so a queue can still overflow behind a line
+  with many edge runs or unions. That would show in the ``RUN_DROPS``
+  counters, which every exact case reads against the model.
+* The model applies a ``MIN_AREA`` write at once, while the labeler compares
+  with it when it closes a blob at the end of a line. A case must therefore
+  wait for ``QUIET`` before it changes ``MIN_AREA`` behind a line that
+  closes blobs. The generator does not check this.
 * The model gives the first and the last cycle in which the idle closing
   after a line can start. Its line is taken to end between two cycles after
   its last merge-queue write (cycle 526 after ``det_sol``) and 300 cycles
