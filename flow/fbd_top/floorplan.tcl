@@ -87,13 +87,14 @@ set band_gap 5.0
 set zone_y [expr {ceil((3.0 * $band_gap + 2.0 * $band) / $row) * $row}]
 set zone_x [expr {ceil(35.0 / $track) * $track}]
 
-# Size the spine from the top's own cells
-# The scan twins are counted now and the tree, hold padding and repair add about 18%. Over the SRAM row
-# and its keep-out, a band across the core holds these cells at 40% average density, because the labeler
-# crowds the west half beside the SRAM pins. The partitions keep another keep-out above it.
+# Give the spine the rows that the outline leaves under the partitions, and report the band's density
+# The outline, 4,605.60 x 2,135.70 um, is fixed at RTL freeze. The scan twins are counted now and the tree,
+# hold padding and repair add about 18%. Over the SRAM row and its keep-out, a band across the core holds
+# these cells, and the partitions keep another keep-out above it. The labeler crowds the band's west half
+# beside the SRAM pins, so the average density is kept under half.
+set die_height 2135.70
 set halo 10.08
 set repair_growth 1.18
-set band_density 0.40
 set placed_area [expr {($cell_area + $scan_growth) * $repair_growth}]
 set core_width [expr {3.0 * $step + $part_width}]
 set sram_width 0.0
@@ -103,10 +104,15 @@ foreach inst $srams {
     set sram_width [expr {$sram_width + [um [$master getWidth]]}]
     set sram_height [expr {max($sram_height, [um [$master getHeight]])}]
 }
-set logic_band [expr {$placed_area / ($band_density * $core_width)}]
-set spine [expr {ceil(($sram_height + $logic_band + 2.0 * $halo) / $row) * $row}]
-puts [format "cells %.0f um2, scan growth %.0f um2, placed estimate %.0f um2, logic band %.2f um" \
-    $cell_area $scan_growth $placed_area $logic_band]
+set core_rows [expr {floor(($die_height - 2.0 * $zone_y) / $row + 1e-6)}]
+set spine [expr {floor(($core_rows * $row - $part_height) / $row + 1e-6) * $row}]
+set logic_band [expr {$spine - $sram_height - 2.0 * $halo}]
+set band_density [expr {$placed_area / ($logic_band * $core_width)}]
+puts [format "cells %.0f um2, scan growth %.0f um2, placed estimate %.0f um2, logic band %.2f um at %.1f%%" \
+    $cell_area $scan_growth $placed_area $logic_band [expr {100.0 * $band_density}]]
+if {$band_density > 0.5} {
+    error [format "the band would hold the top's cells at %.1f%%, over half" [expr {100.0 * $band_density}]]
+}
 
 set core_x0 $zone_x
 set core_y0 $zone_y
