@@ -862,9 +862,13 @@ pins.
 Top
 ~~~
 
-The top is about 4,800 um wide and 2,110 um tall. The four partitions sit in
-a row, unrotated, with channels of at most 40 um, above a spine of about
-400 um. The four top SRAMs form one row along the south side of the spine
+The top is 4,605.60 um wide and 2,135.70 um tall, an outline fixed at RTL
+freeze. The four partitions sit in a row, unrotated, with channels of at most
+40 um, above a spine of 351.54 um, the whole rows that the outline leaves
+under them. Over the SRAM row the spine's band holds the top's cells, with
+the growth of scan, tree and repair counted, at about 45% (the floorplan
+stage reports the figure and stops above 50%). The four top SRAMs form one
+row along the south side of the spine
 under partitions 0 to 2, pins facing north, with the labeler north of them
 toward the west edge. Each merge queue sits under its partition's ports. The
 ingress pins are on the south edge with lane *q* under partition *q*;
