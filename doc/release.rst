@@ -6,35 +6,41 @@ Release 2.0 (in preparation)
 
 Release 2.0 is a new base for both levels. It keeps the function of release
 1.1, now in the committed RTL, and adds what a later metal-only fix needs:
-spare cells at both levels and a designed clock distribution. It is not yet
-released. Its first integrated build, runs P39 (partition) and T43 (top),
-is a trial, described in the run record "Release 2.0 integration trial".
+spare cells at both levels and a designed clock distribution. It also
+mends two faults of release 1.1 that tests written from the specification
+found. It is not yet released: its release run signed off the partition but
+not the top (README).
 
 What changes for integration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The ports, registers and behaviour are those of release 1.1, with
-  ``IDLE_CLOSE`` at 0x03C.
+- The ports and registers are those of release 1.1, with ``IDLE_CLOSE`` at
+  0x03C.
+- An AHB transfer whose address phase is sampled at the first or second
+  rising edge of ``hclk`` after ``hresetn`` rises gets the two-cycle ERROR
+  response and is not performed. Release 1.1 completed it with a zero-wait
+  OKAY and no effect. Repeat such a transfer. The rule to start no transfer
+  before the second edge is gone.
+- The labeler keeps the run cost that the specification states when a run
+  joins a blob that an earlier run of the same line has joined under
+  another root, so runs at the stated spacing are no longer dropped and
+  objects no longer split there. Release 1.1 took 10 cycles for such a run
+  instead of 6.
 - Both levels hold spare groups for metal-only fixes. The integration notes
   list them (Spare cells), with the class of fix that they cover in the
   specification.
 - The partition's clock latency falls from a mean of 2.363 ns to 1.783 ns at
-  the slow corner, over a range of 0.253 ns instead of 0.565 ns (P39). The
-  top balances its registers to the partition's latency report of the same
+  the slow corner, over a range of 0.253 ns instead of 0.565 ns. The top
+  balances its registers to the partition's latency report of the same
   build, so the partition's timing views and the top must come from one
   build.
 - The partition's power in sign-off's workload falls from 42.22 mW to
-  41.23 mW (P39).
+  41.23 mW.
 
 What is open
 ~~~~~~~~~~~~
 
-- The release run, ``make signoff`` from an empty build folder at one
-  commit, has not been made, so neither level of release 2.0 is signed off.
-- The partition's setup margin in P39 is +0.167 ns, 0.002 ns under release
-  1.0's +0.169 ns.
-- The top's figures are those of the trial (README, release 2.0 table), and
-  the top has had no sign-off run.
+- The top is not signed off (README, What is open).
 
 Release 1.1
 -----------

@@ -389,12 +389,11 @@ empty line that closes its blobs. A case passes when ``RUN_DROPS1`` and
      - 31 blobs of area 7 over 2 lines
 
 The bench reads ``RUN_DROPS1`` after every line and prints one result line
-for each case and depth. On the labeler of release 2.0 the main and chain
-cases fail at both depths, because a run whose label must be looked up
-through a parent takes 10 cycles instead of 6, and 12 through two parents.
-``RUN_DROPS1`` then reads 12 for both cases at depth 4, and 3 and 1 at depth
-16. The union case passes at both depths, and fails once its spacing is one
-column below its cost.
+for each case and depth. All three cases pass at both depths. A run that
+reaches a demoted label that none of the labeler's root records holds still
+takes a lookup in ``u_uf`` and costs more than the stated cycles; no case
+of the check reaches one, and the README lists it as open. The union case
+fails once its spacing is one column below its cost.
 
 Case tape format
 ----------------

@@ -1291,3 +1291,33 @@ the last column.
      - 0
      - 90%
      - release2_integration
+   * - P40
+     - part
+     - final, second build of the release 2.0 trial on a new machine (repair driver fix)
+     - +0.157
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - 53.47%
+     - release2_second_build
+   * - T44
+     - top
+     - final and sign-off run, old labeler with the AHB release window mended (trunk rerouted whole in every round)
+     - +0.161
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 90%
+     - release2_second_build
+   * - T45
+     - top
+     - final, mended labeler, against P40's views
+     - -0.576
+     - -18.668
+     - +0.070
+     - 0
+     - 0
+     - 90%
+     - release2_second_build
