@@ -134,3 +134,65 @@ root registers, whose update now hangs behind the union's compare (for
 example ``u_label.u_roots.roots[43]``, -2.72 ns). The run was stopped at the
 tree stage and the change was not kept. The records need the union's
 registered copy; what can go is the work between it and the lookup.
+
+Release run (P41, S33, T47, S34)
+--------------------------------
+
+``make signoff`` ran in a clone of commit f8a5c01 with an empty build
+folder, from 15:40:34 to 18:01:21 UTC (2 h 20 min 47 s, 8 threads), and
+ended in ``signoff: FAIL``. While it ran, ``make spare-table pin-map``
+wrote the clone's generated tables again from its databases after the top's
+final stage, which the power figures script notes as changes in the working
+tree; they change no stage input. The partition (P41) came out equal to
+P40, and the top (T47) equal to T45 (-0.576 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/fbd_part.toml --record`` (S33)
+     - SIGNOFF PASS, 29 checks; setup +0.157 ns, hold +0.061 ns, power
+       41.227 mW, 17,186 cells at synthesis
+   * - ``signoff run signoff/fbd_top.toml --record`` (S34)
+     - SIGNOFF FAIL, 28 checks pass; ``slack``: -0.57576 ns,
+       ``u_label.demote_pending`` to ``u_label.u_uf.u_macro/B_DIN[1]``, 71
+       of 7,481 endpoints, -18.67 ns in all; ``goals``: die area 9.958e6
+       um2 against 9.8362e6 um2. DRC (1,889 s), LVS, antenna, IR, gatesim
+       (24 of 24), mutants, ``rtl`` and ``equiv`` pass. Hold +0.070 ns,
+       power 174.19 mW, 19,376 cells at synthesis.
+   * - Floorplan and spare checks, both levels, and their failing case
+     - PASS
+   * - Utilization, partition
+     - 53.47% (PASS), and the case fails as it must
+   * - Partition clock latency, slow
+     - range 0.253 ns (PASS), and the case fails as it must
+   * - Clock slew, both levels, every mode and corner
+     - PASS: partition tree 0.150 ns slow, sinks 45 ps typical; top tree
+       0.277 ns slow, sinks 134 ps typical
+   * - TopMetal2 spacing
+     - PASS, and the case fails as it must
+   * - Gated flops
+     - 98.62% of 11,341 (PASS)
+   * - Probe (run latency, SRAM enables)
+     - worst latency 10 cycles of 12, no stray enable (PASS)
+   * - Scan shift, every chain of both levels
+     - PASS, 4 x 530/528 in the partition, 21 chains at the top
+   * - Flat timing
+     - FAIL: func slow setup -0.576 ns (71 endpoints); hold +0.061 ns fast;
+       shift +1.293 ns setup
+   * - Power figures, slow corner
+     - idle 5.3% and partial 29.1% of full-load standard-cell power
+       (103.116 mW) (PASS)
+   * - IR sum
+     - 0.826% at full load, 1.033% at 1.25 times (limit 2%) (PASS)
+   * - Clock targets (flat, sign-off's exports)
+     - FAIL: pin spread 0.057 ns (PASS), flat range 0.610 ns against 0.600
+       ns, top sinks 0.165 ns outside the partitions' window (2.692 to
+       3.003 ns, top 2.558 to 3.168 ns), mean 2.857 ns (PASS)
+   * - Merge cost, depths 4 and 16
+     - PASS
+
+The top's sign-off and the own checks fail on the labeler's setup, the die
+outline and the top tree's spread. The outline is mended after this run
+(T48 below); the other two stay open.

@@ -1321,3 +1321,43 @@ the last column.
      - 0
      - 90%
      - release2_second_build
+   * - P41
+     - part
+     - make signoff at f8a5c01 from an empty folder (release 2.0 release run), equal to P40
+     - +0.157
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - 53.47%
+     - release2_second_build
+   * - S33
+     - part
+     - sign-off of P41, PASS (29 checks)
+     - +0.157
+     - -
+     - +0.061
+     - 0
+     - 0
+     - 53.47%
+     - release2_second_build
+   * - T47
+     - top
+     - make signoff at f8a5c01, top final, equal to T45
+     - -0.576
+     - -18.668
+     - +0.070
+     - 0
+     - 0
+     - 90%
+     - release2_second_build
+   * - S34
+     - top
+     - sign-off of T47, FAIL on slack and die area (28 checks pass)
+     - -0.576
+     - -18.67
+     - +0.070
+     - 0
+     - 0
+     - 90%
+     - release2_second_build

@@ -12,27 +12,35 @@ configuration).
 
 ![Routed top of release 1.1: four partitions over the spine, with the SRAM row at the south](runs/fbd_top_eco1_routed.png)
 
-**Status: release 1.1 signed off; release 2.0 built in trial, not signed
-off.** Release 1.1 (commit 2eea5c9) is the signed-off release: `make
-signoff` from an empty build folder at that commit ended in `signoff: PASS`
-(partition S30, top S31, ECO top S32), every own check passing, in 3 h 56 min
-at 8 threads (run record `runs/eco1_idle_close.rst`). Release 2.0, a new
-base with the 1.1 function in the RTL, spare cells at both levels and a
-designed clock distribution, is described below. Its first integrated build
-(P39, T43) is a trial: its release run, `make signoff` from an empty build
-folder at one commit, has not been made.
+**Status: release 1.1 signed off; release 2.0 not signed off.** Release 1.1
+(commit 2eea5c9) is the signed-off release: `make signoff` from an empty
+build folder at that commit ended in `signoff: PASS` (partition S30, top S31,
+ECO top S32), every own check passing, in 3 h 56 min at 8 threads (run
+record `runs/eco1_idle_close.rst`). Release 2.0's release run, `make
+signoff` from an empty build folder at commit f8a5c01 (2 h 20 min 47 s at 8
+threads), signed off the partition (SIGNOFF PASS, S33) but not the top
+(S34): the labeler, mended to keep the specification's run cost, misses
+setup at the slow corner by 0.576 ns, and the die was taller than the
+outline fixed at RTL freeze, which the floorplan now keeps (run record
+`runs/release2_second_build.rst`).
 
 ## Release 2.0
 
 Release 2.0 is a new base for both levels, so that a later fix can be made
-in the metal layers alone.
+in the metal layers alone, and it mends two faults of release 1.1.
 
 - RTL: the idle closing of release 1.1 (`IDLE_CLOSE`, 0x03C) is in the
   committed RTL, model, case generator and bench, unchanged in behaviour.
-  The bench's twelve runs, `slowbelt`, `spacing` and `idlewrite` among them,
-  pass on the RTL. P39's sign-off ran the partition's netlists with the
-  twelve runs from before release 2.0, without those three; the partition's
-  sign-off configuration now lists the same twelve runs as the top's.
+- Labeler: a run that joins a blob which an earlier run of the same line
+  has joined under another root costs the cycles that the specification
+  states, through records of current roots beside the list scan (the last
+  joined entry of each partition, the slot-63 run of each region and a
+  table of eight recent demotions). Release 1.1 stopped the list scan for a
+  lookup and took 10 cycles instead of 6, so runs at the stated spacing were
+  dropped and objects split (`make merge-cost`).
+- AHB: an address phase sampled at the first or second `hclk` edge after
+  `hresetn` rises gets the two-cycle ERROR response, where release 1.1
+  completed it with OKAY and no effect (bench run `resets`).
 - Spare cells: a stage between global placement and scan stitching places
   groups of spare gates, a buffer, two scan flops and, beside register
   banks, a scan clock gate, with their own tie cells (at most eight inputs
@@ -44,27 +52,38 @@ in the metal layers alone.
   points computed from the pins, and taps the same trunk for its own
   registers, delayed into the partitions' window by a few delay stages
   (specification, "Partition clock tree" and "Top clock distribution").
+  The routed repair rounds route the trunk's nets again whole each time.
 - Flow: the routed repair stages time the nets that they add by placement
-  estimates instead of the wire-load model (EST-0027), hold is repaired to
-  +0.05 ns and more, and the repeated code listed at release 1.0 is shared.
+  estimates instead of the wire-load model (EST-0027), and hold is repaired
+  to +0.05 ns and more.
 
-Figures of the trial against release 1.1, each from the run named:
+Figures of the release run against release 1.1, each from the run named.
+The bench's twelve runs ran on the RTL and on both levels' netlists in S33
+and S34.
 
-| Target | Limit | Release 1.1 | Release 2.0 trial | Run |
+| Target | Limit | Release 1.1 | Release 2.0 release run | Run |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (S30) | 28 checks pass; `record` fails on power, 41.226 mW against the recorded 42.224 mW (the new tree), which a release run records anew | P39 |
-| Partition setup and hold | setup at least +0.169 ns, hold at least +0.05 ns | +0.169 ns, +0.031 ns | +0.167 ns, +0.061 ns | P39 |
-| Partition clock latency range, slow | 0.40 ns | 0.565 ns | 0.253 ns (mean 1.783 ns, release 1.1: 2.363 ns) | P39, `make part-latency-flow` |
-| Partition sink clock pins, typical | 150 ps | not read | 47 ps | P39, `make clock-slew` |
-| Partition utilization | 53% within one point | 53.22% | 53.47%, spares included | P39, `make utilization` |
-| Spare cells, partition | one group within 150 um of every cell, four beside the control | none | 31 groups (407 cells, 7,717 um2, 2.7% of the cell area), farthest cell 133.4 um | P39 (spare stage log), P34 |
-| Spare cells, top | one group within 150 um of every cell, two around the labeler, registers, ingress and eject path, four beside each register bank | none | 82 groups (1,101 cells, 21,165 um2, 5.8% of the cell area), farthest cell 124.7 um, every unit and bank served | T43 (`make top-check` on the placed top) |
-| Partition pin spread at the top | 0.10 ns | 0.432 ns | 0.035 ns (1.351 to 1.386 ns), tree stage on placement estimates | T43 |
-| Flat clock range, both levels | 0.60 ns | 1.147 ns | 0.445 ns (partitions' window 3.041 to 3.329 ns, top sinks 2.964 to 3.409 ns), tree stage on placement estimates; not yet read on routed wires | T43 |
-| Mean arrival at the top's registers | 4.0 ns | 4.762 ns | 3.161 ns, tree stage on placement estimates | T43 |
-| Delay cells in the top's tree | reported | 208 delay buffers | 10 delay cells in 17 delay stages, and 4 delay buffers of the tree builder | T43 |
-| Top setup and hold | setup at least +0.195 ns, hold at least +0.05 ns | +0.104 ns, +0.034 ns (ECO top) | routed: setup -0.299 ns, hold +0.072 ns on extracted wires after the first repair round; the second round stopped (DRT-0206 on trunk nets) | T43 |
-
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (S30) | SIGNOFF PASS, 29 checks | S33 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (S32, ECO top) | SIGNOFF FAIL: slack and die area fail, 28 checks pass (DRC, LVS, antenna, IR, gatesim, mutants, equivalence among them) | S34 |
+| Partition setup and hold | 0 ns | +0.169 ns, +0.031 ns | +0.157 ns, +0.061 ns | S33 |
+| Top setup and hold | 0 ns | +0.104 ns, +0.034 ns | setup -0.576 ns (71 labeler endpoints), hold +0.070 ns | S34 |
+| Flat timing across both levels | 0 ns | +0.104 ns, hold +0.031 ns | setup -0.576 ns, hold +0.061 ns (func); shift +1.293 ns | `flat-timing` in `make signoff` |
+| Top die area | 9,836,180 um2 | 9,836,180 um2 | 9,958,044 um2 (2,162.16 um tall); the floorplan now keeps 2,135.70 um (T48) | S34 |
+| Labeler run cost (merge queues) | the specification's cost, no drop at the stated spacing | 10 cycles for a run of cost 6, 12 runs dropped | every case at both ends of the queue depths | `make merge-cost` |
+| AHB transfer at the `hresetn` release | served, or the two-cycle ERROR | zero-wait OKAY with no effect | two-cycle ERROR at the first and second edge | bench run `resets` |
+| Partition clock latency range, slow | 0.40 ns | 0.565 ns | 0.253 ns (mean 1.783 ns, release 1.1: 2.363 ns) | `make part-latency-flow` |
+| Clock-pin transition | 0.4 ns tree, 150 ps typical at sinks | 0.362 ns, sinks not read | partition 0.150 ns and 45 ps, top 0.277 ns and 134 ps | `make clock-slew` |
+| Partition pin spread at the top | 0.10 ns | 0.432 ns | 0.057 ns | `clock-targets` in `make signoff` |
+| Flat clock range, both levels | 0.60 ns | 1.147 ns | 0.610 ns, and the top's registers 0.165 ns outside the partitions' window | `clock-targets` in `make signoff` |
+| Mean arrival at the top's registers | 4.0 ns | 4.762 ns | 2.857 ns | `clock-targets` in `make signoff` |
+| Partition utilization | 53% within one point | 53.22% | 53.47%, spares included | `make utilization` |
+| Spare cells | one group within 150 um of every cell, four with a clock gate beside each register bank | none | partition 31 groups, top 89 groups, every unit and bank served | `make part-check`, `make top-check` |
+| Idle and partial-load standard-cell power, slow | 15% and 40% of full load | 7.2% and 30.6% | 5.3% and 29.1% of 103.116 mW | `power-figures` in `make signoff` |
+| IR drops of both levels added | 2% at 1.25 times full load | 1.264% | 1.033% | `ir-sum` in `make signoff` |
+| Flops behind clock gates | 90% | 98.61% | 98.62% (11,185 of 11,341) | `make gated-flops` |
+| Run latency, last pixel to merge queue | 12 cycles | 10 cycles | 10 cycles (63 runs) | `make probe` |
+| Scan chains | every flop on a chain | every chain out after its length | every chain of both levels out after exactly its length | `scan-shift` in `make signoff` |
+| Cells, all levels (estimate 78,000) | reported | 75,249 logic cells | 88,120 in sign-off's synthesis count (buffers included): 17,186 in each partition, 19,376 in the top | S33, S34 |
 ## Release 1.1 targets and results
 
 Every figure below comes from the release 1.1 run, `make signoff` from an
@@ -107,12 +126,14 @@ The `eco-` make targets named here are those of commit 2eea5c9.
 | Cells, all levels (estimate 78,000) | reported | 75,249 logic cells: 15,015 in each of four partitions (60,060) and 15,189 in the top | S30, S32 |
 | Testbench, mutants, coverage | every run, 85% and 70%, 90% | every run; mutants 93.3% and 90.0% (partition), 96.7% and 100% (top); lines 100% at both levels, branches 100% (partition) and 99.8% (top) | S30, S32 |
 
-The run records are in `runs/` (`runs/runs.rst` is the table), and the
-sign-off figures of the three levels are recorded in `runs/signoff.csv`. The
-routed layouts are drawn in `runs/fbd_part_routed.png`,
-`runs/fbd_top_routed.png` (release 1.0) and `runs/fbd_top_eco1_routed.png`
-(release 1.1), and `runs/fbd_top_eco1_marked.png` marks the cells that the
-ECO added (red) and removed (blue).
+The run records are in `runs/` (`runs/runs.rst` is the table), and
+`runs/signoff.csv` holds the figures that release 2.0's release run
+recorded (S33, S34). The routed layouts are drawn in
+`runs/fbd_part_routed.png`, `runs/fbd_top_routed.png` (release 1.0),
+`runs/fbd_top_eco1_routed.png` (release 1.1), `runs/p39_fbd_part_routed.png`
+and `runs/release2_fbd_top_routed.png` (release 2.0, with its clock tree in
+`runs/release2_fbd_top_clock_tree.png`), and `runs/fbd_top_eco1_marked.png`
+marks the cells that the ECO of release 1.1 added (red) and removed (blue).
 
 ## Release 1.0 and release 1.1
 
@@ -149,42 +170,62 @@ partition and split two lane adders"). Release 2.0 merges the programmable
 idle closing of release 1.1 into the committed RTL, model, generator and
 bench, and the RTL is frozen again at that commit ("Merge the release 1.1
 idle closing into the committed sources"). A later RTL change needs a reason
-from a report, a review or a failing test, written in its commit.
+from a report, a review or a failing test, written in its commit. Release
+2.0 has three such changes: the AHB slave's refusal of transfers at the
+`hresetn` release (c7e1553) and the labeler's root records (d105c5f,
+d44b72b), each from a failing test.
 
 ## What is open
 
-- Release 2.0 has no release run: `make signoff` from an empty build folder
-  at one commit has not been made, so neither level of release 2.0 is
-  signed off. The trial (P39, T43) ran from a build folder that held the
-  partition's synthesis, and only the partition had a sign-off run.
-- The partition's setup margin in P39 is +0.167 ns, 0.002 ns under release
-  1.0's +0.169 ns. With estimated nets the routed timing stage sees only the
-  endpoints that really fail, and builds less margin than it did under the
-  wire-load model (run record `runs/repair_parasitics.rst`).
-- The top of the trial (T43) was routed in detail with no violation, but
-  its second routed repair round stopped in the detailed route with
-  DRT-0206 on four trunk nets (`clock_repeater_0` and `_1`,
-  `clock_branch_0` and `_1`), whose pins the round had not changed, as in
-  the top clock trial T42; the cause was not traced. Its final stage, GDS
-  and sign-off were not reached,
-  so its setup and hold against release 1.0's +0.195 ns and +0.045 ns, its
-  TopMetal2 spacing and its own checks are not measured. Its clock figures
-  come from the tree stage's placement estimates. A reading of the routed,
-  unrepaired layout is void, because the stage named its nets like their
-  driving cells and sta dropped their extracted wires (STA-1652); the nets
-  now take a prefix, which no build has run yet (run record).
+- The top of release 2.0 is not signed off. In the release run (S34) its
+  setup at the slow corner is -0.576 ns (71 endpoints, -18.67 ns in all),
+  every path in the labeler: from `demote_pending` through the root records'
+  correction for the pending demotion, the root compare and the union into
+  `u_uf`, `u_blobs` and the demotion registers, with the capture clock
+  0.32 ns before the launch (the top tree's spread, below). A retiming that
+  moved the records in the union's own cycle (T46) made the table's update
+  -2.7 ns and was not kept (run record `runs/release2_second_build.rst`).
+- The release run's top is 2,162.16 um tall, over the outline fixed at RTL
+  freeze (sign-off's goal fails: 9.958e6 um2 against 9.836e6 um2), because
+  its floorplan sized the spine from the cells. The floorplan now keeps the
+  outline (T48); no release run has used it yet.
+- The labeler still looks a demoted label up in `u_uf` when none of its
+  root records holds it (older than the last eight demotions and lookups,
+  and neither the partition's last joined entry nor a slot-63 run). Such a
+  run costs 4 cycles more than the specification states, and 2 more for
+  each further step. No test of the project reaches it; in 90 dense random
+  scenes of a scratch bench one run in the run phase did.
+- The top's own registers spread over 0.445 ns of clock arrival, wider
+  than the partitions' window (0.271 ns), so `make clock-targets` fails on
+  its window target (T44: 0.099 ns outside). The other targets pass on the
+  routed top (pin spread 0.018 ns, flat range 0.445 ns, mean 2.902 ns).
+- `make signoff` did not end in `signoff: PASS`: the top's sign-off and the
+  own clock target check fail as above, and no `make handoff` was made for
+  release 2.0. The integration notes' clock insertion tables and pin map
+  are release 1.0's, and their spare tables come from the trial databases
+  of P34 and T39; they are written again from a release run that signs
+  off.
+- Bench: the top's mutant `free_found` never reset survives (no port shows
+  it); a `hold_region` stuck at 1 in the labeler's fallback lookup passes
+  the bench, and is believed equal to `s2_region` whenever it is used, which
+  is not proved; `LABEL_DROPS`'s reset is tested only by the all-ones start.
+  The case generator's end-of-line estimate leaves out edge runs and the
+  flattening, which its 300 cycles of margin cover for closing but not for
+  queue overflow.
+- A software write to `u_uf` or the run lists between two runs of an open
+  line is not seen by the labeler's root records, as it was not by the
+  demoted-label vector before them.
+- The AHB slave's two refusal flops have no reset, so at power-up with
+  `hclk` stopped through the whole reset, `cfg_hreadyout` and `cfg_hresp`
+  are undefined until the first edges (interface document).
+- The partition's setup margin is +0.157 ns (S33), under release 1.0's
+  +0.169 ns; the electrical stage now buffers a spare flop's scan net
+  instead of sizing the flop to a dont-use cell.
 - The partition takes 31 spare groups where the spacing alone needs about 22
-  to 24, because the greedy planner takes the site that reaches the most
-  cells first. The spare flops are stitched into the chains by location,
-  which gave six scan nets of 300 um and more across the banks in the
-  partition.
-- In P39 the partition's electrical stage sized spare flop
-  `spare_g05_flop_0` up to `sg13g2_sdfrbp_2` for its scan net; the stage
-  now buffers such a net instead (commit ba4b11c), which no build has run
-  yet.
+  to 24, and the spare flops are stitched into the chains by location,
+  which gave six scan nets of 300 um and more across the banks.
 - The partition's electrical stage prints a setup reading of about -6 ns
-  before its first round, and +0.18 ns after it (P36 to P39). The cause was
-  not traced.
+  before its first round, and +0.18 ns after it; the cause was not traced.
 - `size_clock_buffers` finds a net by its name and skips names with escaped
   brackets (STA-0361), so some gated trees at the top are not sized.
 - The router has a layer range only for all clock nets together, so the top
@@ -195,10 +236,6 @@ from a report, a review or a failing test, written in its commit.
   `scripts/clock_power.tcl` with release 1.1's activity file, which leaves
   the new tree's buffers without activity, so its figure is an upper bound;
   the script has no make target yet.
-- The integration notes' clock insertion tables and pin map are release
-  1.0's, and their spare tables come from the trial databases of P34 and
-  T39; they are written again from the release run. `make handoff` has not
-  been run for release 2.0.
 - The bench cannot tell at its ports a compare that takes a written
   `IDLE_CLOSE` one cycle early, because the interface document does not fix
   the core cycle of an AHB write; the model's own tests hold the two-cycle
@@ -226,12 +263,13 @@ the generator's output, runs the testbench, its mutants and coverage at both
 levels through `signoff run --only lock,design,bench,mutants,coverage`,
 places the partition, synthesizes the top and places it against views
 written from the placed partition (each level with the floorplan and
-spare-cell check), runs `signoff run --early` on both levels, and runs the
+spare-cell check), runs `signoff run --early` on the partition and on the
+top that it placed, with the views that it wrote, and runs the
 project's own checks (the gate-enable proof, the four-state simulation, the
 latency and SRAM-enable probe, the gated-flop count, and the utilization,
-clock-slew and spare-cell checks on databases that must fail them). A clean
-checkout with an empty build folder passed it in 22 min 16 s (commit
-ba4b11c).
+clock-slew and spare-cell checks on databases that must fail them, and the
+merge cost check). A clean checkout with an empty build folder passed it in
+15 min 32 s (commit f8a5c01).
 
 Make targets by stage:
 
