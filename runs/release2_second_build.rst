@@ -196,3 +196,37 @@ P40, and the top (T47) equal to T45 (-0.576 ns).
 The top's sign-off and the own checks fail on the labeler's setup, the die
 outline and the top tree's spread. The outline is mended after this run
 (T48 below); the other two stay open.
+
+The fixed outline (T48)
+-----------------------
+
+T48 placed and routed the top of commit 2dbafd2, which keeps the outline of
+4,605.60 x 2,135.70 um, with the mended labeler, against P40's views. The
+spine fell from 378.00 um (T47) to 351.54 um, and the band over the SRAM row
+holds the top's cells at 45.1% of its area by the floorplan's estimate
+(40% before). The route had no overflow and every routed round ended with
+0 violations, but the labeler's paths lost another 0.5 ns in the denser
+band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T47 (grown die)
+     - T48 (fixed outline)
+   * - Die
+     - 4,605.60 x 2,162.16 um
+     - 4,605.60 x 2,135.70 um
+   * - Setup after the tree and global route's repair
+     - -0.148 ns (T45)
+     - -0.703 ns
+   * - Setup, func, flow's final report
+     - -0.576 ns, -18.67 ns in all
+     - -1.102 ns, -80.00 ns in all
+   * - Hold
+     - +0.070 ns
+     - +0.070 ns
+
+The worst endpoints are the same kind (``demote_label``, ``demote_root``,
+``edge_root``, ``u_uf`` write pins). The outline is a goal of the limits and
+stays; the labeler's paths are what must change.

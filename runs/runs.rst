@@ -1361,3 +1361,13 @@ the last column.
      - 0
      - 90%
      - release2_second_build
+   * - T48
+     - top
+     - final, fixed outline with the mended labeler, against P40's views
+     - -1.102
+     - -79.997
+     - +0.070
+     - 0
+     - 0
+     - 91%
+     - release2_second_build

@@ -68,7 +68,7 @@ and S34.
 | Partition setup and hold | 0 ns | +0.169 ns, +0.031 ns | +0.157 ns, +0.061 ns | S33 |
 | Top setup and hold | 0 ns | +0.104 ns, +0.034 ns | setup -0.576 ns (71 labeler endpoints), hold +0.070 ns | S34 |
 | Flat timing across both levels | 0 ns | +0.104 ns, hold +0.031 ns | setup -0.576 ns, hold +0.061 ns (func); shift +1.293 ns | `flat-timing` in `make signoff` |
-| Top die area | 9,836,180 um2 | 9,836,180 um2 | 9,958,044 um2 (2,162.16 um tall); the floorplan now keeps 2,135.70 um (T48) | S34 |
+| Top die area | 9,836,180 um2 | 9,836,180 um2 | 9,958,044 um2 (2,162.16 um tall); the floorplan now keeps 2,135.70 um, where setup is -1.102 ns (T48) | S34 |
 | Labeler run cost (merge queues) | the specification's cost, no drop at the stated spacing | 10 cycles for a run of cost 6, 12 runs dropped | every case at both ends of the queue depths | `make merge-cost` |
 | AHB transfer at the `hresetn` release | served, or the two-cycle ERROR | zero-wait OKAY with no effect | two-cycle ERROR at the first and second edge | bench run `resets` |
 | Partition clock latency range, slow | 0.40 ns | 0.565 ns | 0.253 ns (mean 1.783 ns, release 1.1: 2.363 ns) | `make part-latency-flow` |
@@ -188,7 +188,8 @@ d44b72b), each from a failing test.
 - The release run's top is 2,162.16 um tall, over the outline fixed at RTL
   freeze (sign-off's goal fails: 9.958e6 um2 against 9.836e6 um2), because
   its floorplan sized the spine from the cells. The floorplan now keeps the
-  outline (T48); no release run has used it yet.
+  outline, and in its trial (T48) the denser spine band took the labeler's
+  setup to -1.102 ns (-80.0 ns in all); no release run has used it yet.
 - The labeler still looks a demoted label up in `u_uf` when none of its
   root records holds it (older than the last eight demotions and lookups,
   and neither the partition's last joined entry nor a slot-63 run). Such a
