@@ -84,6 +84,7 @@ and S34.
 | Run latency, last pixel to merge queue | 12 cycles | 10 cycles | 10 cycles (63 runs) | `make probe` |
 | Scan chains | every flop on a chain | every chain out after its length | every chain of both levels out after exactly its length | `scan-shift` in `make signoff` |
 | Cells, all levels (estimate 78,000) | reported | 75,249 logic cells | 88,120 in sign-off's synthesis count (buffers included): 17,186 in each partition, 19,376 in the top | S33, S34 |
+
 ## Release 1.1 targets and results
 
 Every figure below comes from the release 1.1 run, `make signoff` from an
@@ -270,7 +271,7 @@ project's own checks (the gate-enable proof, the four-state simulation, the
 latency and SRAM-enable probe, the gated-flop count, and the utilization,
 clock-slew and spare-cell checks on databases that must fail them, and the
 merge cost check). A clean checkout with an empty build folder passed it in
-15 min 32 s (commit f8a5c01).
+12 min 21 s (commit 30d66f3).
 
 Make targets by stage:
 
