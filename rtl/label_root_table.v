@@ -23,7 +23,7 @@ module label_root_table #(
     reg [8*ENTRIES-1:0] current;
     integer             entry;
 
-    // Move each root by the demotion being recorded, in parallel with the label compare
+    // Move each root by the demotion being recorded
     always @* begin
         for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
             if (insert && roots[8*entry +: 8] == high)
@@ -33,14 +33,15 @@ module label_root_table #(
         end
     end
 
-    // Look up a label, the one being recorded included
+    // Look up a label, the one being recorded included. A root found equal to the label being recorded
+    // is returned as it stands, before this cycle's move: the labeler takes it for the run's own root.
     always @* begin
         hit = insert && label == high;
         root = hit ? low : 8'd0;
         for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
             if (valid[entry] && labels[8*entry +: 8] == label) begin
                 hit = 1'b1;
-                root = root | current[8*entry +: 8];
+                root = root | roots[8*entry +: 8];
             end
         end
     end

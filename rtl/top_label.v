@@ -108,7 +108,6 @@ module top_label (
     reg  [5:0]   s1_slot;
     reg          s2_valid;
     reg          s2_end;
-    reg          s2_b;
     reg  [1:0]   s2_region;
     reg  [5:0]   s2_slot;
 
@@ -150,8 +149,7 @@ module top_label (
     wire [31:0]  runs_b_rdata;
     wire [15:0]  uf_rdata;
     wire [63:0]  blob_rdata;
-    reg  [31:0]  runs_a_q;
-    reg  [31:0]  runs_b_q;
+    reg  [31:0]  runs_q;
     reg  [15:0]  uf_q;
     reg  [63:0]  blob_q;
 
@@ -296,7 +294,7 @@ module top_label (
     end
 
     // Entry at the end of the list read pipeline
-    wire [25:0] entry = s2_b ? runs_b_q[25:0] : runs_a_q[25:0];
+    wire [25:0] entry = runs_q[25:0];
     wire [8:0]  entry_first = entry[8:0];
     wire [8:0]  entry_last = entry[17:9];
     wire [7:0]  entry_label = entry[25:18];
@@ -314,17 +312,16 @@ module top_label (
     // previous one joined, whose root is kept for each region. The run in slot 63 is reached late in
     // the line, long after its blob may have joined at the start of the next region, so its root is
     // kept from the end of the line that wrote it, and serves the interior runs only. Other demoted
-    // labels are found in the table of recent demotions. All three already see the demotion of the
-    // last cycle, which is still pending.
+    // labels are found in the table of recent demotions. A record may still name the label that the
+    // union of the last cycle demoted, which is pending: that label's root is then the run's own root
+    // (see the union below), so the record is used as it stands.
     wire        table_hit;
     wire [7:0]  table_root;
     wire [7:0]  rescan_kept = rescan_root[8*s2_region +: 8];
-    wire [7:0]  rescan_current = (demote_pending & (rescan_kept == demote_label)) ? demote_root : rescan_kept;
     wire        rescan_hit = (state == S_RUN) & rescan_valid[s2_region] & (rescan_slot[6*s2_region +: 6] == s2_slot);
     wire [7:0]  edge_kept = edge_root[8*s2_region +: 8];
-    wire [7:0]  edge_current = (demote_pending & (edge_kept == demote_label)) ? demote_root : edge_kept;
     wire        edge_hit = (state == S_RUN) & prev_last[s2_region] & (s2_slot == 6'd63);
-    wire [7:0]  lookup_root = rescan_hit ? rescan_current : edge_hit ? edge_current : table_hit ? table_root : entry_label;
+    wire [7:0]  lookup_root = rescan_hit ? rescan_kept : edge_hit ? edge_kept : table_hit ? table_root : entry_label;
     wire        lookup_known = rescan_hit | edge_hit | table_hit;
     wire        parity = line_number[0];
 
@@ -358,11 +355,15 @@ module top_label (
     wire kill = stall | beyond_now;
     wire resume = chase_done | close_keep | close_done;
 
-    // Roots found for the run being labeled
+    // Roots found for the run being labeled.
+    // A demotion is pending only in the cycle after a union of the same run, whose root is then its lower
+    // root, so a root found equal to the pending demoted label is the run's own root, and needs no union.
+    // Any root that starts a union or a run is therefore current, and the two compares run side by side.
     wire       root_now = (entry_joins & (~entry_demoted | lookup_known)) | (mode_join & chase_done);
     wire [7:0] root_value = chase_on ? parent : lookup_root;
+    wire       root_stale = demote_pending & (root_value == demote_label);
     wire       root_new = root_now & ~have_root;
-    wire       root_other = root_now & have_root & (root_value != root_label);
+    wire       root_other = root_now & have_root & (root_value != root_label) & ~root_stale;
     wire [7:0] union_high = (root_value > root_label) ? root_value : root_label;
     wire [7:0] union_low = (root_value > root_label) ? root_label : root_value;
     wire       blob_fetch = root_new | root_other | close_fetch;
@@ -562,12 +563,12 @@ module top_label (
         if (win_start) begin
             uf_write_addr = win_word[7:0];
             uf_write_data = win_wdata[15:0];
-        end else if (root_other) begin
-            uf_write_addr = union_high;
-            uf_write_data = {7'd0, parity, union_low};
-        end else begin
+        end else if (store_now) begin
             uf_write_addr = final_label;
             uf_write_data = {7'd0, parity, final_label};
+        end else begin
+            uf_write_addr = union_high;
+            uf_write_data = {7'd0, parity, union_low};
         end
     end
 
@@ -610,10 +611,11 @@ module top_label (
         .rdata (blob_rdata)
     );
 
-    // Register read data at the macro pins
+    // Register read data at the macro pins, the list word from the macro that was read
+    wire runs_b_q_sel = (state == S_WINDOW) ? win_runs_b : s1_b;
+
     always @(posedge gclk) begin
-        runs_a_q <= runs_a_rdata;
-        runs_b_q <= runs_b_rdata;
+        runs_q <= runs_b_q_sel ? runs_b_rdata : runs_a_rdata;
         uf_q <= uf_rdata;
         blob_q <= blob_rdata;
     end
@@ -822,10 +824,8 @@ module top_label (
             free_found <= first_free_found;
             free_label <= first_free_label;
             demote_pending <= root_other;
-            if (root_other) begin
-                demote_label <= union_high;
-                demote_root <= union_low;
-            end
+            demote_label <= union_high;
+            demote_root <= union_low;
             if (flat_end) begin
                 in_use <= in_use & ~demoted;
                 demoted <= 256'd0;
@@ -859,7 +859,6 @@ module top_label (
             s1_slot <= 6'd0;
             s2_valid <= 1'b0;
             s2_end <= 1'b0;
-            s2_b <= 1'b0;
             s2_region <= 2'd0;
             s2_slot <= 6'd0;
         end else begin
@@ -907,7 +906,6 @@ module top_label (
             s1_slot <= issue_slot[5:0];
             s2_valid <= s1_valid & ~kill;
             s2_end <= s1_end;
-            s2_b <= s1_b;
             s2_region <= s1_region;
             s2_slot <= s1_slot;
         end
@@ -935,13 +933,12 @@ module top_label (
             blob_pending <= blob_fetch;
             blob_ready <= blob_pending;
 
+            // The lower root of the run and the root found; equal roots and a stale root leave it as it is
             if (start_run || start_edge) begin
                 have_root <= 1'b0;
-            end else if (root_new) begin
+            end else if (root_now) begin
                 have_root <= 1'b1;
-                root_label <= root_value;
-            end else if (root_other) begin
-                root_label <= union_low;
+                root_label <= have_root ? union_low : root_value;
             end
 
             if (chase_begin)
@@ -1075,8 +1072,8 @@ module top_label (
 
         if (state == S_WINDOW && win_wait == 2'd1) begin
             case (win_sel)
-                WIN_RUNS_A: win_rdata <= runs_a_q;
-                WIN_RUNS_B: win_rdata <= runs_b_q;
+                WIN_RUNS_A: win_rdata <= runs_q;
+                WIN_RUNS_B: win_rdata <= runs_q;
                 WIN_UF: win_rdata <= {16'd0, uf_q};
                 default: win_rdata <= win_word[0] ? blob_q[63:32] : blob_q[31:0];
             endcase
