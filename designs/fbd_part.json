@@ -33,6 +33,7 @@
       "rtl/top_ingress.v",
       "rtl/top_mqueue.v",
       "rtl/label_first_free.v",
+      "rtl/label_flag_select.v",
       "rtl/label_blob_merge.v",
       "rtl/label_edge_group.v",
       "rtl/label_root_table.v",

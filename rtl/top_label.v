@@ -150,6 +150,8 @@ module top_label (
     wire [15:0]  uf_rdata;
     wire [63:0]  blob_rdata;
     reg  [31:0]  runs_q;
+    reg  [15:0]  entry_high_hot;
+    reg  [15:0]  entry_low_hot;
     reg  [15:0]  uf_q;
     reg  [63:0]  blob_q;
 
@@ -303,8 +305,24 @@ module top_label (
     wire        entry_left = (entry_col_last + 12'd1) < {1'b0, job_first};
     wire        entry_beyond = entry_col_first > ({1'b0, job_last} + 12'd1);
     wire        entry_here = s2_valid & ~s2_end;
-    wire        entry_demoted = demoted[entry_label] | (demote_pending & (demote_label == entry_label));
-    wire        entry_in_use = in_use[entry_label];
+    wire        entry_demoted_flag;
+    wire        entry_demoted = entry_demoted_flag | (demote_pending & (demote_label == entry_label));
+    wire        entry_in_use;
+
+    // Flags of the entry's label, selected by its nibbles decoded ahead of the list word register
+    label_flag_select u_demoted_select (
+        .flags    (demoted),
+        .high_hot (entry_high_hot),
+        .low_hot  (entry_low_hot),
+        .flag     (entry_demoted_flag)
+    );
+
+    label_flag_select u_in_use_select (
+        .flags    (in_use),
+        .high_hot (entry_high_hot),
+        .low_hot  (entry_low_hot),
+        .flag     (entry_in_use)
+    );
     wire [7:0]  parent = uf_q[7:0];
     wire        parent_demoted = demoted[parent] | (demote_pending & (demote_label == parent));
 
@@ -612,10 +630,13 @@ module top_label (
     );
 
     // Register read data at the macro pins, the list word from the macro that was read
-    wire runs_b_q_sel = (state == S_WINDOW) ? win_runs_b : s1_b;
+    wire        runs_b_q_sel = (state == S_WINDOW) ? win_runs_b : s1_b;
+    wire [31:0] runs_rdata = runs_b_q_sel ? runs_b_rdata : runs_a_rdata;
 
     always @(posedge gclk) begin
-        runs_q <= runs_b_q_sel ? runs_b_rdata : runs_a_rdata;
+        runs_q <= runs_rdata;
+        entry_high_hot <= 16'd1 << runs_rdata[25:22];
+        entry_low_hot <= 16'd1 << runs_rdata[21:18];
         uf_q <= uf_rdata;
         blob_q <= blob_rdata;
     end
