@@ -173,11 +173,18 @@ is deterministic, so the files change only when the model or a case changes.
        the same way after its left leg has been written, and twelve unions
        follow in that line, so the flattening finds the leg's label only in
        ``u_uf``. The next line goes on from the flattened leg and puts a
-       run of its own in the gap beside it. Last, bodies in all four
+       run of its own in the gap beside it. Two scenes then make a run
+       reach, in the scan cycle after a union, a record that still names
+       the label which that union demoted. In partition 0 the record is
+       slot 63, the right arm of a U whose left arm the run has just joined
+       under a lower label. In partition 1 it is the table, whose root for
+       an outer arch's leg is the inner arch that the run has just joined
+       under a new blob. The labeler must take that label as the run's own
+       root, or the blob's area is counted twice. Last, bodies in all four
        partitions while the bench reads the top memory windows throughout
        each line.
      - Label exhaustion and recycling, root lookups and the roots kept for
-       them, window accesses against the labeler
+       them, a pending demotion, window accesses against the labeler
    * - ``resets``
      - A fabric reset with a body on the belt, a core reset with a body
        half seen, and both resets together, each followed by a learn line

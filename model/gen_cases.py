@@ -1443,6 +1443,17 @@ def send_rows(tape, belt, rows):
         tape.line(belt.pixels(marks))
 
 
+def labels_at(tape, columns):
+    """Labels of the model's previous-line entries that hold the given global columns."""
+    found = []
+    for column in columns:
+        entries = [entry for entry in tape.model.labeler.previous if entry.global_start <= column <= entry.global_end]
+        if len(entries) != 1:
+            raise CaseError("%s: no single entry holds column %d" % (tape.name, column))
+        found.append(entries[0].label)
+    return found
+
+
 def spread_columns(pitch, first, last, clear=()):
     """Columns at least pitch apart that stay more than one column away from those in clear."""
     columns = []
@@ -1580,6 +1591,46 @@ def case_labels():
     if tape.model.last_stats["joins"] <= LABEL_TABLE + 1:
         raise CaseError("labels: the unions after the arch's must outnumber the table's entries")
     send_rows(tape, belt, [[(210, 212), (215, 217), (220, 232)], []])
+
+    # A U in partition 0 has its left arm in the list's last interior slot
+    # and its right arm in slot 63. A blob with a lower label starts left of
+    # the U, and one run then joins it, the left arm and the right arm in
+    # consecutive scan cycles. The slot-63 record still names the U's label
+    # while the union of the left arm is pending. A dot holds label 0 all
+    # along, and another holds label 1 while the U starts, so that the new
+    # blob gets label 1.
+    tape.comment("section: the slot-63 record gives the label that the union of the cycle before demoted")
+    send_rows(tape, belt, [
+        [(5, 5), (20, 20), (200, 511)],
+        [(5, 5), (200, 210), (400, 511)],
+        [(5, 5), (150, 160), (200, 210), (400, 511)],
+    ])
+    lower, arm, edge = labels_at(tape, (150, 200, 400))
+    if not 0 < lower < arm == edge:
+        raise CaseError("labels: the U must hold one label above the new blob's, not %d, %d and %d" % (lower, arm, edge))
+    send_rows(tape, belt, [[(5, 5), (155, 450)], []])
+
+    # In partition 1 an inner arch sits between the legs of an outer one, and
+    # a new blob starts between the inner legs. Dots hold the lowest labels
+    # so that the labels rise from the new blob to the inner arch and the
+    # outer arch. One run joins the left legs, so the table records the
+    # outer label under the inner one. A later run joins the new blob, the
+    # inner right leg and, in the next scan cycle, the outer right leg,
+    # whose table root is the inner label that this run has just demoted.
+    tape.comment("section: the table gives the label that the union of the cycle before demoted")
+    base = fm.COLUMNS
+    rows = [
+        [(5, 5), (20, 20), (30, 30), (100, 400)],
+        [(5, 5), (20, 20), (100, 110), (390, 400)],
+        [(5, 5), (100, 110), (150, 350), (390, 400)],
+        [(5, 5), (100, 110), (150, 160), (340, 350), (390, 400)],
+        [(5, 5), (100, 110), (150, 160), (200, 210), (340, 350), (390, 400)],
+    ]
+    send_rows(tape, belt, [[(base + first, base + last) for first, last in runs] for runs in rows])
+    lower, inner, outer = labels_at(tape, (base + 200, base + 150, base + 100))
+    if not 0 < lower < inner < outer:
+        raise CaseError("labels: the arches must rise from %d over %d to %d" % (lower, inner, outer))
+    send_rows(tape, belt, [[(base + 5, base + 5), (base + 100, base + 160), (base + 195, base + 400)], []])
 
     # restore MIN_AREA once the last closing has run
     tape.flush()
