@@ -180,11 +180,15 @@ is deterministic, so the files change only when the model or a case changes.
        under a lower label. In partition 1 it is the table, whose root for
        an outer arch's leg is the inner arch that the run has just joined
        under a new blob. The labeler must take that label as the run's own
-       root, or the blob's area is counted twice. Last, bodies in all four
+       root, or the blob's area is counted twice. Then bodies in all four
        partitions while the bench reads the top memory windows throughout
-       each line.
+       each line. Last, dots of two lines hold labels 0 to 227, and a blob
+       with label 228 ends in two runs. The closing walk frees the label at
+       the first run and must pass over the second, so the blob is ejected
+       once.
      - Label exhaustion and recycling, root lookups and the roots kept for
-       them, a pending demotion, window accesses against the labeler
+       them, a pending demotion, window accesses against the labeler, a
+       label freed during the closing walk
    * - ``resets``
      - A fabric reset with a body on the belt, a core reset with a body
        half seen, and both resets together, each followed by a learn line

@@ -1646,6 +1646,33 @@ def case_labels():
         tape.line(belt.pixels(scene(bodies, number)), flags=FLAG_WAIT_READY | FLAG_WINDOW_READS)
     tape.flush()
     tape.read_counters()
+
+    # A blob with label 228 ends in two runs. The closing walk frees the label
+    # at the first run and must pass over the second, or the blob is ejected
+    # twice. Dots of two lines hold labels 0 to 227. The blob's first run is
+    # alone in partition 3 and arrives some 200 columns after the last dot of
+    # its line, so it is labeled last.
+    tape.comment("section: the second run of a closed blob with label 228")
+    target = 228
+    base = 3 * fm.COLUMNS
+    top = (base + 440, base + 459)
+    legs = [(base + 440, base + 442), (base + 457, base + 459)]
+    held = [p * fm.COLUMNS + column for p in range(fm.PARTITIONS) for column in spread_columns(12, 3, 500)]
+    held = [column for column in held if not fm.touches(column, column, *top)]
+    fresh = [p * fm.COLUMNS + column for p in range(3) for column in spread_columns(12, 9, 500)]
+    fresh = sorted(fresh, key=lambda column: (column % fm.COLUMNS, column))[:target - len(held)]
+    send_rows(tape, belt, [[(column, column) for column in held]])
+    send_rows(tape, belt, [[(column, column) for column in fresh] + [top]])
+    if labels_at(tape, [top[0]]) != [target]:
+        raise CaseError("labels: the blob's first run must take label %d with every lower label in use" % target)
+    send_rows(tape, belt, [legs])
+    if labels_at(tape, [legs[0][0], legs[1][0]]) != [target, target]:
+        raise CaseError("labels: both runs of the blob's last line must hold label %d" % target)
+    send_rows(tape, belt, [[]])
+    if len(tape.model.closings[-1][1]) != 1:
+        raise CaseError("labels: the blob must be ejected once")
+    tape.flush()
+    tape.read_counters("counters after the blob with label %d" % target)
     tape.end()
     return tape
 
