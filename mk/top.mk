@@ -78,8 +78,8 @@ top-place-early: $(TOP)/3_3_detail_place.odb
 TOP_FINAL := $(addprefix $(TOP)/6_final., odb def v sdc)
 
 # The tree delays the top's registers to the partition's mean insertion, read from its latency reports.
-$(TOP)/cts.hash: $(TOP)/3_3_detail_place.odb flow/fbd_top/cts.tcl flow/common/repair.tcl $(TOP_VIEWS) $(TOP_SDC) $(PART_LIBS) \
-    $(PART_LATENCY)
+$(TOP)/cts.hash: $(TOP)/3_3_detail_place.odb flow/fbd_top/cts.tcl flow/fbd_top/clock_trim.tcl flow/common/repair.tcl $(TOP_VIEWS) \
+    $(TOP_SDC) $(PART_LIBS) $(PART_LATENCY)
 $(TOP)/4_cts.odb: $(TOP)/cts.hash
 	$(call stage,flow/fbd_top/cts.tcl)
 
@@ -94,7 +94,8 @@ $(TOP)/5_route.odb: $(TOP)/detail_route.hash
 # Three rounds of repair on the routed layout, each timed on the extracted wires of the layout before it
 # The estimates on changed nets fell short of the extracted delays by up to 0.5 ns, and rerouted nets can
 # break the antenna rule again, so each round mends what the one before left.
-ECO_INPUTS := flow/fbd_top/eco.tcl flow/common/repair.tcl flow/common/drivers.tcl $(TOP_VIEWS) $(TOP_SDC) $(PART_LIBS)
+ECO_INPUTS := flow/fbd_top/eco.tcl flow/fbd_top/clock_trim.tcl flow/common/repair.tcl flow/common/drivers.tcl $(TOP_VIEWS) $(TOP_SDC) \
+    $(PART_LIBS) $(PART_LATENCY)
 $(TOP)/eco_first.hash: $(TOP)/5_route.odb $(TOP)/5_route_slow.spef $(ECO_INPUTS)
 $(TOP)/5_2_eco.odb: $(TOP)/eco_first.hash
 	ODB=$(TOP)/5_route.odb OUT=$@ $(OPENROAD) flow/fbd_top/eco.tcl 2>&1 | tee $(TOP)/logs/5_2_eco.log

@@ -2,36 +2,16 @@
 
 source flow/fbd_top/views.tcl
 source flow/common/repair.tcl
+source flow/fbd_top/clock_trim.tcl
 
-# Read the partition's mean insertion at each corner
-# The routed partition's latency report of the same build gives the mean arrival over its flops and banks
-# from its clk pin and its earliest and latest sink. The top's sinks are delayed into that window, so a stale
-# or missing figure stops the stage.
+# Read the partition's mean insertion and window at each corner
+# The top's sinks are delayed into that window.
 set part_insertion {}
 foreach corner {slow typ fast} {
-    set report build/fbd_part/reports/latency_$corner.txt
-    if {![file exists $report]} {
-        error "no partition latency report $report: run the partition's latency stage first"
-    }
-    set input [open $report]
-    set lines [split [string trim [read $input]] \n]
-    close $input
-    if {[lindex $lines end] ne "latency: done"} {
-        error "$report does not end in 'latency: done'"
-    }
-    set found 0
-    foreach line $lines {
-        if {[regexp {^latency (\S+) sinks\s+pins\s+(\d+) mean (\S+) min (\S+) max (\S+)$} $line -> name pins mean low high]} {
-            if {$name ne $corner} { error "$report names corner $name" }
-            dict set part_insertion $corner $mean
-            dict set part_window $corner [list $low $high]
-            incr found
-        }
-    }
-    if {$found != 1} {
-        error "$report holds $found sinks lines, not one"
-    }
-    puts [format "partition mean insertion, %s corner: %.3f ns (%s)" $corner [dict get $part_insertion $corner] $report]
+    lassign [read_partition_latency $corner] mean low high
+    dict set part_insertion $corner $mean
+    dict set part_window $corner [list $low $high]
+    puts [format "partition mean insertion, %s corner: %.3f ns" $corner $mean]
 }
 
 read_db build/fbd_top/3_3_detail_place.odb

@@ -3,6 +3,7 @@
 source flow/fbd_top/views.tcl
 source flow/common/repair.tcl
 source flow/common/drivers.tcl
+source flow/fbd_top/clock_trim.tcl
 
 # Route the trunk nets again whole in every reroute, since the router breaks their kept wires
 set repair::reroute_ndr_nets 1
@@ -69,6 +70,12 @@ repair_antennas
 guard_sram_inputs 75 build/fbd_top/reports/${stem}_net.rpt
 set_antenna_margin 0
 global_route -start_incremental
+
+# Delay the early clock branches into the partitions' window, and route the nets that feed new stages again
+# The nets are clock nets, which the reroute below leaves alone.
+foreach net [trim_clock_branches 0.02] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 
 # Repair slew, load and fanout, and the clock tree's slew
 repair_design -slew_margin 10 -cap_margin 10
