@@ -727,6 +727,34 @@ of them is missing, and the last one or two are the pair that ends nearest
 the target, which leaves each group within about 0.1 ns of it. The taps,
 stages and trunk are fixed in place and kept from repair.
 
+The placement estimates that the tree stage works from are pessimistic for
+the tree's upper nets, which are routed on Metal5 and TopMetal1, and more so
+for long ones. Once routed, the taps land 0.1 to 0.45 ns earlier than aimed,
+by different amounts, and the labeler's branches spread. Each routed repair
+round therefore trims the tree on its extracted wires before it repairs
+timing:
+
+#. A stage of an earlier round whose branch now ends after the partitions'
+   window gets a shorter first cell. Only that cell and its two short nets
+   change.
+#. If the top's latest sink still comes after the window, each partition
+   clock pin gets the same single ``sg13g2_buf_16`` in front of it, which
+   moves the window about 0.1 ns later.
+#. Each branch whose earliest sink comes before the window gets a stage
+   behind its output, chosen from a buffer or a small buffer or delay cell
+   followed by a ``sg13g2_buf_16``. A branch is a tap's first stage, a clock
+   gate or a buffer that drives other clock cells, and it is judged whole if
+   it fits the window and holds at most 256 sinks, and otherwise branch by
+   branch below it. Each candidate is timed in place, by how far it moves the
+   middle of the branch's earliest and latest sink.
+
+The window is narrowed by 0.02 ns at both ends, and a stage keeps 0.05 ns
+from its late end, because a stage behind the root of 800 of the labeler's
+flops came out 0.07 ns longer once routed than its estimate. A stage goes
+behind an output, never in front of an input, so that the net above it, and
+the other branches on that net, keep their routes. The nets whose pins
+change are routed again with the round.
+
 Resets
 ------
 

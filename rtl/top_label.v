@@ -152,6 +152,8 @@ module top_label (
     reg  [31:0]  runs_q;
     reg  [15:0]  entry_high_hot;
     reg  [15:0]  entry_low_hot;
+    reg  [15:0]  parent_high_hot;
+    reg  [15:0]  parent_low_hot;
     reg  [15:0]  uf_q;
     reg  [63:0]  blob_q;
 
@@ -308,8 +310,12 @@ module top_label (
     wire        entry_demoted_flag;
     wire        entry_demoted = entry_demoted_flag | (demote_pending & (demote_label == entry_label));
     wire        entry_in_use;
+    wire [7:0]  parent = uf_q[7:0];
+    wire        parent_demoted_flag;
+    wire        parent_demoted = parent_demoted_flag | (demote_pending & (demote_label == parent));
 
-    // Flags of the entry's label, selected by its nibbles decoded ahead of the list word register
+    // Flags of the entry's label and of the parent from u_uf, selected by their nibbles decoded ahead of the
+    // registers at the macro pins
     label_flag_select u_demoted_select (
         .flags    (demoted),
         .high_hot (entry_high_hot),
@@ -323,8 +329,13 @@ module top_label (
         .low_hot  (entry_low_hot),
         .flag     (entry_in_use)
     );
-    wire [7:0]  parent = uf_q[7:0];
-    wire        parent_demoted = demoted[parent] | (demote_pending & (demote_label == parent));
+
+    label_flag_select u_parent_select (
+        .flags    (demoted),
+        .high_hot (parent_high_hot),
+        .low_hot  (parent_low_hot),
+        .flag     (parent_demoted_flag)
+    );
 
     // Root lookups without u_uf. The next run of a region joins at most the last entry that the
     // previous one joined, whose root is kept for each region. The run in slot 63 is reached late in
@@ -638,6 +649,8 @@ module top_label (
         entry_high_hot <= 16'd1 << runs_rdata[25:22];
         entry_low_hot <= 16'd1 << runs_rdata[21:18];
         uf_q <= uf_rdata;
+        parent_high_hot <= 16'd1 << uf_rdata[7:4];
+        parent_low_hot <= 16'd1 << uf_rdata[3:0];
         blob_q <= blob_rdata;
     end
 
