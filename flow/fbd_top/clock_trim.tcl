@@ -36,6 +36,7 @@ namespace eval trim {
     variable shortest 0.1
     variable largest 256
     variable sinks {}
+    variable kept {}
     variable allowance 0.05
     variable first_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1
         sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -168,9 +169,7 @@ proc trim::remove_stage {iterm cells} {
 
 proc trim::keep_stage {iterm masters} {
     set cells [trim::add_stage $iterm $masters]
-    foreach cell $cells {
-        set_dont_touch [get_cells [$cell getName]]
-    }
+    lappend trim::kept {*}[lmap cell $cells {$cell getName}]
     incr trim::stages
     return $cells
 }
@@ -268,7 +267,7 @@ proc trim::shorten_late_stages {high} {
             }
         }
         replace_cell $cell $best
-        set_dont_touch $cell
+        lappend trim::kept [$first getName]
         if {$best eq $master} continue
         lappend changed [[$first findITerm A] getNet] [[$first findITerm X] getNet]
         puts [format "trim: %s shortened from %s to %s, its branch ends at %.3f ns, now %.3f ns" \
@@ -354,5 +353,12 @@ proc trim_clock_branches {margin} {
             $first $last $delay $target]
     }
     puts "trim: $trim::stages delay stages"
+
+    # Join the new cells to the supplies, then keep repair off them
+    # global_connect skips a cell marked dont_touch (ODB-0383).
+    global_connect
+    foreach name $trim::kept {
+        set_dont_touch [get_cells $name]
+    }
     return [dict values $fed]
 }
