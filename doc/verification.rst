@@ -182,13 +182,17 @@ is deterministic, so the files change only when the model or a case changes.
        under a new blob. The labeler must take that label as the run's own
        root, or the blob's area is counted twice. Then bodies in all four
        partitions while the bench reads the top memory windows throughout
-       each line. Last, dots of two lines hold labels 0 to 227, and a blob
+       each line. Next, dots of two lines hold labels 0 to 227, and a blob
        with label 228 ends in two runs. The closing walk frees the label at
        the first run and must pass over the second, so the blob is ejected
-       once.
+       once. Last, three blobs in partition 3 fall in label from left to
+       right, with label 193 in the middle. One line writes a run with the
+       left label, joins the left blob to the middle one and the middle one
+       to the right one, and makes 13 more unions, so the flattening
+       must step past label 193 in ``u_uf`` before it reaches the root.
      - Label exhaustion and recycling, root lookups and the roots kept for
        them, a pending demotion, window accesses against the labeler, a
-       label freed during the closing walk
+       label freed during the closing walk, a lookup through two parents
    * - ``resets``
      - A fabric reset with a body on the belt, a core reset with a body
        half seen, and both resets together, each followed by a learn line

@@ -1434,13 +1434,13 @@ def case_pause():
     return tape
 
 
-def send_rows(tape, belt, rows):
+def send_rows(tape, belt, rows, gap=16):
     """Send one line for each list of (first, last) global columns of high runs."""
     for runs in rows:
         marks = {}
         for first, last in runs:
             marks.update(block(first, last))
-        tape.line(belt.pixels(marks))
+        tape.line(belt.pixels(marks), gap=gap)
 
 
 def labels_at(tape, columns):
@@ -1465,6 +1465,13 @@ def spread_columns(pitch, first, last, clear=()):
         else:
             column += 1
     return columns
+
+
+def union_pairs(partitions):
+    """Pairs of dots from column 250 on, and the runs that join each pair in the next line."""
+    firsts = [fm.COLUMNS * p + first for p in partitions for first in range(250 + 20 * p, 500, 60)]
+    dots = [run for first in firsts for run in ((first, first + 1), (first + 3, first + 4))]
+    return dots, [(first, first + 4) for first in firsts]
 
 
 def case_labels():
@@ -1580,13 +1587,13 @@ def case_labels():
     # label only through u_uf. The next line goes on from the flattened entry,
     # and a run in the gap beside it must start a blob of its own.
     tape.comment("section: a flattened run whose label has left the table of demoted labels")
-    pairs = [fm.COLUMNS * p + first for p in range(1, fm.PARTITIONS) for first in range(250 + 20 * p, 500, 60)]
+    dots, joins = union_pairs(range(1, fm.PARTITIONS))
     send_rows(tape, belt, [
         [(450, 450), (460, 460)],
         [(210, 232)],
         [(210, 212), (230, 232)],
-        [(210, 212), (220, 222), (230, 232)] + [run for first in pairs for run in ((first, first + 1), (first + 3, first + 4))],
-        [(210, 212), (220, 232)] + [(first, first + 4) for first in pairs],
+        [(210, 212), (220, 222), (230, 232)] + dots,
+        [(210, 212), (220, 232)] + joins,
     ])
     if tape.model.last_stats["joins"] <= LABEL_TABLE + 1:
         raise CaseError("labels: the unions after the arch's must outnumber the table's entries")
@@ -1673,6 +1680,49 @@ def case_labels():
         raise CaseError("labels: the blob must be ejected once")
     tape.flush()
     tape.read_counters("counters after the blob with label %d" % target)
+
+    # Three blobs in partition 3 fall in label from left to right. Dots of
+    # two lines and the right blob hold labels 0 to 192, so that the middle
+    # blob takes label 193, and the left blob starts at the partition's
+    # column 0, whose edge run is labeled at the end of the line. One line
+    # writes a run with the left label, joins the left blob to the middle
+    # one and the middle one to the right one, and 13 unions in the other
+    # partitions follow. The flattening must step through label 193 in u_uf
+    # to the right blob's label, and the next line goes on from that run
+    # alone. Label 193 is bit 1 of group 12 in u_parent_select, which no
+    # other scene passes as a demoted parent.
+    tape.comment("section: a flattened run whose label reaches its root through label 193 in u_uf")
+    middle = 193
+    base = 3 * fm.COLUMNS
+    left = (base, base + 1)
+    centre = (base + 230, base + 250)
+    right = (base + 300, base + 320)
+    held = [p * fm.COLUMNS + column for p in range(fm.PARTITIONS) for column in spread_columns(12, 3, 500)]
+    held = [column for column in held if not any(fm.touches(column, column, *run) for run in (left, centre, right))]
+    fresh = [p * fm.COLUMNS + column for p in range(3) for column in spread_columns(12, 9, 500)]
+    fresh = sorted(fresh, key=lambda column: (column % fm.COLUMNS, column))[:middle - len(held) - 1]
+    send_rows(tape, belt, [
+        [(column, column) for column in held] + [(right[0] + 5, right[0] + 15)],
+        [(column, column) for column in fresh] + [left, centre, right],
+    ])
+
+    # Start the next two lines once the labeler has closed the dots of the
+    # line before, so that their runs find room in the merge queues
+    dots, joins = union_pairs(range(3))
+    send_rows(tape, belt, [[(base + 2, base + 200), centre, right] + dots], gap=tape.labeler_free - fm.COLUMNS)
+    found = labels_at(tape, (base + 2, centre[0], right[0]))
+    if not found[0] > found[1] == middle > found[2]:
+        raise CaseError("labels: the blobs must hold labels above, at and below %d, not %d, %d and %d" % (
+            middle, found[0], found[1], found[2]))
+    send_rows(tape, belt, [[(base + 2, base + 4), (base + 195, base + 235), (base + 245, base + 305)] + joins],
+              gap=tape.labeler_free - fm.COLUMNS)
+    if tape.model.last_stats["joins"] <= LABEL_TABLE + 1:
+        raise CaseError("labels: the unions after the left blob's must outnumber the table's entries")
+    send_rows(tape, belt, [[(base + 2, base + 4)], []])
+    if len(tape.model.closings[-1][1]) != 1:
+        raise CaseError("labels: the three blobs must be ejected as one")
+    tape.flush()
+    tape.read_counters("counters after the chain through label %d" % middle)
     tape.end()
     return tape
 
