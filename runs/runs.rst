@@ -1371,3 +1371,33 @@ the last column.
      - 0
      - 91%
      - release2_second_build
+   * - T49
+     - top
+     - final, labeler correction off the union path (296b475), against P41's views
+     - -1.753
+     - -57.957
+     - +0.071
+     - 0
+     - 0
+     - 91%
+     - release2_third_build
+   * - T50
+     - top
+     - final, one-hot entry flags (654e082), clock trim in the routed rounds
+     - +0.112
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 91%
+     - release2_third_build
+   * - T51
+     - top
+     - final, one-hot parent flag (0b5a69c), clock trim with supplies joined
+     - +0.194
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 91%
+     - release2_third_build
