@@ -1,15 +1,18 @@
 Bianca-FBD release notes
 ========================
 
-Release 2.0 (in preparation)
-----------------------------
+Release 2.0
+-----------
 
 Release 2.0 is a new base for both levels. It keeps the function of release
 1.1, now in the committed RTL, and adds what a later metal-only fix needs:
 spare cells at both levels and a designed clock distribution. It also
 mends two faults of release 1.1 that tests written from the specification
-found. It is not yet released: its release run signed off the partition but
-not the top (README).
+found. Its release run, ``make signoff`` from an empty build folder at
+commit eb551f3 (1 h 50 min 16 s at 8 threads), ended in ``signoff: PASS``:
+SIGNOFF PASS for ``fbd_part`` (S35) and ``fbd_top`` (S36), and every check
+of the project's own. The run is described in the run record "Release 2.0
+third build" and listed in *Bianca-FBD runs*.
 
 What changes for integration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -36,11 +39,22 @@ What changes for integration
   build.
 - The partition's power in sign-off's workload falls from 42.22 mW to
   41.23 mW.
+- Each routed repair round of the top trims its clock tree on the extracted
+  wires, so that every register and SRAM clock pin of the top is clocked
+  inside the partitions' window. The four partition clock pins get the same
+  buffer in front of them where the top would otherwise come late. The
+  top's registers are reached at a mean of 2.954 ns at the slow corner, and
+  every sink of both levels between 2.802 and 3.070 ns.
 
 What is open
 ~~~~~~~~~~~~
 
-- The top is not signed off (README, What is open).
+- No hand-off views were built for release 2.0 (``make handoff``), so the
+  integration notes' clock insertion tables, pin map and spare tables are
+  not yet from its databases.
+- A run that reaches a demoted label which none of the labeler's root
+  records holds costs 4 cycles more than the specification states (README,
+  What is open).
 
 Release 1.1
 -----------

@@ -177,3 +177,64 @@ databases (``make clock-targets-flow``):
     insertion target flat sink range                          0.268 ns, limit 0.600 ns: PASS
     insertion target top sinks outside the partition window   0.000 ns, limit 0.000 ns: PASS
     insertion target top register mean                        2.954 ns, limit 4.000 ns: PASS
+
+Release run (P42, S35, T52, S36)
+--------------------------------
+
+``make signoff`` ran in a clone of commit eb551f3 with an empty build
+folder, from 20:10:13 to 22:00:29 UTC (1 h 50 min 16 s, 8 threads), and
+ended in ``signoff: PASS``. A first start at commit 15da606 was stopped in
+the partition's synthesis, once T50's trim cells were found without
+supplies. The partition (P42) came out equal to P41, and the top (T52) equal
+to T51: setup +0.194 ns and hold +0.070 ns in the flow's final report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/fbd_part.toml --record`` (S35)
+     - SIGNOFF PASS, 29 checks; setup +0.157 ns, hold +0.061 ns, power
+       41.227 mW, 17,186 cells at synthesis
+   * - ``signoff run signoff/fbd_top.toml --record`` (S36)
+     - SIGNOFF PASS, 30 checks; setup +0.194 ns, hold +0.070 ns, die area
+       9,836,180 um2 (goal met), power 174.67 mW, 18,462 cells at
+       synthesis; DRC (1,757 s), LVS, antenna, IR, gatesim (24 of 24),
+       mutants, ``rtl`` and ``equiv`` pass
+   * - Floorplan and spare checks, both levels, and their failing case
+     - PASS; partition 31 groups, top 82 groups
+   * - Utilization, partition
+     - 53.47% (PASS), and the case fails as it must
+   * - Partition clock latency, slow
+     - range 0.253 ns (PASS), and the case fails as it must
+   * - Clock slew, both levels, every mode and corner
+     - PASS: partition tree 0.150 ns slow, sinks 45 ps typical; top tree
+       0.298 ns slow, sinks 118 ps typical
+   * - TopMetal2 spacing
+     - PASS, and the case fails as it must
+   * - Gated flops
+     - 98.63% of 11,372 (PASS)
+   * - Probe (run latency, SRAM enables)
+     - worst latency 10 cycles of 12 over 63 runs (PASS)
+   * - Scan shift, every chain of both levels
+     - PASS, 4 chains of 530/528 in the partition, 21 chains at the top
+   * - Flat timing
+     - PASS: func slow setup +0.157 ns, fast hold +0.061 ns; shift setup
+       +1.206 ns, hold +0.061 ns
+   * - Power figures, slow corner
+     - idle 5.6% and partial 29.3% of full-load standard-cell power
+       (103.496 mW) (PASS)
+   * - IR sum
+     - 0.854% at full load, 1.068% at 1.25 times (limit 2%) (PASS)
+   * - Clock targets (flat, sign-off's exports)
+     - PASS: pin spread 0.015 ns, flat range 0.268 ns, every top sink inside
+       the partitions' window (top 2.846 to 3.043 ns, partitions 2.802 to
+       3.070 ns), mean 2.954 ns
+   * - Merge cost, depths 4 and 16
+     - PASS
+
+S36's mutant draw left two survivors, ``free_found`` without its reset and
+the parent select's input (label 193); the second is caught by the labels
+scene of commit a4d2159, which came after the run's commit, as the mutant
+run of CI at commit 37d2c25 shows (survivor ``free_found`` only). Later
+commits change tests, documents and run records only.

@@ -1401,3 +1401,43 @@ the last column.
      - 0
      - 91%
      - release2_third_build
+   * - P42
+     - part
+     - make signoff at eb551f3, partition final, equal to P41
+     - +0.157
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 53.47%
+     - release2_third_build
+   * - S35
+     - part
+     - sign-off of P42, PASS (29 checks)
+     - +0.157
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 53.47%
+     - release2_third_build
+   * - T52
+     - top
+     - make signoff at eb551f3, top final, equal to T51
+     - +0.194
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 91%
+     - release2_third_build
+   * - S36
+     - top
+     - sign-off of T52, PASS (30 checks)
+     - +0.194
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 91%
+     - release2_third_build

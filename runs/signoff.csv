@@ -13,16 +13,16 @@ fbd_part,synth_cells,17186
 fbd_part,timed_endpoints,9234
 fbd_part,wire_length_um,1.27769e+06
 fbd_top,bench_line_cycles,528
-fbd_top,cell_area_um2,473832
-fbd_top,core_area_um2,8.91502e+06
-fbd_top,die_area_um2,9.95804e+06
-fbd_top,excepted_endpoints,5016
+fbd_top,cell_area_um2,451414
+fbd_top,core_area_um2,8.79501e+06
+fbd_top,die_area_um2,9.83618e+06
+fbd_top,excepted_endpoints,5008
 fbd_top,exceptions,26
-fbd_top,hold_slack_ns,0.070223
+fbd_top,hold_slack_ns,0.070154
 fbd_top,max_delays_ns,8.333
 fbd_top,period_ns,8.333
-fbd_top,power_mw,174.191
-fbd_top,setup_slack_ns,-0.575762
-fbd_top,synth_cells,19376
-fbd_top,timed_endpoints,19919
-fbd_top,wire_length_um,2.75589e+06
+fbd_top,power_mw,174.667
+fbd_top,setup_slack_ns,0.194238
+fbd_top,synth_cells,18462
+fbd_top,timed_endpoints,20010
+fbd_top,wire_length_um,2.68601e+06

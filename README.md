@@ -10,19 +10,17 @@ banks), hardened once and placed four times, and the top `fbd_top` (ingress,
 merge queues, blob labeler with four SRAMs, eject path and AHB-Lite
 configuration).
 
-![Routed top of release 1.1: four partitions over the spine, with the SRAM row at the south](runs/fbd_top_eco1_routed.png)
+![Routed top of release 2.0: four partitions over the spine, with the SRAM row at the south](runs/release2_fbd_top_routed.png)
 
-**Status: release 1.1 signed off; release 2.0 not signed off.** Release 1.1
-(commit 2eea5c9) is the signed-off release: `make signoff` from an empty
-build folder at that commit ended in `signoff: PASS` (partition S30, top S31,
-ECO top S32), every own check passing, in 3 h 56 min at 8 threads (run
-record `runs/eco1_idle_close.rst`). Release 2.0's release run, `make
-signoff` from an empty build folder at commit f8a5c01 (2 h 20 min 47 s at 8
-threads), signed off the partition (SIGNOFF PASS, S33) but not the top
-(S34): the labeler, mended to keep the specification's run cost, misses
-setup at the slow corner by 0.576 ns, and the die was taller than the
-outline fixed at RTL freeze, which the floorplan now keeps (run record
-`runs/release2_second_build.rst`).
+**Status: release 2.0 signed off.** `make signoff` from an empty build
+folder at commit eb551f3 ended in `signoff: PASS` in 1 h 50 min 16 s at 8
+threads (20:10:13 to 22:00:29 UTC): SIGNOFF PASS for the partition (S35)
+and the top (S36), and every own check passing (run record
+`runs/release2_third_build.rst`). Release 1.1 (commit 2eea5c9) stays the
+last release with hand-off views; no `make handoff` was made for release
+2.0 yet. One miss of the specification remains, listed under "What is
+open": a demoted label that none of the labeler's root records holds still
+costs a lookup in `u_uf`.
 
 ## Release 2.0
 
@@ -37,7 +35,10 @@ in the metal layers alone, and it mends two faults of release 1.1.
   joined entry of each partition, the slot-63 run of each region and a
   table of eight recent demotions). Release 1.1 stopped the list scan for a
   lookup and took 10 cycles instead of 6, so runs at the stated spacing were
-  dropped and objects split (`make merge-cost`).
+  dropped and objects split (`make merge-cost`). The records are read as
+  they stand, beside the union's compare, and the demoted and in-use flags
+  are selected by labels decoded to one-hot as the memories' read data is
+  registered, which keeps the labeler within the cycle at the slow corner.
 - AHB: an address phase sampled at the first or second `hclk` edge after
   `hresetn` rises gets the two-cycle ERROR response, where release 1.1
   completed it with OKAY and no effect (bench run `resets`).
@@ -52,38 +53,42 @@ in the metal layers alone, and it mends two faults of release 1.1.
   points computed from the pins, and taps the same trunk for its own
   registers, delayed into the partitions' window by a few delay stages
   (specification, "Partition clock tree" and "Top clock distribution").
-  The routed repair rounds route the trunk's nets again whole each time.
+  Each routed repair round trims the top's tree on the extracted wires: it
+  delays the branches that come early into the partitions' window by a
+  stage behind their gate or buffer, and moves the partition pins alike
+  when a top register comes late. The routed repair rounds route the
+  trunk's nets again whole each time.
 - Flow: the routed repair stages time the nets that they add by placement
   estimates instead of the wire-load model (EST-0027), and hold is repaired
   to +0.05 ns and more.
 
 Figures of the release run against release 1.1, each from the run named.
-The bench's twelve runs ran on the RTL and on both levels' netlists in S33
-and S34.
+The bench's twelve runs ran on the RTL and on both levels' netlists in S35
+and S36.
 
 | Target | Limit | Release 1.1 | Release 2.0 release run | Run |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (S30) | SIGNOFF PASS, 29 checks | S33 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (S32, ECO top) | SIGNOFF FAIL: slack and die area fail, 28 checks pass (DRC, LVS, antenna, IR, gatesim, mutants, equivalence among them) | S34 |
-| Partition setup and hold | 0 ns | +0.169 ns, +0.031 ns | +0.157 ns, +0.061 ns | S33 |
-| Top setup and hold | 0 ns | +0.104 ns, +0.034 ns | setup -0.576 ns (71 labeler endpoints), hold +0.070 ns | S34 |
-| Flat timing across both levels | 0 ns | +0.104 ns, hold +0.031 ns | setup -0.576 ns, hold +0.061 ns (func); shift +1.293 ns | `flat-timing` in `make signoff` |
-| Top die area | 9,836,180 um2 | 9,836,180 um2 | 9,958,044 um2 (2,162.16 um tall); the floorplan now keeps 2,135.70 um, where setup is -1.102 ns (T48) | S34 |
-| Labeler run cost (merge queues) | the specification's cost, no drop at the stated spacing | 10 cycles for a run of cost 6, 12 runs dropped | every case at both ends of the queue depths | `make merge-cost` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (S30) | SIGNOFF PASS, 29 checks | S35 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (S32, ECO top) | SIGNOFF PASS, 30 checks | S36 |
+| Partition setup and hold | 0 ns | +0.169 ns, +0.031 ns | +0.157 ns, +0.061 ns | S35 |
+| Top setup and hold | 0 ns | +0.104 ns, +0.034 ns | +0.194 ns, +0.070 ns | S36 |
+| Flat timing across both levels | 0 ns | +0.104 ns, hold +0.031 ns | setup +0.157 ns, hold +0.061 ns (func); setup +1.206 ns, hold +0.061 ns (shift) | `flat-timing` in `make signoff` |
+| Top die area | 9,836,180 um2 | 9,836,180 um2 | 9,836,180 um2 (4,605.60 x 2,135.70 um) | S36 |
+| Labeler run cost (merge queues) | the specification's cost, no drop at the stated spacing | 10 cycles for a run of cost 6, 12 runs dropped | the stated cost where a root record holds the label, at both ends of the queue depths; 4 cycles more for each lookup in `u_uf` otherwise (What is open) | `make merge-cost` |
 | AHB transfer at the `hresetn` release | served, or the two-cycle ERROR | zero-wait OKAY with no effect | two-cycle ERROR at the first and second edge | bench run `resets` |
 | Partition clock latency range, slow | 0.40 ns | 0.565 ns | 0.253 ns (mean 1.783 ns, release 1.1: 2.363 ns) | `make part-latency-flow` |
-| Clock-pin transition | 0.4 ns tree, 150 ps typical at sinks | 0.362 ns, sinks not read | partition 0.150 ns and 45 ps, top 0.277 ns and 134 ps | `make clock-slew` |
-| Partition pin spread at the top | 0.10 ns | 0.432 ns | 0.057 ns | `clock-targets` in `make signoff` |
-| Flat clock range, both levels | 0.60 ns | 1.147 ns | 0.610 ns, and the top's registers 0.165 ns outside the partitions' window | `clock-targets` in `make signoff` |
-| Mean arrival at the top's registers | 4.0 ns | 4.762 ns | 2.857 ns | `clock-targets` in `make signoff` |
+| Clock-pin transition | 0.4 ns tree, 150 ps typical at sinks | 0.362 ns, sinks not read | partition 0.150 ns and 45 ps, top 0.298 ns and 118 ps | `make clock-slew` |
+| Partition pin spread at the top | 0.10 ns | 0.432 ns | 0.015 ns | `clock-targets` in `make signoff` |
+| Flat clock range, both levels | 0.60 ns | 1.147 ns | 0.268 ns, every top register inside the partitions' window (2.846 to 3.043 ns in 2.802 to 3.070 ns) | `clock-targets` in `make signoff` |
+| Mean arrival at the top's registers | 4.0 ns | 4.762 ns | 2.954 ns | `clock-targets` in `make signoff` |
 | Partition utilization | 53% within one point | 53.22% | 53.47%, spares included | `make utilization` |
-| Spare cells | one group within 150 um of every cell, four with a clock gate beside each register bank | none | partition 31 groups, top 89 groups, every unit and bank served | `make part-check`, `make top-check` |
-| Idle and partial-load standard-cell power, slow | 15% and 40% of full load | 7.2% and 30.6% | 5.3% and 29.1% of 103.116 mW | `power-figures` in `make signoff` |
-| IR drops of both levels added | 2% at 1.25 times full load | 1.264% | 1.033% | `ir-sum` in `make signoff` |
-| Flops behind clock gates | 90% | 98.61% | 98.62% (11,185 of 11,341) | `make gated-flops` |
+| Spare cells | one group within 150 um of every cell, four with a clock gate beside each register bank | none | partition 31 groups, top 82 groups, every unit and bank served | `make part-check`, `make top-check` |
+| Idle and partial-load standard-cell power, slow | 15% and 40% of full load | 7.2% and 30.6% | 5.6% and 29.3% of 103.496 mW | `power-figures` in `make signoff` |
+| IR drops of both levels added | 2% at 1.25 times full load | 1.264% | 1.068% | `ir-sum` in `make signoff` |
+| Flops behind clock gates | 90% | 98.61% | 98.63% (11,216 of 11,372) | `make gated-flops` |
 | Run latency, last pixel to merge queue | 12 cycles | 10 cycles | 10 cycles (63 runs) | `make probe` |
 | Scan chains | every flop on a chain | every chain out after its length | every chain of both levels out after exactly its length | `scan-shift` in `make signoff` |
-| Cells, all levels (estimate 78,000) | reported | 75,249 logic cells | 88,120 in sign-off's synthesis count (buffers included): 17,186 in each partition, 19,376 in the top | S33, S34 |
+| Cells, all levels (estimate 78,000) | reported | 75,249 logic cells | 87,206 in sign-off's synthesis count (buffers included): 17,186 in each partition, 18,462 in the top | S35, S36 |
 
 ## Release 1.1 targets and results
 
@@ -129,7 +134,7 @@ The `eco-` make targets named here are those of commit 2eea5c9.
 
 The run records are in `runs/` (`runs/runs.rst` is the table), and
 `runs/signoff.csv` holds the figures that release 2.0's release run
-recorded (S33, S34). The routed layouts are drawn in
+recorded (S35, S36). The routed layouts are drawn in
 `runs/fbd_part_routed.png`, `runs/fbd_top_routed.png` (release 1.0),
 `runs/fbd_top_eco1_routed.png` (release 1.1), `runs/p39_fbd_part_routed.png`
 and `runs/release2_fbd_top_routed.png` (release 2.0, with its clock tree in
@@ -172,45 +177,42 @@ idle closing of release 1.1 into the committed RTL, model, generator and
 bench, and the RTL is frozen again at that commit ("Merge the release 1.1
 idle closing into the committed sources"). A later RTL change needs a reason
 from a report, a review or a failing test, written in its commit. Release
-2.0 has three such changes: the AHB slave's refusal of transfers at the
+2.0 has six such changes: the AHB slave's refusal of transfers at the
 `hresetn` release (c7e1553) and the labeler's root records (d105c5f,
-d44b72b), each from a failing test.
+d44b72b), each from a failing test, and three that keep the labeler within
+the cycle, each from a timing report (296b475, 654e082, 0b5a69c).
 
 ## What is open
 
-- The top of release 2.0 is not signed off. In the release run (S34) its
-  setup at the slow corner is -0.576 ns (71 endpoints, -18.67 ns in all),
-  every path in the labeler: from `demote_pending` through the root records'
-  correction for the pending demotion, the root compare and the union into
-  `u_uf`, `u_blobs` and the demotion registers, with the capture clock
-  0.32 ns before the launch (the top tree's spread, below). A retiming that
-  moved the records in the union's own cycle (T46) made the table's update
-  -2.7 ns and was not kept (run record `runs/release2_second_build.rst`).
-- The release run's top is 2,162.16 um tall, over the outline fixed at RTL
-  freeze (sign-off's goal fails: 9.958e6 um2 against 9.836e6 um2), because
-  its floorplan sized the spine from the cells. The floorplan now keeps the
-  outline, and in its trial (T48) the denser spine band took the labeler's
-  setup to -1.102 ns (-80.0 ns in all); no release run has used it yet.
 - The labeler still looks a demoted label up in `u_uf` when none of its
   root records holds it (older than the last eight demotions and lookups,
   and neither the partition's last joined entry nor a slot-63 run). Such a
   run costs 4 cycles more than the specification states, and 2 more for
-  each further step. No test of the project reaches it; in 90 dense random
-  scenes of a scratch bench one run in the run phase did.
-- The top's own registers spread over 0.445 ns of clock arrival, wider
-  than the partitions' window (0.271 ns), so `make clock-targets` fails on
-  its window target (T44: 0.099 ns outside). The other targets pass on the
-  routed top (pin spread 0.018 ns, flat range 0.445 ns, mean 2.902 ns).
-- `make signoff` did not end in `signoff: PASS`: the top's sign-off and the
-  own clock target check fail as above, and no `make handoff` was made for
-  release 2.0. The integration notes' clock insertion tables and pin map
-  are release 1.0's, and their spare tables come from the trial databases
-  of P34 and T39; they are written again from a release run that signs
-  off.
+  each further step, so the specification's run cost does not hold in
+  every case. The bench's labels run reaches this lookup in the flattening
+  only; in 90 dense random scenes of a scratch bench one run in the run
+  phase did. Holding every demoted label's root in registers would take
+  2,048 flops in the spine band, which is at 45% density.
+- No `make handoff` was made for release 2.0. The integration notes' clock
+  insertion tables and pin map are release 1.0's, and their spare tables
+  come from the trial databases of P34 and T39.
+- The clock trim judges each stage on placement estimates of the nets that
+  it changes, which erred by up to 0.07 ns against the next round's
+  extraction; the window's margins (0.02 ns, and 0.05 ns at the late end
+  for a stage) cover that. A branch later than the window can only be
+  reported, and the tree stage still aims the taps from placement
+  estimates.
 - Bench: the top's mutant `free_found` never reset survives (no port shows
   it); a `hold_region` stuck at 1 in the labeler's fallback lookup passes
   the bench, and is believed equal to `s2_region` whenever it is used, which
   is not proved; `LABEL_DROPS`'s reset is tested only by the all-ones start.
+  The labels run reaches the in-use select with a freed label at 228 and
+  the parent select through label 193 only, the two bits that sign-off's
+  mutant draw hit; the other bits of the three flag selects are not each
+  shown to be reached. A pending demotion is reached through the slot-63
+  record and the table, not the partition's last joined entry, which
+  cannot hold it. The bench's simulation exits with 0 after `BENCH FAIL`,
+  and sign-off reads its log.
   The case generator's end-of-line estimate leaves out edge runs and the
   flattening, which its 300 cycles of margin cover for closing but not for
   queue overflow.
@@ -220,7 +222,7 @@ d44b72b), each from a failing test.
 - The AHB slave's two refusal flops have no reset, so at power-up with
   `hclk` stopped through the whole reset, `cfg_hreadyout` and `cfg_hresp`
   are undefined until the first edges (interface document).
-- The partition's setup margin is +0.157 ns (S33), under release 1.0's
+- The partition's setup margin is +0.157 ns (S35), under release 1.0's
   +0.169 ns; the electrical stage now buffers a spare flop's scan net
   instead of sizing the flop to a dont-use cell.
 - The partition takes 31 spare groups where the spacing alone needs about 22
@@ -271,7 +273,7 @@ project's own checks (the gate-enable proof, the four-state simulation, the
 latency and SRAM-enable probe, the gated-flop count, and the utilization,
 clock-slew and spare-cell checks on databases that must fail them, and the
 merge cost check). A clean checkout with an empty build folder passed it in
-12 min 21 s (commit 30d66f3).
+10 min 31 s (commit 37d2c25).
 
 Make targets by stage:
 
@@ -282,7 +284,7 @@ Make targets by stage:
 | `part-global-place`, `part-spares`, `part-stitch`, `part-detail-place`, `part-place` | placement, spare groups, scan stitching, placed timing and floorplan check |
 | `part-cts`, `part-route`, `part-gds`, `part-abstract` | clock tree, routing and repair stages, GDS, views for the top |
 | `part-latency-flow` | the routed partition's clock latency at each corner, which the top's clock tree stage reads |
-| `top-floorplan` to `top-place` (with `top-spares`), `top-cts`, `top-route`, `top-eco`, `top-antenna` | the same stages for the top, with the designed clock distribution, the routed repair rounds and the antenna repair on the routed database |
+| `top-floorplan` to `top-place` (with `top-spares`), `top-cts`, `top-route`, `top-eco`, `top-antenna` | the same stages for the top, with the designed clock distribution, the routed repair rounds with their clock trim and the antenna repair on the routed database |
 | `proof`, `fourstate`, `probe`, `merge-cost`, `gated-flops` | the project's own checks on the RTL and synthesis |
 | `part-check`, `top-check`, `part-check-case` | floorplan, scan and spare-cell checks of the placed levels, and the case without the spare groups beside the partition's control, which must fail |
 | `utilization`, `clock-slew`, `top-tm2-spacing` | routed utilization of the partition, transition at every clock-tree pin of both levels and at every register and macro clock pin at the typical corner, TopMetal2 spacing of the top |
