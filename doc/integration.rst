@@ -12,9 +12,12 @@ slave. The behaviour is given in the specification (*Bianca-FBD
 specification*) and every port and register in the interface document
 (*Bianca-FBD interface*).
 
-Every figure in these notes comes from the release build (T37 with P31,
+Every figure in these notes comes from the release 1.0 build (T37 with P31,
 sign-off runs S29 and S28, ``make signoff`` from an empty build folder at
-commit 700ed18) unless it names another run. The runs are listed in *Bianca-FBD runs*.
+commit 700ed18) unless it names another run. The clock insertion, the scan
+chains and the spare groups are those of release 2.0's release run (T52 with
+P42, sign-off runs S36 and S35, at commit eb551f3). The runs are listed in
+*Bianca-FBD runs*.
 
 Outline and orientation
 -----------------------
@@ -444,10 +447,10 @@ Insertion delay
 
 The table gives the clock arrival after the clock pin at the registers of
 both levels, timed flat in the functional mode with the wires that sign-off
-extracted (S29 for the top, S28 for each partition). An arrival is the mean of
-the early and late arrival of a register's rising edge, as sign-off takes it.
-``scripts/clock_insertion.tcl`` (``make clock-insertion``) measured them, one
-session a corner, on the release layout.
+extracted in release 2.0's release run (S36 for the top, S35 for each
+partition). An arrival is the mean of the early and late arrival of a
+register's rising edge, as sign-off takes it. ``scripts/clock_insertion.tcl``
+(``make clock-insertion``) measured them, one session a corner.
 
 .. list-table::
    :header-rows: 1
@@ -457,53 +460,52 @@ session a corner, on the release layout.
      - Slow, mean (range) (ns)
      - Fast, mean (range) (ns)
    * - ``clk``, top registers
-     - 2,718
-     - 4.762 (4.320 to 5.424)
-     - 2.015 (1.844 to 2.340)
+     - 3,204
+     - 2.954 (2.846 to 3.043)
+     - 1.295 (1.233 to 1.380)
    * - ``clk``, merge queues ``u_mq0`` to ``u_mq3``
      - 4 x 134
-     - 4.516 to 4.943
-     - 1.935 to 2.127
+     - 2.892 to 2.978
+     - 1.251 to 1.276
    * - ``clk``, top SRAMs
      - 7
-     - 4.649 (4.413 to 4.751)
-     - 1.972 (1.878 to 2.013)
+     - 2.904 (2.884 to 2.930)
+     - 1.248 (1.238 to 1.263)
    * - ``clk``, partition pins (root clock gates)
      - 4
-     - 2.137 to 2.569
-     - 0.889 to 1.082
+     - 1.139 to 1.154
+     - 0.487 to 0.502
    * - ``clk``, partition flops
-     - 4 x 2,056
-     - 4.485 to 4.920 (4.281 to 5.277)
-     - 1.938 to 2.132 (1.844 to 2.334)
+     - 4 x 2,118
+     - 2.895 to 2.910 (2.853 to 3.070)
+     - 1.274 to 1.290 (1.249 to 1.363)
    * - ``clk``, partition banks
      - 4 x 8
-     - 4.474 to 4.909 (4.277 to 5.109)
-     - 1.927 to 2.121 (1.827 to 2.222)
+     - 2.857 to 2.872 (2.802 to 2.927)
+     - 1.248 to 1.264 (1.223 to 1.288)
    * - ``hclk``, registers
-     - 106
-     - 0.874 (0.802 to 0.907)
-     - 0.370 (0.340 to 0.385)
+     - 108
+     - 0.848 (0.788 to 0.870)
+     - 0.368 (0.339 to 0.380)
 
 For groups of several instances the mean is given as the range of their
-means. Over every register on ``clk`` the arrival lies between 4.277 and
-5.424 ns at the slow corner and between 1.827 and 2.340 ns at the fast one.
+means. Over every register on ``clk`` the arrival lies between 2.802 and
+3.070 ns at the slow corner and between 1.223 and 1.380 ns at the fast one.
+The partition flops include the spare flops.
 
-The long insertion on ``clk`` is that of the partitions' gated trees. The
-top's tree splits the root of ``clk`` into one tree for the partition pins and
-the top's clock gates and one for the ungated registers, and delays the
-second and the gated branches with delay buffers (208 in the release layout) until
-their mean arrival matches the partition pins plus the partition's mean
-insertion. Leaf buffers take at most 8 sinks and trunk buffers stand at most
-100 um apart.
+The top drives the four partition pins from a balanced trunk and taps the
+same trunk for its own registers, which delay stages after each tap and,
+on the routed layout, behind early clock gates and buffers bring into the
+partitions' window (specification, "Top clock distribution"). Leaf buffers
+take at most 8 sinks.
 
 Every port budget of the block counts from the mean arrival at the top's
-registers (4.762 ns slow, 2.015 ns fast), not from the ``clk`` pin. An input
+registers (2.954 ns slow, 1.295 ns fast), not from the ``clk`` pin. An input
 delay of 5.4 ns on ``det_data`` therefore means 5.4 ns after the clock edge
 reaches the block's registers. Balance the chip's tree so that the block's
 ``clk`` pin is reached that much ahead of the chip registers which face the
 block's ports, or time the ports with these figures as the block's clock
-latency. The same holds for ``hclk`` with 0.874 ns and 0.370 ns.
+latency. The same holds for ``hclk`` with 0.848 ns and 0.368 ns.
 
 Transition limits
 ~~~~~~~~~~~~~~~~~
@@ -561,8 +563,9 @@ Every flop of both levels is a scan flop, and every clock gate opens on
 stitched by location after global placement. Each chain stays in one clock
 domain, so no chain needs a lockup latch, and a synchronizer's first stage is
 always followed by its own second stage, so no chain ends on it. The lengths
-were traced on the sign-off netlists of the release layout (T37 and P31) by ``make scan-shift``,
-which also shifted a pattern through every chain.
+were traced on the sign-off netlists of release 2.0's release run (S35 and
+S36) by ``make scan-shift``, which also shifted a pattern through every
+chain.
 
 .. list-table::
    :header-rows: 1
@@ -574,15 +577,15 @@ which also shifted a pattern through every chain.
    * - ``scan_in[4p+k]``, ``scan_out[4p+k]``
      - chain *k* of partition *p*, *k* = 0 to 3
      - ``clk``
-     - 514 each
+     - 530, 530, 530, 528
    * - ``scan_in[16]`` to ``scan_in[19]``, ``scan_out`` alike
      - the top's own, from west to east
      - ``clk``
-     - 680, 680, 680, 678
+     - 801 each
    * - ``scan_in[20]``, ``scan_out[20]``
      - the top's own
      - ``hclk``
-     - 106
+     - 108
 
 The shift mode runs ``clk`` and ``hclk`` at 25 MHz, with every port at 10 ns
 each way in its own clock's 40 ns period. Drive both clock pins from one
@@ -636,17 +639,17 @@ To take a spare in a metal-only fix:
    ``RESET_B``.
 #. Join the scan chain again around a flop that you take, from the flop
    before it to the flop after it, so that the chain's length drops by one.
-   Each flop shifts to the scan output named in the tables. The spare flops
-   lengthen the chains of the release 2.0 trial to 530, 530, 530 and 528
-   flops in each partition and to 728, 728, 728 and 726 on the top's ``clk``
-   chains, against 514 and about 680 in release 1.0 (Scan).
+   Each flop shifts to the scan output named in the tables. With the spare
+   flops the chains of release 2.0 hold 530, 530, 530 and 528 flops in each
+   partition and 801 on each of the top's four own ``clk`` chains, against
+   514 and about 680 in release 1.0 (Scan).
 #. Take a clock gate's ``CLK`` as it is (a leaf of the register clock),
    join its ``SCE`` to the nearest ``scan_en`` net, as every clock gate is
    test-enabled, and connect its ``GATE`` and ``GCLK``.
 
 The tables below are written by ``scripts/spare_table.tcl``
-(``make spare-table``) from the clock-tree databases of the
-release 2.0 trial, as their first lines say. Each group's position is the
+(``make spare-table``) from the final databases of release 2.0's release run
+(P42 and T52), as their first lines say. Each group's position is the
 centre of its cells.
 
 .. include:: spares_fbd_part.rst
@@ -1047,13 +1050,12 @@ the path from the top's marker register through the partition's enable logic
 to the gate's ``GATE`` pin must close in one cycle against the gate's own
 clock pin. A ``sg13g2_buf_16`` beside the gate drives the gated clock,
 because the kit has the scan clock gate in one drive strength only. Below it
-the tree has one branch to the eight bank clock pins and one to the 2,056
-flops. Each leaf buffer drives at most eight sinks, because the kit's fanout
-limit of 8 also binds clock nets, and trunk buffers stand at most 100 um
-apart.
+three trunks lead to tap trees, which delay stages at their roots balance
+(specification, "Partition clock tree"). Each leaf buffer drives at most
+eight sinks, because the kit's fanout limit of 8 also binds clock nets.
 
 The table gives the latency from the ``clk`` pin on the routed partition of
-the release (P31), with the wires extracted by its sign-off run S28, as
+release 2.0 (P42), with the wires extracted by its sign-off run S35, as
 ``scripts/part_latency.tcl`` (``make part-latency``) measures it, one session
 a corner.
 
@@ -1066,35 +1068,32 @@ a corner.
      - Bank clock pins (ns)
      - Registers on port paths (ns)
    * - slow
-     - 2.363
-     - 2.16 to 2.72
-     - 2.16 to 2.55
-     - 2.27 to 2.72
+     - 1.783
+     - 1.741 to 1.942
+     - 1.690 to 1.799
+     - 1.746 to 1.942
    * - typical
-     - 1.521
-     - 1.39 to 1.79
-     - 1.38 to 1.65
-     - 1.45 to 1.79
+     - 1.155
+     - 1.125 to 1.259
+     - 1.092 to 1.162
+     - 1.131 to 1.259
    * - fast
-     - 1.055
-     - 0.96 to 1.26
-     - 0.94 to 1.15
-     - 1.00 to 1.26
+     - 0.797
+     - 0.772 to 0.870
+     - 0.746 to 0.796
+     - 0.777 to 0.870
 
-The registers on port paths are the 405 that a port reaches or that drive a
-port, the reset and scan ports included. At the slow corner the latest lies
-0.36 ns after the mean, within the 0.5 ns that sign-off allows a block with
-macros.
+The flops include the spare flops. The registers on port paths are the 404
+that a port reaches or that drive a port, the reset and scan ports included.
+At the slow corner the latest lies 0.16 ns after the mean, within the 0.5 ns
+that sign-off allows a block with macros.
 
-The partition's Liberty views give the ``clk`` pin a clock tree path of 2.12
-to 2.68 ns at the slow corner (1.35 to 1.77 ns typical, 0.93 to 1.25 ns
-fast), which is not the mean at the flops. The top's clock tree stage
-therefore writes copies of the views in ``build/fbd_top/cts_views`` that
-state the mean, and balances the top's registers, above all the merge queues
-that capture ``run_*``, to the partition pins plus that mean. Only the clock
-tree path differs, because every timing arc of the views counts from the
-``clk`` pin and includes the partition's own tree. The views also list
-``VDD`` and ``VSS`` as plain input pins without arcs.
+The top's clock tree stage reads the partition's latency report of the same
+build (the line of all sinks at each corner) and aims the top's registers at
+the partition pins plus the middle of that range. The partition's Liberty
+views state the ``clk`` pin's clock tree path from the routed partition, so
+take the views and the top from one build. The views also list ``VDD`` and
+``VSS`` as plain input pins without arcs.
 
 Partition power and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -12,7 +12,8 @@ found. Its release run, ``make signoff`` from an empty build folder at
 commit eb551f3 (1 h 50 min 16 s at 8 threads), ended in ``signoff: PASS``:
 SIGNOFF PASS for ``fbd_part`` (S35) and ``fbd_top`` (S36), and every check
 of the project's own. The run is described in the run record "Release 2.0
-third build" and listed in *Bianca-FBD runs*.
+third build" and listed in *Bianca-FBD runs*. ``make handoff`` wrote the
+views of both levels from that build and read them back.
 
 What changes for integration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -49,9 +50,9 @@ What changes for integration
 What is open
 ~~~~~~~~~~~~
 
-- No hand-off views were built for release 2.0 (``make handoff``), so the
-  integration notes' clock insertion tables, pin map and spare tables are
-  not yet from its databases.
+- The integration notes' pin map, antenna figures, IR drops and tap
+  currents are release 1.0's. Their clock insertion, scan chains and spare
+  tables are from release 2.0's release run.
 - A run that reaches a demoted label which none of the labeler's root
   records holds costs 4 cycles more than the specification states (README,
   What is open).

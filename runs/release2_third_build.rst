@@ -238,3 +238,11 @@ the parent select's input (label 193); the second is caught by the labels
 scene of commit a4d2159, which came after the run's commit, as the mutant
 run of CI at commit 37d2c25 shows (survivor ``free_found`` only). Later
 commits change tests, documents and run records only.
+
+After the run, ``make handoff`` in the same clone (22:06:10 to 22:07:50 UTC)
+wrote both levels' views from that build, read them back and wrote
+manifests for release 2.0, whose commit column reads eb551f3 with
+``-dirty``, because the run had written ``runs/signoff.csv`` and the spare
+tables in the clone. ``make spare-table``, ``make pin-map``,
+``make clock-insertion`` and ``make part-latency`` gave the integration
+notes' tables; the pin map came out unchanged.

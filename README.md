@@ -16,11 +16,11 @@ configuration).
 folder at commit eb551f3 ended in `signoff: PASS` in 1 h 50 min 16 s at 8
 threads (20:10:13 to 22:00:29 UTC): SIGNOFF PASS for the partition (S35)
 and the top (S36), and every own check passing (run record
-`runs/release2_third_build.rst`). Release 1.1 (commit 2eea5c9) stays the
-last release with hand-off views; no `make handoff` was made for release
-2.0 yet. One miss of the specification remains, listed under "What is
-open": a demoted label that none of the labeler's root records holds still
-costs a lookup in `u_uf`.
+`runs/release2_third_build.rst`). `make handoff` then wrote release 2.0's
+views from that build and read them back (manifest release 2.0). One miss
+of the specification remains, listed under "What is open": a demoted label
+that none of the labeler's root records holds still costs a lookup in
+`u_uf`.
 
 ## Release 2.0
 
@@ -193,9 +193,9 @@ the cycle, each from a timing report (296b475, 654e082, 0b5a69c).
   only; in 90 dense random scenes of a scratch bench one run in the run
   phase did. Holding every demoted label's root in registers would take
   2,048 flops in the spine band, which is at 45% density.
-- No `make handoff` was made for release 2.0. The integration notes' clock
-  insertion tables and pin map are release 1.0's, and their spare tables
-  come from the trial databases of P34 and T39.
+- The integration notes' pin map, antenna figures, IR drops and tap
+  currents are still release 1.0's; their clock insertion, scan chains and
+  spare tables are release 2.0's.
 - The clock trim judges each stage on placement estimates of the nets that
   it changes, which erred by up to 0.07 ns against the next round's
   extraction; the window's margins (0.02 ns, and 0.05 ns at the late end
