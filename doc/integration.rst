@@ -16,8 +16,10 @@ Every figure in these notes comes from the release 1.0 build (T37 with P31,
 sign-off runs S29 and S28, ``make signoff`` from an empty build folder at
 commit 700ed18) unless it names another run. The clock insertion, the scan
 chains and the spare groups are those of release 2.0's release run (T52 with
-P42, sign-off runs S36 and S35, at commit eb551f3). The runs are listed in
-*Bianca-FBD runs*.
+P42, sign-off runs S36 and S35, at commit eb551f3), and so are the routing
+layers, the supply taps' currents, the static drop, the TopMetal2 check and
+the hand-off views.
+The runs are listed in *Bianca-FBD runs*.
 
 Outline and orientation
 -----------------------
@@ -205,15 +207,17 @@ the router's count has a diode, and every SRAM input pin over a ratio of 75
 by that count has a diode beside the SRAM; in the partition that diode takes
 a slot in the first row beside the bank's pins, which placement keeps free.
 Sign-off's antenna check passes. A stricter copy of the kit's deck, which
-counts only a diode joined on or below the charged layer, marks no gate of
-the release layout over 200 at either level (run record of the guard slots).
+counts only a diode joined on or below the charged layer, marked no gate of
+release 1.0's layout over 200 at either level (run record of the guard
+slots); it was not run on release 2.0's.
 The hand-off abstract gives the gate area
 that each input reaches and the diffusion area behind each output (see
 Hand-off views), so that the chip's router and antenna check can judge the
 wires that it adds to the block's pins.
 
 The tables below are written from the final database of T37 by
-``scripts/pin_map.tcl`` (``make pin-map``).
+``scripts/pin_map.tcl`` (``make pin-map``). Written again from T52, they
+came out the same.
 
 .. include:: pin_map.rst
 
@@ -222,7 +226,7 @@ Routing layers
 
 The top routes its signals on Metal1 to TopMetal1, with Metal1 used only for
 pin access, and the partitions route on Metal2 to Metal5. TopMetal2 carries
-only the supply. The lengths below are from the sign-off runs S29 and S28, and
+only the supply. The lengths below are from the sign-off runs S36 and S35, and
 the partition's are for one copy.
 
 .. list-table::
@@ -235,32 +239,32 @@ the partition's are for one copy.
      - Supply
    * - Metal1
      - horizontal
-     - 5,692
+     - 5,508
      - 0
      - rails along the rows
    * - Metal2
      - vertical
-     - 351,986
-     - 312,724
+     - 378,504
+     - 314,474
      -
    * - Metal3
      - horizontal
-     - 1,012,817
-     - 423,631
+     - 1,041,613
+     - 430,117
      -
    * - Metal4
      - vertical
-     - 230,755
-     - 301,796
+     - 246,843
+     - 296,821
      - SRAM supply pins
    * - Metal5
      - horizontal
-     - 979,390
-     - 243,168
+     - 997,106
+     - 236,278
      - straps over every SRAM and bank
    * - TopMetal1
      - vertical
-     - 8,224
+     - 16,439
      - 0
      - straps in the spine and the partitions
    * - TopMetal2
@@ -280,7 +284,7 @@ layer, and on TopMetal2 its straps run from edge to edge at a pitch of
 such a gap would have to keep 5 um from the 10 um straps wherever it runs
 beside them for over 50 um (the kit's TM2.bR), and the block's extraction,
 timing and spacing check saw no such wire. ``make top-tm2-spacing`` passes on
-the layout of T37.
+the layout of T52.
 
 Supply
 ------
@@ -310,74 +314,74 @@ straps above.
      - Edge
      - x (um)
      - y (um)
-     - S29 analysis (mA)
+     - S36 analysis (mA)
      - 1.25 times full load (mA)
    * - VDD
      - north
      - 783.32
      - 2,134.70
-     - 35.29
-     - 66.65
+     - 33.89
+     - 64.52
    * - VDD
      - north
      - 2,295.32
      - 2,134.70
-     - 38.15
-     - 72.06
+     - 36.62
+     - 69.72
    * - VDD
      - north
      - 3,807.32
      - 2,134.70
-     - 35.14
-     - 66.37
+     - 34.38
+     - 65.45
    * - VDD
      - south
      - 1,161.32
      - 1.00
-     - 22.11
-     - 41.76
+     - 21.15
+     - 40.26
    * - VDD
      - south
      - 3,429.32
      - 1.00
-     - 20.05
-     - 37.87
+     - 19.52
+     - 37.16
    * - VSS
      - north
      - 745.52
      - 2,134.70
-     - 25.50
-     - 48.16
+     - 24.52
+     - 46.68
    * - VSS
      - north
      - 2,333.12
      - 2,134.70
-     - 30.48
-     - 57.57
+     - 29.30
+     - 55.78
    * - VSS
      - north
      - 3,845.12
      - 2,134.70
-     - 24.93
-     - 47.09
+     - 24.34
+     - 46.34
    * - VSS
      - south
      - 1,123.52
      - 1.00
-     - 37.06
-     - 70.00
+     - 35.49
+     - 67.56
    * - VSS
      - south
      - 3,467.12
      - 1.00
-     - 32.76
-     - 61.88
+     - 31.91
+     - 60.75
 
 The analysis column is the current of sign-off's IR analysis, at the power
 of its whole workload run (``make tap-currents``); the last column scales it
-by 1.511, the ratio of the full-load window to the whole run at the slow
+by 1.523, the ratio of the full-load window to the whole run at the slow
 corner in the project's power figures, and by 1.25. At 1.25 times full load
-each rail carries 284.7 mA, and no tap more than 72.1 mA. Size the chip's straps to the taps for these currents.
+each rail carries 277.1 mA, and no tap more than 69.7 mA. Size the chip's straps to the taps for these currents.
 
 Static drop
 ~~~~~~~~~~~
@@ -388,7 +392,7 @@ out as 0.6% in the partition and 1.0% in the top. The analysis holds each tap
 at exactly 1.2 V, so the drop in the chip's grid up to the taps comes on top
 of these figures. Sign-off takes each level's drop at the power of its whole
 workload run, and ``make ir-sum`` scales it to the full-load window by the
-ratio from the project's power figures (1.543, the larger of the partition's
+ratio from the project's power figures (1.550, the larger of the partition's
 and the whole design's) before it adds the levels.
 
 .. list-table::
@@ -399,21 +403,21 @@ and the whole design's) before it adds the levels.
      - Limit
      - Run
    * - Partition, sign-off's power
-     - 0.143%
+     - 0.106%
      - 0.6%
-     - S28
+     - S35
    * - Top with the partitions' power, sign-off's power
-     - 0.512%
+     - 0.445%
      - 1.0%
-     - S29
+     - S36
    * - Both levels added, full load
-     - 1.011%
+     - 0.854%
      -
-     - ``make ir-sum`` on S28 and S29
+     - ``make ir-sum`` on S35 and S36
    * - Both levels added, 1.25 times full load
-     - 1.264%
+     - 1.068%
      - 2%
-     - ``make ir-sum`` on S28 and S29
+     - ``make ir-sum`` on S35 and S36
 
 Clocks
 ------
@@ -681,12 +685,8 @@ signed-off file is missing, if the sign-off run was made on another final
 database, or if sign-off's extracted wires differ from the flow's in anything
 but the date and the hierarchy divider. The views are build outputs in
 ``build/handoff/fbd_part`` and ``build/handoff/fbd_top`` and are never
-committed.
-
-To hand off release 1.0's top instead, you set its two folders on the
-command line::
-
-   make handoff HANDOFF_SOURCE_fbd_top=build/fbd_top HANDOFF_SIGNOFF_fbd_top=build/signoff/fbd_top
+committed. Release 2.0's were written from its release run (manifest
+release 2.0).
 
 Folder contents
 ~~~~~~~~~~~~~~~
@@ -751,7 +751,7 @@ Partition views
 The partition's abstract and its three Liberty files are copies of the views
 that the top was built and signed off with. The hand-off copy of the
 abstract adds the antenna figures, and the build's own copy stays unchanged.
-The physical netlist lists 80,755 instances.
+The physical netlist lists 81,127 instances.
 
 Top views
 ~~~~~~~~~
@@ -767,13 +767,14 @@ The top's Liberty files are written one OpenROAD session per corner, from
 the functional constraints without their driving cells, with ``scan_en``
 left free so that the shift paths are modelled too, and with a source
 latency of 0. The partitions are timed with their own views. The physical
-netlist lists 90,993 instances.
+netlist lists 91,118 instances.
 
 Antenna figures
 ~~~~~~~~~~~~~~~
 
-The figures are summed over the routed layout, from the kit's LEF figures
-of each cell pin on the port's net inside the level.
+The figures are summed over the routed layout of release 2.0, from the kit's
+LEF figures of each cell pin on the port's net inside the level, as the
+hand-off abstracts of its release run carry them.
 
 .. list-table::
    :header-rows: 1
@@ -784,12 +785,12 @@ of each cell pin on the port's net inside the level.
      - Input diode area (um²)
      - Output diffusion area (um²)
    * - ``fbd_part``
-     - 0.1092 to 2.4908 (187 inputs)
-     - 2.0154 on every input
+     - 0.1092 to 0.7254 (187 inputs)
+     - 2.0154 to 4.0308 on every input
      - 1.4136 (``sg13g2_buf_4``, 67 outputs)
    * - ``fbd_top``
-     - 0 to 2.9016 (245 inputs)
-     - on 100 inputs
+     - 0 to 3.1148 (245 inputs)
+     - 2.0154 to 8.0616 on 124 inputs
      - 0.7086 (151 outputs)
 
 An input carries ``ANTENNAGATEAREA``, the sum of the gate areas that its

@@ -50,9 +50,8 @@ What changes for integration
 What is open
 ~~~~~~~~~~~~
 
-- The integration notes' pin map, antenna figures, IR drops and tap
-  currents are release 1.0's. Their clock insertion, scan chains and spare
-  tables are from release 2.0's release run.
+- A stricter copy of the kit's antenna deck (integration notes, Pin map) was
+  run on release 1.0's layout only.
 - A run that reaches a demoted label which none of the labeler's root
   records holds costs 4 cycles more than the specification states (README,
   What is open).
