@@ -31,9 +31,10 @@ in the metal layers alone, and it mends two faults of release 1.1.
   committed RTL, model, case generator and bench, unchanged in behaviour.
 - Labeler: a run that joins a blob which an earlier run of the same line
   has joined under another root costs the cycles that the specification
-  states, through records of current roots beside the list scan (the last
-  joined entry of each partition, the slot-63 run of each region and a
-  table of eight recent demotions). Release 1.1 stopped the list scan for a
+  states whenever a record of current roots beside the list scan holds its
+  label (the last joined entry of each partition, the slot-63 run of each
+  region and a table of eight recent demotions); otherwise a lookup in
+  `u_uf` remains (What is open). Release 1.1 stopped the list scan for a
   lookup and took 10 cycles instead of 6, so runs at the stated spacing were
   dropped and objects split (`make merge-cost`). The records are read as
   they stand, beside the union's compare, and the demoted and in-use flags
