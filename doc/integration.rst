@@ -207,9 +207,9 @@ the router's count has a diode, and every SRAM input pin over a ratio of 75
 by that count has a diode beside the SRAM; in the partition that diode takes
 a slot in the first row beside the bank's pins, which placement keeps free.
 Sign-off's antenna check passes. A stricter copy of the kit's deck, which
-counts only a diode joined on or below the charged layer, marked no gate of
-release 1.0's layout over 200 at either level (run record of the guard
-slots); it was not run on release 2.0's.
+counts only a diode joined on or below the charged layer, marks no gate over
+200 at either level, in release 1.0's layout (run record of the guard slots)
+and in release 2.0's (run record of its third build).
 The hand-off abstract gives the gate area
 that each input reaches and the diffusion area behind each output (see
 Hand-off views), so that the chip's router and antenna check can judge the

@@ -50,8 +50,6 @@ What changes for integration
 What is open
 ~~~~~~~~~~~~
 
-- A stricter copy of the kit's antenna deck (integration notes, Pin map) was
-  run on release 1.0's layout only.
 - A run that reaches a demoted label which none of the labeler's root
   records holds costs 4 cycles more than the specification states (README,
   What is open).

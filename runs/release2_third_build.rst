@@ -246,3 +246,10 @@ manifests for release 2.0, whose commit column reads eb551f3 with
 tables in the clone. ``make spare-table``, ``make pin-map``,
 ``make clock-insertion`` and ``make part-latency`` gave the integration
 notes' tables; the pin map came out unchanged.
+
+A stricter copy of the kit's antenna deck, which counts only a diode joined
+on or below the charged layer, ran on the release run's GDS afterwards
+(22:10 to 22:20 UTC, a probe, not a project check)::
+
+    part_antenna.lyrdb (P42, fbd_part): 0 items
+    top_antenna.lyrdb (T52 with P42 merged, fbd_top): 0 items

@@ -194,9 +194,6 @@ the cycle, each from a timing report (296b475, 654e082, 0b5a69c).
   only; in 90 dense random scenes of a scratch bench one run in the run
   phase did. Holding every demoted label's root in registers would take
   2,048 flops in the spine band, which is at 45% density.
-- A stricter copy of the kit's antenna deck, which counts only a diode
-  joined on or below the charged layer, was run on release 1.0's layout
-  only, not on release 2.0's; sign-off's antenna check passes on both.
 - The clock trim judges each stage on placement estimates of the nets that
   it changes, which erred by up to 0.07 ns against the next round's
   extraction; the window's margins (0.02 ns, and 0.05 ns at the late end
