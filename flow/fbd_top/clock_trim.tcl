@@ -191,6 +191,8 @@ proc trim::moved_middle {iterm} {
 proc trim::delay_cell {iterm target limit {at_least 0}} {
     set best {}
     set best_delay [expr {$at_least ? 1e9 : 0.0}]
+    set longest {}
+    set longest_delay -1e9
     trim::remove_stage $iterm [trim::add_stage $iterm {sg13g2_buf_16}]
     set before [trim::moved_middle $iterm]
     foreach masters [concat {sg13g2_buf_16} [lmap first $trim::first_cells {list $first sg13g2_buf_16}]] {
@@ -202,6 +204,16 @@ proc trim::delay_cell {iterm target limit {at_least 0}} {
             set best $masters
             set best_delay $delay
         }
+        if {$delay > $longest_delay} {
+            set longest $masters
+            set longest_delay $delay
+        }
+    }
+
+    # Take the longest stage where none reaches the target, since a stage of no cell would cut the clock
+    if {$at_least && ![llength $best]} {
+        set best $longest
+        set best_delay $longest_delay
     }
     if {[llength $best]} { trim::keep_stage $iterm $best }
     return [list $best $best_delay]
