@@ -237,7 +237,11 @@ S36's mutant draw left two survivors, ``free_found`` without its reset and
 the parent select's input (label 193); the second is caught by the labels
 scene of commit a4d2159, which came after the run's commit, as the mutant
 run of CI at commit 37d2c25 shows (survivor ``free_found`` only). Later
-commits change tests, documents and run records only.
+commits change tests, documents and run records, and one branch of the clock
+trim that this run did not take: where no stage reaches the partitions'
+lateness, the trim now takes the longest stage, where it left the other
+three partition pins on a net without a driver. Its first round, run again
+from this run's routed top, prints the same lines.
 
 After the run, ``make handoff`` in the same clone (22:06:10 to 22:07:50 UTC)
 wrote both levels' views from that build, read them back and wrote
