@@ -36,7 +36,7 @@
       "rtl/label_flag_select.v",
       "rtl/label_blob_merge.v",
       "rtl/label_edge_group.v",
-      "rtl/label_root_table.v",
+      "rtl/label_root_map.v",
       "rtl/top_label.v",
       "rtl/top_eject.v",
       "rtl/top_ahb.v",

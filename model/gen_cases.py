@@ -80,8 +80,8 @@ RUN_TO_QUEUE = 12
 QUEUE_RUNS = 3
 QUEUE_RUNS_EXACT = 2
 
-# Entries of the labeler's table of recently demoted labels
-LABEL_TABLE = 8
+# Unions that follow a demotion in the flattening scenes, enough to move its root many times
+LATER_UNIONS = 10
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -1545,8 +1545,8 @@ def case_labels():
     tape.flush()
     tape.read_counters("counters after the chained unions")
 
-    # Reach demoted labels through each of the labeler's root records, with
-    # every blob ejected so that a wrong root shows as a wrong eject.
+    # Reach demoted labels in several places of the line, with every blob
+    # ejected so that a wrong root shows as a wrong eject.
     tape.write(fm.ADDR_MIN_AREA, 1)
 
     # A blob across each partition edge is joined in the next partition to a
@@ -1565,11 +1565,10 @@ def case_labels():
     # Eight arches, two in each partition, each get a higher label than the
     # blob that starts between their legs, while nine dots hold the lowest
     # labels. One line joins each arch's left leg to its middle blob, and
-    # then its right leg, whose label only the table holds. The unions come
-    # one at a time, so each fills the next table entry and is looked up
-    # before the next union. A dot takes label 0 before the middle blobs
-    # start, so that no root in the table is label 0.
-    tape.comment("section: eight chains of one line, each reached through its own entry of the table of demoted labels")
+    # then reaches its right leg, whose label is demoted. The unions come one
+    # at a time, so each right leg is reached before the next union. A dot
+    # takes label 0 before the middle blobs start, so that no root is label 0.
+    tape.comment("section: eight chains of one line, each right leg reached before the next union")
     arches = [fm.COLUMNS * p + 40 * p + first for first in (40, 240) for p in range(fm.PARTITIONS)]
     rows = [[(first, first) for first in range(400, 490, 10)], [], [], [(5, 5)], [], []]
     for first in arches:
@@ -1583,10 +1582,10 @@ def case_labels():
 
     # An arch in partition 0 is joined to the blob between its legs after its
     # left leg has been written with the arch's label. Twelve unions follow in
-    # the same line, more than the table holds, so the flattening finds that
-    # label only through u_uf. The next line goes on from the flattened entry,
-    # and a run in the gap beside it must start a blob of its own.
-    tape.comment("section: a flattened run whose label has left the table of demoted labels")
+    # the same line before the flattening reaches that label. The next line
+    # goes on from the flattened entry, and a run in the gap beside it must
+    # start a blob of its own.
+    tape.comment("section: a flattened run whose label was demoted twelve unions earlier")
     dots, joins = union_pairs(range(1, fm.PARTITIONS))
     send_rows(tape, belt, [
         [(450, 450), (460, 460)],
@@ -1595,18 +1594,18 @@ def case_labels():
         [(210, 212), (220, 222), (230, 232)] + dots,
         [(210, 212), (220, 232)] + joins,
     ])
-    if tape.model.last_stats["joins"] <= LABEL_TABLE + 1:
-        raise CaseError("labels: the unions after the arch's must outnumber the table's entries")
+    if tape.model.last_stats["joins"] < LATER_UNIONS:
+        raise CaseError("labels: the arch's union must be followed by at least %d more" % (LATER_UNIONS - 1))
     send_rows(tape, belt, [[(210, 212), (215, 217), (220, 232)], []])
 
     # A U in partition 0 has its left arm in the list's last interior slot
     # and its right arm in slot 63. A blob with a lower label starts left of
     # the U, and one run then joins it, the left arm and the right arm in
-    # consecutive scan cycles. The slot-63 record still names the U's label
-    # while the union of the left arm is pending. A dot holds label 0 all
-    # along, and another holds label 1 while the U starts, so that the new
+    # consecutive scan cycles. The root map still gives the U's label for the
+    # right arm while the union of the left arm is pending. A dot holds label 0
+    # all along, and another holds label 1 while the U starts, so that the new
     # blob gets label 1.
-    tape.comment("section: the slot-63 record gives the label that the union of the cycle before demoted")
+    tape.comment("section: slot 63 reached in the scan cycle after the union that demoted its label")
     send_rows(tape, belt, [
         [(5, 5), (20, 20), (200, 511)],
         [(5, 5), (200, 210), (400, 511)],
@@ -1620,11 +1619,11 @@ def case_labels():
     # In partition 1 an inner arch sits between the legs of an outer one, and
     # a new blob starts between the inner legs. Dots hold the lowest labels
     # so that the labels rise from the new blob to the inner arch and the
-    # outer arch. One run joins the left legs, so the table records the
-    # outer label under the inner one. A later run joins the new blob, the
-    # inner right leg and, in the next scan cycle, the outer right leg,
-    # whose table root is the inner label that this run has just demoted.
-    tape.comment("section: the table gives the label that the union of the cycle before demoted")
+    # outer arch. One run joins the left legs, which demotes the outer label
+    # under the inner one. A later run joins the new blob, the inner right leg
+    # and, in the next scan cycle, the outer right leg, whose root is still
+    # the inner label that this run has just demoted.
+    tape.comment("section: a root reached in the scan cycle after the union that demoted it")
     base = fm.COLUMNS
     rows = [
         [(5, 5), (20, 20), (30, 30), (100, 400)],
@@ -1642,7 +1641,7 @@ def case_labels():
     # restore MIN_AREA once the last closing has run
     tape.flush()
     tape.write(fm.ADDR_MIN_AREA, fm.CONFIG_RESET[fm.ADDR_MIN_AREA][0])
-    tape.read_counters("counters after the root records")
+    tape.read_counters("counters after the demoted labels")
 
     # read top memories while runs arrive
     tape.comment("section: top memory windows read throughout the lines of four partitions")
@@ -1687,10 +1686,9 @@ def case_labels():
     # column 0, whose edge run is labeled at the end of the line. One line
     # writes a run with the left label, joins the left blob to the middle
     # one and the middle one to the right one, and 13 unions in the other
-    # partitions follow. The flattening must step through label 193 in u_uf
-    # to the right blob's label, and the next line goes on from that run
-    # alone. Label 193 is bit 1 of group 12 in u_parent_select, which no
-    # other scene passes as a demoted parent.
+    # partitions follow. The flattening finds the left label two parents from
+    # the right blob's label in u_uf, through label 193, and the next line
+    # goes on from that run alone.
     tape.comment("section: a flattened run whose label reaches its root through label 193 in u_uf")
     middle = 193
     base = 3 * fm.COLUMNS
@@ -1716,8 +1714,8 @@ def case_labels():
             middle, found[0], found[1], found[2]))
     send_rows(tape, belt, [[(base + 2, base + 4), (base + 195, base + 235), (base + 245, base + 305)] + joins],
               gap=tape.labeler_free - fm.COLUMNS)
-    if tape.model.last_stats["joins"] <= LABEL_TABLE + 1:
-        raise CaseError("labels: the unions after the left blob's must outnumber the table's entries")
+    if tape.model.last_stats["joins"] < LATER_UNIONS:
+        raise CaseError("labels: the left blob's union must be followed by at least %d more" % (LATER_UNIONS - 1))
     send_rows(tape, belt, [[(base + 2, base + 4)], []])
     if len(tape.model.closings[-1][1]) != 1:
         raise CaseError("labels: the three blobs must be ejected as one")

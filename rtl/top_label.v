@@ -80,7 +80,7 @@ module top_label (
 
     // Label state
     reg  [255:0] in_use;
-    reg  [255:0] demoted;
+    wire [255:0] demoted;
     reg          demote_pending;
     reg  [7:0]   demote_label;
     reg  [7:0]   demote_root;
@@ -111,38 +111,20 @@ module top_label (
     reg  [1:0]   s2_region;
     reg  [5:0]   s2_slot;
 
-    // Root collection and lookups
+    // Root collection
     reg          have_root;
     reg  [7:0]   root_label;
     reg  [63:0]  acc;
     reg  [1:0]   run_region;
     reg  [8:0]   run_first;
     reg  [8:0]   run_last;
-    reg          chase_on;
-    reg  [7:0]   chase_label;
-    reg          chase_record;
-    reg  [7:0]   chase_root;
     reg          uf_pending;
     reg          uf_ready;
     reg          blob_pending;
     reg          blob_ready;
-    reg  [1:0]   hold_region;
-    reg  [5:0]   hold_slot;
-    reg  [8:0]   hold_first;
-    reg  [8:0]   hold_last;
     reg  [7:0]   close_label;
     reg          kept_valid;
     reg  [7:0]   kept_label;
-
-    // Root of the last joined entry of each region's latest run
-    reg          last_join_valid;
-    reg  [5:0]   last_join_slot;
-    reg  [3:0]   rescan_valid;
-    reg  [23:0]  rescan_slot;
-    reg  [31:0]  rescan_root;
-
-    // Root of the run in slot 63 of each region
-    reg  [31:0]  edge_root;
 
     // Memory read data, registered at the macro pins
     wire [31:0]  runs_a_rdata;
@@ -152,8 +134,6 @@ module top_label (
     reg  [31:0]  runs_q;
     reg  [15:0]  entry_high_hot;
     reg  [15:0]  entry_low_hot;
-    reg  [15:0]  parent_high_hot;
-    reg  [15:0]  parent_low_hot;
     reg  [15:0]  uf_q;
     reg  [63:0]  blob_q;
 
@@ -307,22 +287,9 @@ module top_label (
     wire        entry_left = (entry_col_last + 12'd1) < {1'b0, job_first};
     wire        entry_beyond = entry_col_first > ({1'b0, job_last} + 12'd1);
     wire        entry_here = s2_valid & ~s2_end;
-    wire        entry_demoted_flag;
-    wire        entry_demoted = entry_demoted_flag | (demote_pending & (demote_label == entry_label));
     wire        entry_in_use;
-    wire [7:0]  parent = uf_q[7:0];
-    wire        parent_demoted_flag;
-    wire        parent_demoted = parent_demoted_flag | (demote_pending & (demote_label == parent));
 
-    // Flags of the entry's label and of the parent from u_uf, selected by their nibbles decoded ahead of the
-    // registers at the macro pins
-    label_flag_select u_demoted_select (
-        .flags    (demoted),
-        .high_hot (entry_high_hot),
-        .low_hot  (entry_low_hot),
-        .flag     (entry_demoted_flag)
-    );
-
+    // In-use flag of the entry's label, selected by its nibbles decoded ahead of the register at the macro pins
     label_flag_select u_in_use_select (
         .flags    (in_use),
         .high_hot (entry_high_hot),
@@ -330,28 +297,11 @@ module top_label (
         .flag     (entry_in_use)
     );
 
-    label_flag_select u_parent_select (
-        .flags    (demoted),
-        .high_hot (parent_high_hot),
-        .low_hot  (parent_low_hot),
-        .flag     (parent_demoted_flag)
-    );
-
-    // Root lookups without u_uf. The next run of a region joins at most the last entry that the
-    // previous one joined, whose root is kept for each region. The run in slot 63 is reached late in
-    // the line, long after its blob may have joined at the start of the next region, so its root is
-    // kept from the end of the line that wrote it, and serves the interior runs only. Other demoted
-    // labels are found in the table of recent demotions. A record may still name the label that the
-    // union of the last cycle demoted, which is pending: that label's root is then the run's own root
-    // (see the union below), so the record is used as it stands.
-    wire        table_hit;
-    wire [7:0]  table_root;
-    wire [7:0]  rescan_kept = rescan_root[8*s2_region +: 8];
-    wire        rescan_hit = (state == S_RUN) & rescan_valid[s2_region] & (rescan_slot[6*s2_region +: 6] == s2_slot);
-    wire [7:0]  edge_kept = edge_root[8*s2_region +: 8];
-    wire        edge_hit = (state == S_RUN) & prev_last[s2_region] & (s2_slot == 6'd63);
-    wire [7:0]  lookup_root = rescan_hit ? rescan_kept : edge_hit ? edge_kept : table_hit ? table_root : entry_label;
-    wire        lookup_known = rescan_hit | edge_hit | table_hit;
+    // Root of the entry's label, from the map of every label's root.
+    // The map takes a union a cycle after it, so in that cycle it may still give the label that the union
+    // demoted, which is the run's own root (see the union below), and is used as it stands.
+    wire [7:0]  entry_root;
+    wire        entry_demoted = entry_root != entry_label;
     wire        parity = line_number[0];
 
     // Modes of the list walk
@@ -366,12 +316,6 @@ module top_label (
     wire entry_joins = mode_join & entry_here & ~entry_left & ~entry_beyond;
     wire skip_now = (state == S_RUN) & entry_here & entry_left;
 
-    // Root lookups through u_uf
-    wire chase_begin = (entry_joins | (mode_flat & entry_here)) & entry_demoted & ~lookup_known;
-    wire chase_step = chase_on & uf_ready;
-    wire chase_more = chase_step & parent_demoted;
-    wire chase_done = chase_step & ~parent_demoted;
-
     // Closing walk
     wire close_begin = mode_close & entry_here & entry_in_use & ~(kept_valid & (kept_label == entry_label));
     wire close_check = mode_close & uf_ready;
@@ -380,23 +324,22 @@ module top_label (
     wire close_done = mode_close & blob_ready;
     wire eject_now = close_done & (blob_q[15:0] >= cfg_min_area);
 
-    wire stall = chase_begin | close_begin;
+    wire stall = close_begin;
     wire kill = stall | beyond_now;
-    wire resume = chase_done | close_keep | close_done;
+    wire resume = close_keep | close_done;
 
     // Roots found for the run being labeled.
     // A demotion is pending only in the cycle after a union of the same run, whose root is then its lower
     // root, so a root found equal to the pending demoted label is the run's own root, and needs no union.
     // Any root that starts a union or a run is therefore current, and the two compares run side by side.
-    wire       root_now = (entry_joins & (~entry_demoted | lookup_known)) | (mode_join & chase_done);
-    wire [7:0] root_value = chase_on ? parent : lookup_root;
-    wire       root_stale = demote_pending & (root_value == demote_label);
+    wire       root_now = entry_joins;
+    wire       root_stale = demote_pending & (entry_root == demote_label);
     wire       root_new = root_now & ~have_root;
-    wire       root_other = root_now & have_root & (root_value != root_label) & ~root_stale;
-    wire [7:0] union_high = (root_value > root_label) ? root_value : root_label;
-    wire [7:0] union_low = (root_value > root_label) ? root_label : root_value;
+    wire       root_other = root_now & have_root & (entry_root != root_label) & ~root_stale;
+    wire [7:0] union_high = (entry_root > root_label) ? entry_root : root_label;
+    wire [7:0] union_low = (entry_root > root_label) ? root_label : entry_root;
     wire       blob_fetch = root_new | root_other | close_fetch;
-    wire       uf_fetch = chase_begin | chase_more | close_begin;
+    wire       uf_fetch = close_begin;
 
     // Complete a run from the registered end of its scan, to keep the list compare out of the next pop
     wire        final_now = mode_join & job_end_seen & ~blob_pending;
@@ -405,27 +348,25 @@ module top_label (
     wire [63:0] final_blob = blob_ready ? merged : acc;
     wire        label_take = final_now & ~have_root & free_found;
     wire        store_now = final_now & final_ok;
-    wire        flat_found = mode_flat & entry_here & entry_demoted & lookup_known;
-    wire        flat_write = flat_found | (mode_flat & chase_done);
+    wire        flat_write = mode_flat & entry_here & entry_demoted;
     wire        flat_end = mode_flat & job_done;
     wire        close_end = mode_close & job_done;
 
-    // Table of recent demotions and of the roots that u_uf gave, emptied with the demoted labels.
-    // A root from u_uf waits while a demotion is recorded.
-    wire        table_insert = demote_pending | chase_record;
-    wire [7:0]  table_label = demote_pending ? demote_label : chase_label;
-    wire [7:0]  table_new_root = demote_pending ? demote_root : chase_root;
-
-    label_root_table u_roots (
-        .clk    (gclk),
-        .rst_n  (rst_n),
-        .clear  (flat_end),
-        .insert (table_insert),
-        .high   (table_label),
-        .low    (table_new_root),
-        .label  (entry_label),
-        .hit    (table_hit),
-        .root   (table_root)
+    // Roots of all labels, made current a cycle after each union and reset by the flattening.
+    // No union is pending while the current list is flattened, because the last one comes from an edge run
+    // at least five cycles before its first entry.
+    label_root_map u_roots (
+        .clk         (gclk),
+        .rst_n       (rst_n),
+        .test_enable (scan_en),
+        .restore     (flat_end),
+        .demote      (demote_pending),
+        .high        (demote_label),
+        .low         (demote_root),
+        .high_hot    (entry_high_hot),
+        .low_hot     (entry_low_hot),
+        .root        (entry_root),
+        .demoted     (demoted)
     );
 
     // Work taken from the queues
@@ -520,12 +461,9 @@ module top_label (
     reg  [31:0] list_write_data;
 
     always @* begin
-        if (flat_found) begin
+        if (flat_write) begin
             list_write_addr = {s2_region, s2_slot};
-            list_write_data = {6'd0, lookup_root, entry_last, entry_first};
-        end else if (flat_write) begin
-            list_write_addr = {hold_region, hold_slot};
-            list_write_data = {6'd0, parent, hold_last, hold_first};
+            list_write_data = {6'd0, entry_root, entry_last, entry_first};
         end else if (parts_state) begin
             list_write_addr = {part_region, part_right ? 6'd63 : 6'd0};
             list_write_data = {6'd0, edge_label, part_last, part_first};
@@ -582,8 +520,6 @@ module top_label (
     always @* begin
         if (win_start)
             uf_read_addr = win_word[7:0];
-        else if (chase_more)
-            uf_read_addr = parent;
         else
             uf_read_addr = entry_label;
     end
@@ -627,7 +563,7 @@ module top_label (
         else if (close_fetch)
             blob_addr = close_label;
         else
-            blob_addr = root_value;
+            blob_addr = entry_root;
     end
 
     sram_1p_256x64 u_blobs (
@@ -649,8 +585,6 @@ module top_label (
         entry_high_hot <= 16'd1 << runs_rdata[25:22];
         entry_low_hot <= 16'd1 << runs_rdata[21:18];
         uf_q <= uf_rdata;
-        parent_high_hot <= 16'd1 << uf_rdata[7:4];
-        parent_low_hot <= 16'd1 << uf_rdata[3:0];
         blob_q <= blob_rdata;
     end
 
@@ -842,13 +776,11 @@ module top_label (
         end
     end
 
-    // Labels in use and labels joined under another root.
-    // A demotion is written into the vector a cycle after its union, to keep the
-    // 256-flop decode off the list compare, and lookups see it in the meantime.
+    // Labels in use, and the union that the root map takes next.
+    // The map takes a union a cycle after it, to keep its compares off the list compare.
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             in_use <= 256'd0;
-            demoted <= 256'd0;
             demote_pending <= 1'b0;
             demote_label <= 8'd0;
             demote_root <= 8'd0;
@@ -862,14 +794,11 @@ module top_label (
             demote_root <= union_low;
             if (flat_end) begin
                 in_use <= in_use & ~demoted;
-                demoted <= 256'd0;
             end else begin
                 if (label_take)
                     in_use[free_label] <= 1'b1;
                 if (close_done)
                     in_use[close_label] <= 1'b0;
-                if (demote_pending)
-                    demoted[demote_label] <= 1'b1;
             end
         end
     end
@@ -909,7 +838,7 @@ module top_label (
                 job_last <= group_col_last;
             end
 
-            // Advance, or park after the stalled entry until its lookup is done
+            // Advance, or park after the stalled entry until its closing check is done
             if (start_job && !start_run) begin
                 scan_on <= 1'b1;
                 scan_region <= start_region;
@@ -945,15 +874,11 @@ module top_label (
         end
     end
 
-    // Root collection, lookups and closing
+    // Root collection and closing
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             have_root <= 1'b0;
             root_label <= 8'd0;
-            chase_on <= 1'b0;
-            chase_label <= 8'd0;
-            chase_record <= 1'b0;
-            chase_root <= 8'd0;
             uf_pending <= 1'b0;
             uf_ready <= 1'b0;
             blob_pending <= 1'b0;
@@ -972,25 +897,7 @@ module top_label (
                 have_root <= 1'b0;
             end else if (root_now) begin
                 have_root <= 1'b1;
-                root_label <= have_root ? union_low : root_value;
-            end
-
-            if (chase_begin)
-                chase_on <= 1'b1;
-            else if (chase_done)
-                chase_on <= 1'b0;
-
-            if (chase_begin)
-                chase_label <= entry_label;
-
-            // Hold a root from u_uf until the table takes it, moved along by the union that goes first
-            if (chase_done) begin
-                chase_record <= 1'b1;
-                chase_root <= parent;
-            end else if (!demote_pending) begin
-                chase_record <= 1'b0;
-            end else if (chase_root == demote_label) begin
-                chase_root <= demote_root;
+                root_label <= have_root ? union_low : entry_root;
             end
 
             if (close_begin)
@@ -1001,43 +908,6 @@ module top_label (
             end else if (close_keep) begin
                 kept_valid <= 1'b1;
                 kept_label <= close_label;
-            end
-        end
-    end
-
-    // Keep the roots of each region's last joined entry and of its run in slot 63, moved along by every union
-    always @(posedge gclk or negedge rst_n) begin
-        if (!rst_n) begin
-            last_join_valid <= 1'b0;
-            last_join_slot <= 6'd0;
-            rescan_valid <= 4'd0;
-            rescan_slot <= 24'd0;
-            rescan_root <= 32'd0;
-            edge_root <= 32'd0;
-        end else begin
-            if (start_run)
-                last_join_valid <= 1'b0;
-            else if (state == S_RUN && entry_joins)
-                last_join_valid <= 1'b1;
-            if (state == S_RUN && entry_joins)
-                last_join_slot <= s2_slot;
-
-            for (region = 0; region < 4; region = region + 1) begin
-                if (list_write && list_write_addr == {region[1:0], 6'd63}) begin
-                    edge_root[8*region +: 8] <= list_write_data[25:18];
-                end else if (demote_pending && edge_root[8*region +: 8] == demote_label) begin
-                    edge_root[8*region +: 8] <= demote_root;
-                end
-
-                if (close_end) begin
-                    rescan_valid[region] <= 1'b0;
-                end else if (run_store && run_region == region[1:0]) begin
-                    rescan_valid[region] <= last_join_valid;
-                    rescan_slot[6*region +: 6] <= last_join_slot;
-                    rescan_root[8*region +: 8] <= final_label;
-                end else if (demote_pending && rescan_root[8*region +: 8] == demote_label) begin
-                    rescan_root[8*region +: 8] <= demote_root;
-                end
             end
         end
     end
@@ -1055,13 +925,6 @@ module top_label (
             acc <= {2'b00, group_high, line_number, group_col_last, group_col_first, 4'd0, group_col_last - group_col_first + 12'd1};
         else if (blob_ready && mode_join)
             acc <= merged;
-
-        if (chase_begin) begin
-            hold_region <= s2_region;
-            hold_slot <= s2_slot;
-            hold_first <= entry_first;
-            hold_last <= entry_last;
-        end
 
         if (store_now && state == S_EDGE)
             edge_label <= final_label;

@@ -7,7 +7,7 @@ module merge_cost_tb;
 
     localparam integer LINE_SPACING = 3000;
     localparam integer DROPS_READ_AT = 1500;
-    localparam integer MAX_EJECTS = 64;
+    localparam integer MAX_EJECTS = 128;
 
     // Register map
     localparam [15:0] REG_CTRL = 16'h004;
@@ -23,6 +23,10 @@ module merge_cost_tb;
     localparam integer CHAIN_FIRST = 3;
     localparam integer UNION_FIRST = 7;
     localparam integer UNION_SECOND = 8;
+    localparam integer ARCH_HOLDERS = 9;
+    localparam integer ARCH_FIRST = 10;
+    localparam integer ARCH_LINES = 32;
+    localparam integer ARCH_TIE = ARCH_FIRST + ARCH_LINES;
 
     // Chain instances start at global column 516 + 18i
     localparam integer CHAIN_BASE = 516;
@@ -33,6 +37,23 @@ module merge_cost_tb;
     localparam integer UNION_BASE = 516;
     localparam integer UNION_PITCH = 7;
     localparam integer UNION_COUNT = 31;
+
+    // Arch i spans global columns 520 + 6i to 747 - 6i, holder j sits at 1796 + 6j
+    localparam integer ARCH_BASE = 520;
+    localparam integer ARCH_RIGHT = 747;
+    localparam integer ARCH_PITCH = 6;
+    localparam integer ARCH_COUNT = 16;
+    localparam integer ARCH_AREA = 3356;
+    localparam integer ARCH_SPAN = 33;
+    localparam integer HOLDER_BASE = 1796;
+    localparam integer HOLDER_PITCH = 6;
+    localparam integer HOLDER_COUNT = 15;
+    localparam integer HOLDER_LAST = 28;
+    localparam integer FRESH_BASE = 752;
+    localparam integer FRESH_PITCH = 4;
+    localparam integer FRESH_COUNT = 30;
+    localparam integer ARCH_LINE_SPACING = 1500;
+    localparam integer ARCH_DROPS_READ_AT = 750;
 
     integer failures;
     initial failures = 0;
@@ -51,13 +72,53 @@ module merge_cost_tb;
         end
     endtask
 
+    // High pixels of the arch case, line -1 being line H and line ARCH_LINES the tie line
+    function arch_high(input integer line, input integer column);
+        integer arch;
+        integer left;
+        integer right;
+        integer holder;
+        begin
+            arch_high = 0;
+
+            // Holders, holder j ending on line 28 - 2j
+            holder = (column - HOLDER_BASE) / HOLDER_PITCH;
+            if (column >= HOLDER_BASE && holder < HOLDER_COUNT && (column - HOLDER_BASE) % HOLDER_PITCH <= 1)
+                arch_high = line <= HOLDER_LAST - 2 * holder;
+
+            // Bar of arch i on line 2i, both legs on every later line up to 31
+            for (arch = 0; arch < ARCH_COUNT; arch = arch + 1) begin
+                left = ARCH_BASE + ARCH_PITCH * arch;
+                right = ARCH_RIGHT - ARCH_PITCH * arch;
+                if (line == 2 * arch && column >= left && column <= right)
+                    arch_high = 1;
+                if (line > 2 * arch && line < ARCH_LINES &&
+                    (column == left || column == left + 1 || column == right - 1 || column == right))
+                    arch_high = 1;
+            end
+
+            // Tie line: one run over the left legs, one under each right leg, then the fresh blobs
+            if (line == ARCH_LINES) begin
+                if (column >= ARCH_BASE && column <= ARCH_BASE + ARCH_PITCH * (ARCH_COUNT - 1) + 1)
+                    arch_high = 1;
+                if (column >= ARCH_RIGHT - ARCH_PITCH * (ARCH_COUNT - 1) - 1 && column <= ARCH_RIGHT &&
+                    (ARCH_RIGHT - column) % ARCH_PITCH <= 1)
+                    arch_high = 1;
+                if (column >= FRESH_BASE && column < FRESH_BASE + FRESH_PITCH * FRESH_COUNT &&
+                    (column - FRESH_BASE) % FRESH_PITCH <= 1)
+                    arch_high = 1;
+            end
+        end
+    endfunction
+
     // High pixels of each scene, in global columns
     function is_high(input integer scene, input integer column);
         integer offset;
         integer member;
         begin
             is_high = 0;
-            case (scene)
+            if (scene >= ARCH_HOLDERS) is_high = arch_high(scene - ARCH_FIRST, column);
+            else case (scene)
                 MAIN_FIRST: begin
                     if (column >= 516 && column <= 937) is_high = (column - 516) % 7 <= 1;
                 end
@@ -103,14 +164,16 @@ module merge_cost_tb;
         end
     endfunction
 
-    // Detector lines, LINE_SPACING cycles apart
+    // Detector lines, line_spacing cycles after the one before
     integer sol_cycle;
     integer lines_sent;
+    integer line_spacing;
     reg [31:0] line_position;
 
     initial begin
         sol_cycle = -100000;
         lines_sent = 0;
+        line_spacing = LINE_SPACING;
         line_position = 32'd0;
     end
 
@@ -119,10 +182,10 @@ module merge_cost_tb;
         integer lane;
         begin
             @(negedge clk);
-            while (cycle + 1 < sol_cycle + LINE_SPACING || det_line_ready !== 1'b1) @(negedge clk);
-            if (cycle + 1 != sol_cycle + LINE_SPACING && sol_cycle >= 0)
+            while (cycle + 1 < sol_cycle + line_spacing || det_line_ready !== 1'b1) @(negedge clk);
+            if (cycle + 1 != sol_cycle + line_spacing && sol_cycle >= 0)
                 $display("[merge_cost] cycle %0d: line %0s waited %0d cycles for det_line_ready", cycle, name,
-                         cycle + 1 - sol_cycle - LINE_SPACING);
+                         cycle + 1 - sol_cycle - line_spacing);
             det_sol = 1'b1;
             sol_cycle = cycle + 1;
             line_position = 32'h0001_0000 * (lines_sent + 1);
@@ -149,10 +212,13 @@ module merge_cost_tb;
     // Read and clear the drop counters once the line's runs are labeled
     integer case_run_drops;
     integer case_label_drops;
+    integer drops_read_at;
+
+    initial drops_read_at = DROPS_READ_AT;
 
     task count_drops(input [8*16-1:0] name);
         begin
-            while (cycle < sol_cycle + DROPS_READ_AT) @(negedge clk);
+            while (cycle < sol_cycle + drops_read_at) @(negedge clk);
             ahb_transfer(1'b0, REG_RUN_DROPS1, 32'd0);
             case_run_drops = case_run_drops + read_data[15:0];
             $display("[merge_cost] cycle %0d: line %0s, RUN_DROPS1 %0d", cycle, name, read_data[15:0]);
@@ -227,6 +293,7 @@ module merge_cost_tb;
     end
 
     // Case verdict
+    integer case_faults;
     integer case_first_eject;
     integer case_first_wrong;
     reg [8*8-1:0] verdict;
@@ -236,6 +303,7 @@ module merge_cost_tb;
         begin
             case_run_drops = 0;
             case_label_drops = 0;
+            case_faults = 0;
             case_first_eject = expected_count;
             case_first_wrong = ejects_wrong;
             ejects_seen = expected_count;
@@ -249,7 +317,8 @@ module merge_cost_tb;
             wanted = expected_count - case_first_eject;
             seen = ejects_seen - case_first_eject;
             verdict = "PASS";
-            if (case_run_drops != 0 || case_label_drops != 0 || seen != wanted || ejects_wrong != case_first_wrong) begin
+            if (case_run_drops != 0 || case_label_drops != 0 || seen != wanted || ejects_wrong != case_first_wrong ||
+                case_faults != 0) begin
                 verdict = "FAIL";
                 failures = failures + 1;
             end
@@ -260,6 +329,37 @@ module merge_cost_tb;
             ejects_seen = expected_count;
         end
     endtask
+
+    // Count the arch pixels of the scene, so that a slip in the scene is not taken for a labeler fault
+    integer scene_area;
+    integer scene_span;
+    integer scene_line;
+    integer scene_column;
+    reg     scene_hit;
+
+    task check_arch_scene;
+        begin
+            scene_area = 0;
+            scene_span = 0;
+            for (scene_line = -1; scene_line <= ARCH_LINES; scene_line = scene_line + 1) begin
+                scene_hit = 0;
+                for (scene_column = ARCH_BASE; scene_column <= ARCH_RIGHT; scene_column = scene_column + 1)
+                    if (arch_high(scene_line, scene_column)) begin
+                        scene_area = scene_area + 1;
+                        scene_hit = 1;
+                    end
+                scene_span = scene_span + scene_hit;
+            end
+            $display("[merge_cost] arch scene: area %0d over %0d lines", scene_area, scene_span);
+            if (scene_area != ARCH_AREA || scene_span != ARCH_SPAN) begin
+                $display("[merge_cost] arch scene differs from area %0d over %0d lines", ARCH_AREA, ARCH_SPAN);
+                case_faults = case_faults + 1;
+            end
+        end
+    endtask
+
+    integer arch_line;
+    reg [8*16-1:0] line_name;
 
     initial begin
         rst_n = 1'b0;
@@ -321,6 +421,40 @@ module merge_cost_tb;
         scored_line(BACKGROUND, "union close");
         finish_case("union");
 
+        // Arch case. Line H holds the 15 holders, taking labels 0 to 14. On lines 0 to 31, line y holds the bar
+        // of arch y/2 when y is even, both legs of every arch i with 2i < y, and holder j while y <= 28 - 2j.
+        // Each holder that ends frees the label that the next arch takes, so arch i has label 15 - i.
+        // The tie line joins every left leg with one run (cost 19), which demotes the arches from label 15
+        // down one under the next, and then sends 16 runs under the right legs 6 columns apart (cost 5, one
+        // join and one run passed over) and 30 fresh blobs 4 columns apart (cost 3).
+        // Holder j closes alone at the end of line 29 - 2j, with 30 - 2j lines, area 60 - 4j and the belt
+        // position of line 28 - 2j. The arches are one blob of columns 520 to 747, area 3,356 and 33 lines,
+        // and it closes with the fresh blobs, ahead of them in the closing walk.
+        // Lines 0 to 31 come 1,500 cycles apart to keep the run short, so their drop counters are read
+        // 750 cycles after the line start, before the next line is due.
+        start_case;
+        check_arch_scene;
+        drops_read_at = ARCH_DROPS_READ_AT;
+        scored_line(ARCH_HOLDERS, "arch H");
+        line_spacing = ARCH_LINE_SPACING;
+
+        // Send lines 0 to 31, expecting each holder once its last line is sent
+        for (arch_line = 0; arch_line < ARCH_LINES; arch_line = arch_line + 1) begin
+            $sformat(line_name, "arch %0d", arch_line);
+            send_line(ARCH_FIRST + arch_line, line_name);
+            if (arch_line % 2 == 0 && arch_line <= HOLDER_LAST)
+                expect_row(HOLDER_BASE + HOLDER_PITCH * ((HOLDER_LAST - arch_line) / 2), 0, 1, 2,
+                           2 * (arch_line + 2), arch_line + 2);
+            count_drops(line_name);
+        end
+        line_spacing = LINE_SPACING;
+        drops_read_at = DROPS_READ_AT;
+        scored_line(ARCH_TIE, "arch T");
+        expect_row(ARCH_BASE, 0, 1, ARCH_RIGHT - ARCH_BASE + 1, ARCH_AREA, ARCH_SPAN);
+        expect_row(FRESH_BASE, FRESH_PITCH, FRESH_COUNT, 2, 2, 1);
+        scored_line(BACKGROUND, "arch close");
+        finish_case("arch");
+
         // Verdict
         $display("[merge_cost] summary:%0s", summary);
         if (failures == 0)
@@ -332,7 +466,7 @@ module merge_cost_tb;
 
     // Stop a hung run
     initial begin
-        #1000000;
+        #2000000;
         $display("[merge_cost] FAIL: time-out at cycle %0d", cycle);
         $finish;
     end
