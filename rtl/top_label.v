@@ -299,7 +299,7 @@ module top_label (
 
     // Root of the entry's label, from the map of every label's root.
     // The map takes a union a cycle after it, so in that cycle it may still give the label that the union
-    // demoted, which is the run's own root (see the union below), and is used as it stands.
+    // demoted. Such a root stands for the run's own root (see the union below), and is used as it stands.
     wire [7:0]  entry_root;
     wire        entry_demoted = entry_root != entry_label;
     wire        parity = line_number[0];
@@ -353,10 +353,12 @@ module top_label (
     wire        close_end = mode_close & job_done;
 
     // Roots of all labels, made current a cycle after each union and reset by the flattening.
-    // No union is pending while the current list is flattened, because the last one comes from an edge run
-    // at least five cycles before its first entry.
+    // No union is pending while the current list is flattened, because the last one comes at least five
+    // cycles before the flattening's first entry, after the end of its run and the edge steps.
+    // The map's own clock gates take the free clock, because the tree builder puts a gate behind the
+    // labeler's gate on one tree with the SRAM clock pins.
     label_root_map u_roots (
-        .clk         (gclk),
+        .clk         (clk),
         .rst_n       (rst_n),
         .test_enable (scan_en),
         .restore     (flat_end),

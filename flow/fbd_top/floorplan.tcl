@@ -90,8 +90,8 @@ set zone_x [expr {ceil(35.0 / $track) * $track}]
 # Give the spine the rows that the outline leaves under the partitions, and report the band's density
 # The outline, 4,605.60 x 2,135.70 um, is fixed at RTL freeze. The scan twins are counted now and the tree,
 # hold padding and repair add about 18%. Over the SRAM row and its keep-out, a band across the core holds
-# these cells, and the partitions keep another keep-out above it. The labeler crowds the band's west half
-# beside the SRAM pins, so the average density is kept under half.
+# these cells, and the partitions keep another keep-out above it. The labeler's root map fills the band
+# along its length, and the band routed globally without overflow at 61%, so the stage stops above 65%.
 set die_height 2135.70
 set halo 10.08
 set repair_growth 1.18
@@ -110,8 +110,8 @@ set logic_band [expr {$spine - $sram_height - 2.0 * $halo}]
 set band_density [expr {$placed_area / ($logic_band * $core_width)}]
 puts [format "cells %.0f um2, scan growth %.0f um2, placed estimate %.0f um2, logic band %.2f um at %.1f%%" \
     $cell_area $scan_growth $placed_area $logic_band [expr {100.0 * $band_density}]]
-if {$band_density > 0.5} {
-    error [format "the band would hold the top's cells at %.1f%%, over half" [expr {100.0 * $band_density}]]
+if {$band_density > 0.65} {
+    error [format "the band would hold the top's cells at %.1f%%, over 65%%" [expr {100.0 * $band_density}]]
 }
 
 set core_x0 $zone_x
