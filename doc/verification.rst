@@ -153,32 +153,42 @@ is deterministic, so the files change only when the model or a case changes.
        cycles, then blobs closing on every line at full load.
      - R12
    * - ``labels``
-     - 168 one-pixel blobs opened in one line (runs 12 columns apart in
-       every partition), then 112 new runs and a joined edge run asking for
-       labels with 88 free. ``LABEL_DROPS`` must read 25 in every order.
-       ``MIN_AREA`` stays above one pixel, so the dropped runs change no
-       eject. Before that, a line with 63 interior runs in partition 1 is
-       sent with ``MIN_AREA`` at 1. Idle closing frees every label, and four
-       bodies, one across a partition edge, are then ejected. Then three
-       blobs joined in one line, twice, so that a later run reaches the
-       oldest blob through two parents. With ``MIN_AREA`` at 1, three
-       scenes then reach demoted labels through each root record of the
-       labeler. In every region an interior run joins the run in slot 63,
-       whose blob crosses the partition edge and has been joined to another
-       blob earlier in the line (in region 3 the run ends at column 2,047
-       and goes on alone). Eight arches, two in each partition, are each
-       joined to the blob between their legs in one line, one after the
-       other, and each right leg is then reached through its own entry of
-       the table before the next union. An arch in partition 0 is joined in
-       the same way after its left leg has been written, and twelve unions
-       follow in that line, so the flattening finds the leg's label only in
-       ``u_uf``. The next line goes on from the flattened leg and puts a
-       run of its own in the gap beside it. Two scenes then make a run
-       reach, in the scan cycle after a union, a record that still names
-       the label which that union demoted. In partition 0 the record is
-       slot 63, the right arm of a U whose left arm the run has just joined
-       under a lower label. In partition 1 it is the table, whose root for
-       an outer arch's leg is the inner arch that the run has just joined
+     - A line with 63 interior runs in partition 1 is sent with ``MIN_AREA``
+       at 1, so that a run past the 62-run limit would show as an eject. A
+       sweep of 34 lines then reaches the root map entry of every label from
+       1 to 255. In each of seven batches, one-pixel dots of the line before
+       the bars, and dots ahead of the bars, hold the labels below the bars.
+       Each bar goes on as a leg, and a newer blob with a lower label starts
+       beside the leg. The test line joins a head blob to the first leg of
+       each partition, each leg to its blob and each blob to the next leg, so
+       that every label is joined as a root, demoted under one of the labels
+       0 to 6, reached as demoted by the next run of its partition and freed
+       by the flattening. One batch uses all 256 labels, so a label that a
+       flattening fails to free leaves a bar without one. The generator takes
+       the sweep's runs in arrival order, as the labeler does, and refuses
+       the case unless every batch's bars take their planned labels. After
+       idle closing, 168 one-pixel blobs are opened in one line (runs 12
+       columns apart in every partition), and 112 new runs and a joined edge
+       run then ask for labels with 88 free. ``LABEL_DROPS`` must read 25 in
+       every order. ``MIN_AREA`` stays above one pixel, so the dropped runs
+       change no eject. Four bodies, one across a partition edge, are then
+       ejected. Three blobs are joined in one line, twice, so that a later
+       run reaches the oldest blob after two unions. With ``MIN_AREA`` at 1,
+       five scenes then reach demoted labels. In every region an interior run
+       joins the run in slot 63, whose blob crosses the partition edge and
+       has been joined to another blob earlier in the line (in region 3 the
+       run ends at column 2,047 and goes on alone). Eight arches, two in each
+       partition, are each joined to the blob between their legs in one line,
+       one after the other, and each right leg is reached before the next
+       union. An arch in partition 0 is joined in the same way after its left
+       leg has been written, and twelve unions follow in that line before the
+       flattening reaches the leg. The next line goes on from the flattened
+       leg and puts a run of its own in the gap beside it. Two scenes then
+       make a run reach a label in the scan cycle after the union that
+       demoted it, while the root map still gives that label as a root. In
+       partition 0 it is slot 63, the right arm of a U whose left arm the run
+       has just joined under a lower label. In partition 1 it is an outer
+       arch's leg, whose root is the inner arch that the run has just joined
        under a new blob. The labeler must take that label as the run's own
        root, or the blob's area is counted twice. Then bodies in all four
        partitions while the bench reads the top memory windows throughout
@@ -188,11 +198,12 @@ is deterministic, so the files change only when the model or a case changes.
        once. Last, three blobs in partition 3 fall in label from left to
        right, with label 193 in the middle. One line writes a run with the
        left label, joins the left blob to the middle one and the middle one
-       to the right one, and makes 13 more unions, so the flattening
-       must step past label 193 in ``u_uf`` before it reaches the root.
-     - Label exhaustion and recycling, root lookups and the roots kept for
-       them, a pending demotion, window accesses against the labeler, a
-       label freed during the closing walk, a lookup through two parents
+       to the right one, and makes 13 more unions, so the flattening must
+       give that run the right blob's label, which the left label reached
+       through label 193.
+     - Label exhaustion and recycling, the root map entry of every label,
+       a pending demotion, window accesses against the labeler, a label
+       freed during the closing walk, a label moved by two unions
    * - ``resets``
      - A fabric reset with a body on the belt, a core reset with a body
        half seen, and both resets together, each followed by a learn line
@@ -375,8 +386,9 @@ Merge cost check
 (merge queues) in Icarus, with ``MERGE_QUEUE_DEPTH`` at 4 and at 16, the ends
 of the accepted range. The bench (``tests/merge_cost_tb.v``) learns the
 belt, sets ``MIN_AREA`` to 1 and ``IDLE_CLOSE`` to 0xFFFFF, and sends lines
-3,000 cycles apart with runs in partition 1 alone. Each case ends with an
-empty line that closes its blobs. A case passes when ``RUN_DROPS1`` and
+3,000 cycles apart with runs in partition 1 alone (the arch case adds
+holders in partition 3 and sends its arch lines 1,500 cycles apart). Each
+case ends with an empty line that closes its blobs. A case passes when ``RUN_DROPS1`` and
 ``LABEL_DROPS`` stay 0 and every eject matches in order.
 
 .. list-table::
@@ -402,13 +414,24 @@ empty line that closes its blobs. A case passes when ``RUN_DROPS1`` and
      - 31 runs, each joining two roots that nothing in the line has joined
      - 7 cycles, 7 columns
      - 31 blobs of area 7 over 2 lines
+   * - arch
+     - 16 nested arches in partition 1 take labels 15 down to 0 as 15
+       holder blobs in partition 3 end one by one. One run of line T joins
+       every left leg and demotes the arches in a chain of 15 parents; then
+       16 runs under the right legs, and 30 new two-pixel blobs
+     - 19 cycles for the long run; 5 cycles, 6 columns under the legs;
+       3 cycles, 4 columns for the new blobs
+     - The arches as one blob, columns 520 to 747, area 3,356, 33 lines;
+       30 blobs of area 2; each holder j at columns 1796 + 6j and
+       1797 + 6j, area 60 - 4j, 30 - 2j lines
 
 The bench reads ``RUN_DROPS1`` after every line and prints one result line
-for each case and depth. All three cases pass at both depths. A run that
-reaches a demoted label that none of the labeler's root records holds still
-takes a lookup in ``u_uf`` and costs more than the stated cycles; no case
-of the check reaches one, and the README lists it as open. The union case
-fails once its spacing is one column below its cost.
+for each case and depth. It counts the arch scene's own pixels and fails the
+case if they differ from area 3,356 over 33 lines. The union case fails once
+its spacing is one column below its cost. Before the labeler held every
+label's root, the arch case failed at both depths: ``RUN_DROPS1`` read 29 at
+depth 4 (the arches' eject had area 3,352, and 3 of the 30 new blobs came
+out) and 16 at depth 16 (14 of the 30).
 
 Case tape format
 ----------------

@@ -83,6 +83,32 @@ QUEUE_RUNS_EXACT = 2
 # Unions that follow a demotion in the flattening scenes, enough to move its root many times
 LATER_UNIONS = 10
 
+# Root map sweep. Units end by local column SWEEP_LAST, are SWEEP_WIDTH columns wide, and
+# the head of each partition's chain lies SWEEP_HEAD columns ahead of its first unit. Dots
+# stay out of the columns before a partition's first unit when that unit starts past
+# SWEEP_OPEN, because its first run would pass over all of them at once. A partition takes
+# at most SWEEP_DOTS dots in a line, below its interior run limit. Dots taken ahead of all
+# bars end SWEEP_MARGIN columns before the first bar, so that the labeler has taken them all
+# before any bar arrives.
+SWEEP_LAST = 500
+SWEEP_WIDTH = 5
+SWEEP_HEAD = 9
+SWEEP_OPEN = 160
+SWEEP_DOTS = 56
+SWEEP_MARGIN = 24
+
+# Batches of the sweep: labels held by dots of the line before the bars, labels taken by
+# dots ahead of the bars, the bars' labels, the units' partitions and the first unit's column
+SWEEP_BATCHES = [
+    (39, 0, range(39, 74), (0, 1, 2, 3), 12),
+    (74, 0, range(74, 109), (0, 1, 2, 3), 12),
+    (109, 0, range(109, 144), (0, 1, 2, 3), 12),
+    (144, 0, range(144, 179), (0, 1, 2, 3), 12),
+    (168, 11, range(179, 209), (0, 1, 2, 3), 80),
+    (168, 40, range(209, 256, 2), (3,), 212),
+    (168, 41, range(210, 256, 2), (3,), 212),
+]
+
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
 
@@ -423,7 +449,8 @@ class Tape:
 
     # Send lines
 
-    def line(self, pixels, gap=16, flags=FLAG_WAIT_READY, missing=None, position=None, comment=None, spacing=None):
+    def line(self, pixels, gap=16, flags=FLAG_WAIT_READY, missing=None, position=None, comment=None, spacing=None,
+             order=None):
         if missing is not None and any(missing):
             flags |= FLAG_MASK
         if missing is None:
@@ -465,7 +492,7 @@ class Tape:
                 self.check_idle_closing_harmless(pixels, missing, position)
             before = copy.deepcopy(self.model) if self.exact and not self.variants else None
             previous = list(self.model.labeler.previous)
-            ejects, _ = self.model.accept_line(pixels, missing, position)
+            ejects, _ = self.model.accept_line(pixels, missing, position, order)
             self.each_variant(lambda model: model.accept_line(pixels, missing, position, model.run_order)[0],
                               ejects, "line %d" % self.lines_sent)
             self.lines_accepted += 1
@@ -1434,13 +1461,13 @@ def case_pause():
     return tape
 
 
-def send_rows(tape, belt, rows, gap=16):
+def send_rows(tape, belt, rows, gap=16, order=None):
     """Send one line for each list of (first, last) global columns of high runs."""
     for runs in rows:
         marks = {}
         for first, last in runs:
             marks.update(block(first, last))
-        tape.line(belt.pixels(marks), gap=gap)
+        tape.line(belt.pixels(marks), gap=gap, order=order)
 
 
 def labels_at(tape, columns):
@@ -1474,6 +1501,127 @@ def union_pairs(partitions):
     return dots, [(first, first + 4) for first in firsts]
 
 
+def sweep_units(count, partitions, first):
+    """Partition and first local column of each unit, evenly from column first and in turn over the partitions."""
+    pitch = (SWEEP_LAST - SWEEP_WIDTH - first) // max(1, count - 1)
+    return [(partitions[unit % len(partitions)], first + pitch * unit) for unit in range(count)]
+
+
+def sweep_spans(units):
+    """Column spans of the head and the units in each partition, in column order."""
+    spans = {}
+    for p, column in units:
+        if p not in spans:
+            spans[p] = [(column - SWEEP_HEAD, column - SWEEP_HEAD + 1)]
+        spans[p].append((column, column + SWEEP_WIDTH - 1))
+    return spans
+
+
+def sweep_clear(spans, partition, column):
+    """Whether a dot at this local column keeps two columns clear of every span of its partition."""
+    own = spans.get(partition, [])
+    if own and column < own[0][0] and own[0][0] > SWEEP_OPEN:
+        return False
+    return all(not low - 2 <= column <= high + 2 for low, high in own)
+
+
+def sweep_pick(spots, count):
+    """Take count of the (column, partition) spots, evenly over the columns and in turn over the partitions."""
+    spots = sorted(spots, key=lambda spot: (spot[0], (spot[1] - spot[0] // 4) % fm.PARTITIONS))
+    if count == 0:
+        return []
+    low = spots[0][0]
+    span = spots[-1][0] + 1 - low
+    chosen = []
+    load = [0] * fm.PARTITIONS
+    for column, p in spots:
+        if len(chosen) < min(count, count * (column - low) / float(span) + 1) and load[p] < SWEEP_DOTS:
+            chosen.append((column, p))
+            load[p] += 1
+    if len(chosen) < count:
+        raise CaseError("labels: only %d of %d dots fit in the sweep" % (len(chosen), count))
+    return chosen
+
+
+def sweep_line(tape, belt, runs):
+    """Send one line of the sweep once the labeler has finished the line before.
+
+    The labeler takes the sweep's runs as they arrive, so the model takes them in arrival order to give the
+    same labels.
+    """
+    send_rows(tape, belt, [runs], gap=max(16, tape.labeler_free - fm.COLUMNS), order=fm.arrival)
+
+
+def sweep_batch(tape, belt, held, lead, targets, partitions, first, close):
+    """Send one batch of the root map sweep. Return the bars' labels and each partition's chain of blob labels."""
+    targets = list(targets)
+    units = sweep_units(len(targets), partitions, first)
+    spans = sweep_spans(units)
+
+    # Place the dots that take the labels below and between the bars
+    between = []
+    label = held + lead
+    for (p, column), target in zip(units, targets):
+        if target != label and len(partitions) > 1:
+            raise CaseError("labels: bars that skip labels must share one partition")
+        between += [(column - 3 - 2 * k, p) for k in range(target - label)]
+        label = target + 1
+    early = [(column, p) for column in range(3, first - SWEEP_MARGIN, 4) for p in range(fm.PARTITIONS)
+             if sweep_clear(spans, p, column)]
+    bar_dots = between + sweep_pick(early, lead)
+    holders = [(column, p) for column in range(5, 509, 4) for p in range(fm.PARTITIONS)
+               if sweep_clear(spans, p, column) and not any(q == p and abs(other - column) <= 1
+                                                            for other, q in bar_dots)]
+    holders = sweep_pick(holders, held)
+
+    def dots(spots):
+        return [(fm.COLUMNS * p + column, fm.COLUMNS * p + column) for column, p in spots]
+
+    def runs(shape):
+        return [(fm.COLUMNS * p + column + low, fm.COLUMNS * p + column + high)
+                for p, column in units for low, high in shape]
+
+    def heads(low, high):
+        return [(fm.COLUMNS * p + spans[p][1][0] + low, fm.COLUMNS * p + spans[p][1][0] + high) for p in partitions]
+
+    # Close the last batch, hold the labels below the bars and start the bars
+    if close:
+        sweep_line(tape, belt, [])
+    if held:
+        sweep_line(tape, belt, dots(holders))
+    sweep_line(tape, belt, runs([(0, 1)]) + dots(bar_dots))
+    bars = labels_at(tape, [fm.COLUMNS * p + column for p, column in units])
+    if sorted(bars) != targets:
+        raise CaseError("labels: the sweep's bars took labels %d to %d, not %d to %d" % (
+            min(bars), max(bars), targets[0], targets[-1]))
+
+    # Go on with each bar, and start a blob beside it and a head ahead of each partition's units
+    sweep_line(tape, belt, runs([(0, 1), (3, 4)]) + heads(-SWEEP_HEAD, 1 - SWEEP_HEAD))
+    inner = labels_at(tape, [fm.COLUMNS * p + column + 3 for p, column in units])
+    if max(inner) >= min(bars):
+        raise CaseError("labels: the sweep's blobs must take labels below the bars")
+    chains = []
+    for p in partitions:
+        chain = labels_at(tape, [fm.COLUMNS * p + spans[p][0][0]])
+        chain += [label for (q, _), label in zip(units, inner) if q == p]
+        if chain != sorted(chain):
+            raise CaseError("labels: the labels of each partition's head and blobs must rise")
+        chains.append(chain)
+
+    # Join each head to the first leg, each leg to its blob, and each blob to the next leg
+    test = heads(1 - SWEEP_HEAD, -1)
+    for p in partitions:
+        columns = [column for q, column in units if q == p]
+        for column, following in zip(columns, columns[1:] + [None]):
+            test.append((fm.COLUMNS * p + column + 1, fm.COLUMNS * p + column + 3))
+            test.append((fm.COLUMNS * p + column + 5, fm.COLUMNS * p + (following - 1 if following else column + 6)))
+    sweep_line(tape, belt, test)
+    if tape.model.last_stats["joins"] != 2 * len(units):
+        raise CaseError("labels: the sweep's test line must make %d unions, not %d" % (
+            2 * len(units), tape.model.last_stats["joins"]))
+    return bars, chains
+
+
 def case_labels():
     tape = Tape("labels", "every label in use, a joined edge run without a label, then recovery")
     belt = Belt(Random(1111), noisy=False)
@@ -1491,6 +1639,29 @@ def case_labels():
     tape.line(belt.pixels())
     tape.line(belt.pixels(), gap=800, comment="after the closing of 62 blobs")
     tape.write(fm.ADDR_MIN_AREA, fm.CONFIG_RESET[fm.ADDR_MIN_AREA][0])
+
+    # Root map sweep. Every label but 0 is once the bar of a unit or a blob
+    # beside a leg, is demoted under one of the lowest labels and is reached
+    # again later in that line. A bar goes on as a leg, and a newer blob with a
+    # lower label starts beside the leg. The test line joins a head blob to the
+    # first leg of each partition, each leg to its blob and each blob to the
+    # next leg, so that the next run reaches every demoted label through the
+    # root map. Dots of the line before the bars, and dots ahead of them, hold
+    # the labels below the bars. One batch uses all 256 labels, so a label
+    # that leaks at a flattening leaves one of its bars without a label.
+    tape.comment("section: root map sweep, every label demoted under a low root and reached by a later run")
+    if tape.model.labeler.previous:
+        raise CaseError("labels: the sweep must start with no blob open")
+    covered = set()
+    for number, (held, lead, targets, partitions, first) in enumerate(SWEEP_BATCHES):
+        bars, chains = sweep_batch(tape, belt, held, lead, targets, partitions, first, number > 0)
+        covered.update(bars)
+        for chain in chains:
+            covered.update(chain[1:])
+    if covered != set(range(1, fm.LABELS)):
+        raise CaseError("labels: the sweep misses labels %s" % sorted(set(range(1, fm.LABELS)) - covered))
+    tape.flush()
+    tape.read_counters("counters after the root map sweep")
 
     # open 168 one-pixel blobs
     opened = spread_columns(12, 3, 500)
