@@ -67,18 +67,29 @@ module label_root_map (
         end
     endgenerate
 
-    // Select the root of the label decoded to one-hot nibbles
+    // Select the root of the label decoded to one-hot nibbles.
+    // Bits 0 to 3 are selected by the low nibble first and bits 4 to 7 by the high nibble first, which
+    // spreads the select's load evenly over the two nibbles' one-hot lines.
     always @* begin
         for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin
             for (group = 0; group < 16; group = group + 1) begin
                 group_root[16*bit_index + group] = 1'b0;
                 for (position = 0; position < 16; position = position + 1) begin
-                    entry = 16 * group + position;
-                    group_root[16*bit_index + group] = group_root[16*bit_index + group] |
-                        ((offsets[8*entry + bit_index] ^ entry[bit_index]) & low_hot[position]);
+                    if (bit_index < 4) begin
+                        entry = 16 * group + position;
+                        group_root[16*bit_index + group] = group_root[16*bit_index + group] |
+                            ((offsets[8*entry + bit_index] ^ entry[bit_index]) & low_hot[position]);
+                    end else begin
+                        entry = 16 * position + group;
+                        group_root[16*bit_index + group] = group_root[16*bit_index + group] |
+                            ((offsets[8*entry + bit_index] ^ entry[bit_index]) & high_hot[position]);
+                    end
                 end
             end
-            root[bit_index] = |(group_root[16*bit_index +: 16] & high_hot);
+            if (bit_index < 4)
+                root[bit_index] = |(group_root[16*bit_index +: 16] & high_hot);
+            else
+                root[bit_index] = |(group_root[16*bit_index +: 16] & low_hot);
         end
     end
 

@@ -122,6 +122,8 @@ module top_label (
     reg          uf_ready;
     reg          blob_pending;
     reg          blob_ready;
+    reg          merge_pending;
+    reg          blob_merge;
     reg  [7:0]   close_label;
     reg          kept_valid;
     reg  [7:0]   kept_label;
@@ -287,9 +289,17 @@ module top_label (
     wire        entry_left = (entry_col_last + 12'd1) < {1'b0, job_first};
     wire        entry_beyond = entry_col_first > ({1'b0, job_last} + 12'd1);
     wire        entry_here = s2_valid & ~s2_end;
+    wire        entry_demoted;
     wire        entry_in_use;
 
-    // In-use flag of the entry's label, selected by its nibbles decoded ahead of the register at the macro pins
+    // Flags of the entry's label, selected by its nibbles decoded ahead of the register at the macro pins
+    label_flag_select u_demoted_select (
+        .flags    (demoted),
+        .high_hot (entry_high_hot),
+        .low_hot  (entry_low_hot),
+        .flag     (entry_demoted)
+    );
+
     label_flag_select u_in_use_select (
         .flags    (in_use),
         .high_hot (entry_high_hot),
@@ -301,7 +311,6 @@ module top_label (
     // The map takes a union a cycle after it, so in that cycle it may still give the label that the union
     // demoted. Such a root stands for the run's own root (see the union below), and is used as it stands.
     wire [7:0]  entry_root;
-    wire        entry_demoted = entry_root != entry_label;
     wire        parity = line_number[0];
 
     // Modes of the list walk
@@ -338,14 +347,17 @@ module top_label (
     wire       root_other = root_now & have_root & (entry_root != root_label) & ~root_stale;
     wire [7:0] union_high = (entry_root > root_label) ? entry_root : root_label;
     wire [7:0] union_low = (entry_root > root_label) ? root_label : entry_root;
-    wire       blob_fetch = root_new | root_other | close_fetch;
     wire       uf_fetch = close_begin;
+
+    // Fetch the blob word of every joined entry's root, and merge only that of a new root or a union.
+    // The fetch then waits for no root compare. A fetch of the run's own root is dropped when it returns.
+    wire       blob_fetch = entry_joins | close_fetch;
 
     // Complete a run from the registered end of its scan, to keep the list compare out of the next pop
     wire        final_now = mode_join & job_end_seen & ~blob_pending;
     wire        final_ok = have_root | free_found;
     wire [7:0]  final_label = have_root ? root_label : free_label;
-    wire [63:0] final_blob = blob_ready ? merged : acc;
+    wire [63:0] final_blob = blob_merge ? merged : acc;
     wire        label_take = final_now & ~have_root & free_found;
     wire        store_now = final_now & final_ok;
     wire        flat_write = mode_flat & entry_here & entry_demoted;
@@ -515,7 +527,10 @@ module top_label (
     // Union-find macro
     wire        uf_read = uf_fetch | (win_read & win_uf);
     reg  [7:0]  uf_read_addr;
-    wire        uf_write = root_other | store_now | (win_store & win_uf);
+    // Write a union into u_uf in the cycle after it, from the registers that the root map takes it from.
+    // A run ends at least two cycles after its last union, and a window access waits for the labeler, so
+    // the write never meets the store of a run's label or a window write.
+    wire        uf_write = demote_pending | store_now | (win_store & win_uf);
     reg  [7:0]  uf_write_addr;
     reg  [15:0] uf_write_data;
 
@@ -534,8 +549,8 @@ module top_label (
             uf_write_addr = final_label;
             uf_write_data = {7'd0, parity, final_label};
         end else begin
-            uf_write_addr = union_high;
-            uf_write_data = {7'd0, parity, union_low};
+            uf_write_addr = demote_label;
+            uf_write_data = {7'd0, parity, demote_root};
         end
     end
 
@@ -885,6 +900,8 @@ module top_label (
             uf_ready <= 1'b0;
             blob_pending <= 1'b0;
             blob_ready <= 1'b0;
+            merge_pending <= 1'b0;
+            blob_merge <= 1'b0;
             close_label <= 8'd0;
             kept_valid <= 1'b0;
             kept_label <= 8'd0;
@@ -893,6 +910,8 @@ module top_label (
             uf_ready <= uf_pending;
             blob_pending <= blob_fetch;
             blob_ready <= blob_pending;
+            merge_pending <= root_new | root_other;
+            blob_merge <= merge_pending;
 
             // The lower root of the run and the root found; equal roots and a stale root leave it as it is
             if (start_run || start_edge) begin
@@ -925,7 +944,7 @@ module top_label (
             acc <= {2'b00, 2'b00, head_high, line_number, next_pick, head_last, next_pick, head_first, 7'd0, head_last - head_first + 9'd1};
         else if (start_edge)
             acc <= {2'b00, group_high, line_number, group_col_last, group_col_first, 4'd0, group_col_last - group_col_first + 12'd1};
-        else if (blob_ready && mode_join)
+        else if (blob_merge)
             acc <= merged;
 
         if (store_now && state == S_EDGE)
