@@ -70,6 +70,13 @@ module top_label (
     reg  [3:0]   prev_full;
     reg  [27:0]  next_slot;
 
+    // Flattened entry, written a cycle after its read
+    reg          flat_write;
+    reg  [7:0]   flat_address;
+    reg  [7:0]   flat_root;
+    reg  [8:0]   flat_first;
+    reg  [8:0]   flat_last;
+
     // Edge runs of the line
     reg  [3:0]   left_valid;
     reg  [35:0]  left_last;
@@ -289,17 +296,9 @@ module top_label (
     wire        entry_left = (entry_col_last + 12'd1) < {1'b0, job_first};
     wire        entry_beyond = entry_col_first > ({1'b0, job_last} + 12'd1);
     wire        entry_here = s2_valid & ~s2_end;
-    wire        entry_demoted;
     wire        entry_in_use;
 
-    // Flags of the entry's label, selected by its nibbles decoded ahead of the register at the macro pins
-    label_flag_select u_demoted_select (
-        .flags    (demoted),
-        .high_hot (entry_high_hot),
-        .low_hot  (entry_low_hot),
-        .flag     (entry_demoted)
-    );
-
+    // In-use flag of the entry's label, selected by its nibbles decoded ahead of the register at the macro pins
     label_flag_select u_in_use_select (
         .flags    (in_use),
         .high_hot (entry_high_hot),
@@ -311,6 +310,7 @@ module top_label (
     // The map takes a union a cycle after it, so in that cycle it may still give the label that the union
     // demoted. Such a root stands for the run's own root (see the union below), and is used as it stands.
     wire [7:0]  entry_root;
+    wire        entry_demoted = entry_root != entry_label;
     wire        parity = line_number[0];
 
     // Modes of the list walk
@@ -360,7 +360,7 @@ module top_label (
     wire [63:0] final_blob = blob_merge ? merged : acc;
     wire        label_take = final_now & ~have_root & free_found;
     wire        store_now = final_now & final_ok;
-    wire        flat_write = mode_flat & entry_here & entry_demoted;
+    wire        flat_found = mode_flat & entry_here & entry_demoted;
     wire        flat_end = mode_flat & job_done;
     wire        close_end = mode_close & job_done;
 
@@ -476,8 +476,8 @@ module top_label (
 
     always @* begin
         if (flat_write) begin
-            list_write_addr = {s2_region, s2_slot};
-            list_write_data = {6'd0, entry_root, entry_last, entry_first};
+            list_write_addr = flat_address;
+            list_write_data = {6'd0, flat_root, flat_last, flat_first};
         end else if (parts_state) begin
             list_write_addr = {part_region, part_right ? 6'd63 : 6'd0};
             list_write_data = {6'd0, edge_label, part_last, part_first};
@@ -761,6 +761,23 @@ module top_label (
                 end
             end
         end
+    end
+
+    // Write a flattened entry a cycle after its read, to keep the root compare off the list's write enable.
+    // The flattening reads each entry of the current list once, and the closing walk that follows reads
+    // the other list, so the late write meets no read of its entry.
+    always @(posedge gclk or negedge rst_n) begin
+        if (!rst_n)
+            flat_write <= 1'b0;
+        else
+            flat_write <= flat_found;
+    end
+
+    always @(posedge gclk) begin
+        flat_address <= {s2_region, s2_slot};
+        flat_root <= entry_root;
+        flat_first <= entry_first;
+        flat_last <= entry_last;
     end
 
     // Edge registers
