@@ -12,7 +12,7 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
 # Source folders of each level
-HANDOFF_RELEASE := 2.0
+HANDOFF_RELEASE := 2.1
 HANDOFF_LEVELS := fbd_part fbd_top
 HANDOFF_SOURCE_fbd_part := build/fbd_part
 HANDOFF_SIGNOFF_fbd_part := build/signoff/fbd_part
