@@ -10,8 +10,7 @@ module label_root_map (
     input  wire [7:0]   low,
     input  wire [15:0]  high_hot,
     input  wire [15:0]  low_hot,
-    output reg  [7:0]   root,
-    output wire [255:0] demoted
+    output reg  [7:0]   root
 );
 
     // Each label's root, held as the bits in which it differs from the label (zero for a root)
@@ -23,7 +22,6 @@ module label_root_map (
     integer       bit_index;
 
     assign offsets[7:0] = 8'd0;
-    assign demoted[0] = 1'b0;
 
     // Keep an entry for every label that can be demoted, each behind a clock gate of its own.
     // A demoted label's root is always a lower label, so an entry spans only the bits of its own number.
@@ -63,7 +61,6 @@ module label_root_map (
             end
 
             assign offsets[8*label +: 8] = offset_wide;
-            assign demoted[label] = |offset;
         end
     endgenerate
 

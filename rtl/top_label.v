@@ -87,7 +87,7 @@ module top_label (
 
     // Label state
     reg  [255:0] in_use;
-    wire [255:0] demoted;
+    reg  [255:0] demoted;
     reg          demote_pending;
     reg  [7:0]   demote_label;
     reg  [7:0]   demote_root;
@@ -379,8 +379,7 @@ module top_label (
         .low         (demote_root),
         .high_hot    (entry_high_hot),
         .low_hot     (entry_low_hot),
-        .root        (entry_root),
-        .demoted     (demoted)
+        .root        (entry_root)
     );
 
     // Work taken from the queues
@@ -810,11 +809,13 @@ module top_label (
         end
     end
 
-    // Labels in use, and the union that the root map takes next.
-    // The map takes a union a cycle after it, to keep its compares off the list compare.
+    // Labels in use and labels joined under another root, and the union that the root map takes next.
+    // The map and the vector take a union a cycle after it, to keep their decodes off the list compare.
+    // The vector sits beside the in-use flags that the flattening frees, apart from the map.
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             in_use <= 256'd0;
+            demoted <= 256'd0;
             demote_pending <= 1'b0;
             demote_label <= 8'd0;
             demote_root <= 8'd0;
@@ -828,11 +829,14 @@ module top_label (
             demote_root <= union_low;
             if (flat_end) begin
                 in_use <= in_use & ~demoted;
+                demoted <= 256'd0;
             end else begin
                 if (label_take)
                     in_use[free_label] <= 1'b1;
                 if (close_done)
                     in_use[close_label] <= 1'b0;
+                if (demote_pending)
+                    demoted[demote_label] <= 1'b1;
             end
         end
     end
