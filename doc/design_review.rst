@@ -10,8 +10,9 @@ from the reading of the plan of release 1.1, the programmable idle closing
 built as an ECO on the released top (its scripts stay at that release's
 commit). Cases F1 to F5 come from the reading of the plan of release 2.0,
 the production base layers with spare cells and a designed clock
-distribution. Cases G1 and G2 were found by tests written from the
-specification after that reading, and each changed the RTL of release 2.0.
+distribution. Cases G1 to G3 were found by tests written from the
+specification after that reading. G1 and G2 changed the RTL of release 2.0,
+and G3 that of release 2.1. G4 came from a reading of G3's change.
 Each row gives the failing case, its severity, the fix in the specification
 or the reason for none, and the test or run that covers it. Bench runs are
 named by their ``+test`` argument.
@@ -356,13 +357,12 @@ named by their ``+test`` argument.
        at ``MERGE_QUEUE_DEPTH`` 4 (3 at 16) and the object came out as 13
        ejects.
      - High
-     - The labeler keeps the current root of demoted labels in records
-       beside the list scan (the last joined entry of each partition, the
-       slot-63 run of each region and a table of eight), so such a run and
-       a chain of them cost the stated cycles. A label that no record holds
-       still takes the lookup (listed as open in the README).
-     - ``make merge-cost`` at depths 4 and 16 (the case above, a chain and a
-       union), the bench's ``labels`` run
+     - The labeler holds the current root of every label in a register map
+       beside the list scan (specification, Blob labeling), so such a run, a
+       chain of them and a union of two roots cost the stated cycles, with no
+       lookup in ``u_uf``.
+     - ``make merge-cost`` at depths 4 and 16 (the case above, a chain, a
+       union and the arches of G3), the bench's ``labels`` run
    * - G2
      - ``hresetn`` rises 1 ns after an ``hclk`` edge, and a master that the
        same reset held starts a read at the next edge. The slave is held by
@@ -378,3 +378,32 @@ named by their ``+test`` argument.
      - The bench's ``resets`` run (the read at the first edge with a write
        behind it, a read at the second edge, and the check in every cycle
        of a reset), and its in-reset check from all-ones and random starts
+   * - G3
+     - Sixteen nested arches in one partition hold labels 15 down to 0, and
+       one run joins every left leg, which leaves a chain of 15 parents in
+       ``u_uf``. The 16 runs under the right legs each cost 5 cycles by the
+       specification, but release 2.0 kept the roots of only the eight most
+       recent demotions beside the list scan, so the legs of labels 9 to 15
+       waited 25 to 37 cycles for a lookup through the chain:
+       ``RUN_DROPS1`` read 29 at ``MERGE_QUEUE_DEPTH`` 4 (16 at 16), and the
+       new blobs behind them were lost.
+     - High
+     - The register map of G1 holds every label's root, whatever the number
+       of demotions in the line and the length of the chain, and the
+       flattening reads it too.
+     - ``make merge-cost`` (the arch case) at depths 4 and 16
+   * - G4
+     - The root map of G3 adds about 118,000 um2 of cells to the top, whose
+       outline is fixed at RTL freeze. The plan held the spine's band to a
+       placed estimate under 50%, and the map takes it to 61% to 63%, so
+       the floorplan stage stopped.
+     - Medium
+     - The floorplan stage stops above 65% (specification, Top). The band
+       was judged at global route before the limit moved: trial T53 routed
+       globally without overflow at 61.1%. Placed far from the labeler, the
+       map's nets to the in-use flags then crossed the band over the SRAM
+       row and overflowed it (T55), so the demoted flags stay beside the
+       in-use flags and only the map's one-hot, union and root nets leave
+       it.
+     - The floorplan stage's report in every top build; global route of
+       the release run (no overflow)

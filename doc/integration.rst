@@ -19,6 +19,9 @@ chains and the spare groups are those of release 2.0's release run (T52 with
 P42, sign-off runs S36 and S35, at commit eb551f3), and so are the routing
 layers, the supply taps' currents, the static drop, the TopMetal2 check and
 the hand-off views.
+Release 2.1 (T57, sign-off S38) changes only the top's labeler, which now
+holds a root map; the top's figures in these notes have not yet been taken
+from its run, and the partition is the same as release 2.0's.
 The runs are listed in *Bianca-FBD runs*.
 
 Outline and orientation

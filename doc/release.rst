@@ -1,6 +1,36 @@
 Bianca-FBD release notes
 ========================
 
+Release 2.1
+-----------
+
+Release 2.1 mends the labeler's run cost in every case: a run that joins a
+blob which earlier runs of the line have joined under other roots costs
+the cycles that the specification states, however many labels were
+demoted and however long the chain of parents in ``u_uf``. Release 2.0
+kept that cost only where a record of its eight latest demotions, the
+partition's last joined entry or a slot-63 run held the label, and looked
+every other demoted label up in ``u_uf``. Its release run, ``make
+signoff`` at commit 19366af, ended in
+``signoff: PASS``: SIGNOFF PASS for ``fbd_part`` (S37) and ``fbd_top``
+(S38), and every check of the project's own. The run is described in the
+run record "Release 2.1 build" and listed in *Bianca-FBD runs*.
+
+What changes for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ports, registers and memory windows are those of release 2.0.
+- Runs spread at the spacing that the specification states are no longer
+  dropped when they join blobs whose labels earlier runs of the line have
+  demoted. In release 2.0, sixteen nested arches joined by one run dropped
+  29 runs of the next ones at ``MERGE_QUEUE_DEPTH`` 4.
+- The labeler holds the root of every label in 1,793 flops behind 255
+  clock gates of their own, so the top has about 118,000 um2 more cells and
+  its spine band is at about 63% (release 2.0: 44%). The outline is
+  unchanged.
+- The partition is rebuilt from unchanged sources and equals release
+  2.0's.
+
 Release 2.0
 -----------
 
@@ -46,13 +76,6 @@ What changes for integration
   buffer in front of them where the top would otherwise come late. The
   top's registers are reached at a mean of 2.954 ns at the slow corner, and
   every sink of both levels between 2.802 and 3.070 ns.
-
-What is open
-~~~~~~~~~~~~
-
-- A run that reaches a demoted label which none of the labeler's root
-  records holds costs 4 cycles more than the specification states (README,
-  What is open).
 
 Release 1.1
 -----------

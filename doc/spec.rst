@@ -219,10 +219,8 @@ to reach it. A run written into an empty queue is taken two cycles later.
 
 The cost is the same when a run joins a blob that an earlier run of the line
 has joined under another root, directly or through a chain of such joins,
-and when a run unites two roots. The labeler keeps the current root of such
-a label for the run of the previous line that each partition's last run
-joined last, for the run in slot 63 of each region, and for the eight labels
-that were demoted or looked up most recently.
+and when a run unites two roots, because the labeler holds the current root
+of every label in registers beside the list scan (see "Blob labeling").
 
 The table gives the runs absorbed in a row without loss when the partitions
 emit one run every two columns, with nothing joined or passed over. One
@@ -306,6 +304,17 @@ one entry of ``u_blobs``: area (pixel count), first and last global column,
 first line and high count. When two blobs join, the root with the higher
 number takes the other as its parent, and its blob entry is added into the
 other's.
+
+**Root map.** Beside ``u_uf``, the labeler holds the current root of every
+label in registers (``u_roots``). In the cycle after a union, every label
+whose root is the higher root, that root included, takes the lower root, and
+the flattening makes every label its own root again. A run therefore finds
+the root of each run of the previous line that it joins as the list scan
+reads it, however long the chain of parents in ``u_uf`` behind it. Because a
+demoted label's root is always a lower label, label *L* needs only as many
+bits as *L* itself, which gives 1,793 flops for the 256 labels. A union is
+taken into the map a cycle late, so in that cycle a root found equal to the
+label that the union demoted is the run's own root, and it starts no union.
 
 **Run lists.** ``u_runs_a`` and ``u_runs_b`` hold the runs of the current
 and the previous line, and swap roles at each line switch. Each list is split
@@ -702,8 +711,11 @@ with leaves of at most 8 sinks and buffers every 250 um:
   synchronizers),
 * the clock gates of the quadrant, each with the tree behind it,
 * a gate with more than 256 sinks, which gets a tap of its own. Only the
-  labeler's gate (1,361 flops and the SRAM clock pins) is that large, and its
-  tree spans 2.6 mm of the spine.
+  labeler's gate (1,380 flops and the SRAM clock pins) is that large, and its
+  tree spans 2.6 mm of the spine. The root map's 255 gates are gated sinks
+  of the quadrant taps like the merge queues' gates, because the tree
+  builder would put gates behind the labeler's gate on one tree with its
+  SRAM clock pins.
 
 The groups reach their sinks at different depths (about 0.5 ns after the tap
 for free flops, 0.9 ns behind a small gate and 1.9 ns behind the labeler's
@@ -894,8 +906,9 @@ The top is 4,605.60 um wide and 2,135.70 um tall, an outline fixed at RTL
 freeze. The four partitions sit in a row, unrotated, with channels of at most
 40 um, above a spine of 351.54 um, the whole rows that the outline leaves
 under them. Over the SRAM row the spine's band holds the top's cells, with
-the growth of scan, tree and repair counted, at about 45% (the floorplan
-stage reports the figure and stops above 50%). The four top SRAMs form one
+the growth of scan, tree and repair counted, at about 61% (the floorplan
+stage reports the figure and stops above 65%). The labeler's root map fills
+the band along its length. The four top SRAMs form one
 row along the south side of the spine
 under partitions 0 to 2, pins facing north, with the labeler north of them
 toward the west edge. Each merge queue sits under its partition's ports. The

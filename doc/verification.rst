@@ -9,9 +9,10 @@ and expected results, and the self-checking testbench drives the tape into
 register value and bank word on a tape comes from the model, so the bench
 itself holds no copy of the algorithm.
 
-This document describes the bench of release 2.0, whose RTL holds the
-programmable idle closing of release 1.1. The bench has twelve runs, three of
-them for the idle closing (``slowbelt``, ``spacing`` and ``idlewrite``).
+This document describes the bench of release 2.1, whose RTL holds the
+programmable idle closing of release 1.1 and the labeler's root map. The
+bench has twelve runs, three of them for the idle closing (``slowbelt``,
+``spacing`` and ``idlewrite``).
 
 Reference model
 ---------------

@@ -1441,3 +1441,83 @@ the last column.
      - 0
      - 91%
      - release2_third_build
+   * - T53
+     - top
+     - trial of 6aed0e4 against P42's copy, routed (third attempt; the first two stopped after the tree stage)
+     - -0.514
+     - -3.20
+     - +0.069
+     - 0
+     - 0
+     - 93%
+     - release21_build
+   * - T54
+     - top
+     - trial of 834394c, stopped at global route (GRT-0116)
+     - -
+     - -
+     - -
+     - 161
+     - -
+     - -
+     - release21_build
+   * - T55
+     - top
+     - trial of 77c7b8f, stopped at global route (GRT-0116)
+     - -
+     - -
+     - -
+     - 317
+     - -
+     - -
+     - release21_build
+   * - T56
+     - top
+     - trial of 19366af, routed
+     - +0.104
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 93%
+     - release21_build
+   * - P43
+     - part
+     - make signoff at 77c7b8f, partition final, equal to P42 (same netlist and DEF)
+     - +0.157
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 53.47%
+     - release21_build
+   * - S37
+     - part
+     - sign-off of P43, PASS (29 checks)
+     - +0.157
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 53.47%
+     - release21_build
+   * - T57
+     - top
+     - make signoff at 19366af, top final, equal to T56
+     - +0.104
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 93%
+     - release21_build
+   * - S38
+     - top
+     - sign-off of T57, PASS (30 checks)
+     - +0.104
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 93%
+     - release21_build

@@ -10,17 +10,77 @@ banks), hardened once and placed four times, and the top `fbd_top` (ingress,
 merge queues, blob labeler with four SRAMs, eject path and AHB-Lite
 configuration).
 
-![Routed top of release 2.0: four partitions over the spine, with the SRAM row at the south](runs/release2_fbd_top_routed.png)
+![Routed top of release 2.1: four partitions over the spine, with the SRAM row at the south and the labeler and its root map filling the band above it](runs/release21_fbd_top_routed.png)
 
-**Status: release 2.0 signed off.** `make signoff` from an empty build
-folder at commit eb551f3 ended in `signoff: PASS` in 1 h 50 min 16 s at 8
-threads (20:10:13 to 22:00:29 UTC): SIGNOFF PASS for the partition (S35)
-and the top (S36), and every own check passing (run record
-`runs/release2_third_build.rst`). `make handoff` then wrote release 2.0's
-views from that build and read them back (manifest release 2.0). One miss
-of the specification remains, listed under "What is open": a demoted label
-that none of the labeler's root records holds still costs a lookup in
-`u_uf`.
+**Status: release 2.1 signed off.** `make signoff` at commit 19366af
+ended in `signoff: PASS` in 1 h 51 min 15 s at 8 threads (02:40:50 to
+04:32:05 UTC): SIGNOFF PASS for the partition (S37)
+and the top (S38), and every own check passing (run record
+`runs/release21_build.rst`). The partition's stages came from a run of the
+same command at commit 77c7b8f in the same build folder, whose partition
+sources and scripts are the same, so make rebuilt only the top; the top was
+built from its synthesis on.
+`make handoff` has not been run on release 2.1 (What is open).
+
+## Release 2.1
+
+Release 2.1 mends the labeler's run cost in every case, and changes
+nothing else that the ports show.
+
+- Labeler: the root of every label is held in a register map beside the
+  list scan (`rtl/label_root_map.v`, specification "Blob labeling"): 1,793
+  flops behind 255 clock gates of their own on the free clock. A union
+  moves every label under its higher root to the lower one in the next
+  cycle, and the flattening makes every label its own root again. A run
+  that joins a blob which earlier runs of its line have joined under other
+  roots, directly or through any chain of parents in `u_uf`, now costs the
+  cycles that the specification states. Release 2.0 held such roots only
+  for its eight latest demotions, the partition's last joined entry and the
+  slot-63 runs, and looked every other demoted label up in `u_uf`: sixteen
+  nested arches joined by one run dropped 29 of the runs behind them at
+  `MERGE_QUEUE_DEPTH` 4 and 16 at 16 (`make merge-cost`, case arch).
+- To keep the labeler in the cycle with the map, the flattening writes an
+  entry a cycle after its read, every joined entry fetches its root's blob
+  word and only a new root's or a union's is merged, and a union is written
+  into `u_uf` a cycle later from the demotion registers. No run takes a
+  cycle more.
+- Top: about 118,000 um2 more cells (synthesis 403,258 um2 with the demoted
+  vector, release 2.0 285,654 um2). The floorplan's band estimate rose from
+  44.3% to 63.0%, and the floorplan stage now stops above 65%. The outline
+  is unchanged.
+- Bench: the labels case sweeps every label from 1 to 255 through the map
+  (joined as a root, demoted, reached as demoted and freed), and the merge
+  cost check has the arch case.
+- The partition's sources are unchanged, and it was rebuilt with the same
+  figures as release 2.0 (S37 against S35).
+
+Figures of the release run against release 2.0, each from the run named.
+The bench's twelve runs ran on the RTL and on both levels' netlists in S37
+and S38.
+
+| Target | Limit | Release 2.0 (S35, S36) | Release 2.1 release run | Run |
+|---|---|---|---|---|
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | S37 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | S38 |
+| Partition setup and hold | 0 ns | +0.157 ns, +0.061 ns | +0.157 ns, +0.061 ns (netlist and DEF equal to release 2.0's) | S37 |
+| Top setup and hold | 0 ns | +0.194 ns, +0.070 ns | +0.104 ns, +0.070 ns | S38 |
+| Flat timing across both levels | 0 ns | setup +0.157 ns, hold +0.061 ns (func); setup +1.206 ns, hold +0.061 ns (shift) | setup +0.104 ns, hold +0.061 ns (func); setup +0.690 ns, hold +0.061 ns (shift) | `flat-timing` in `make signoff` |
+| Top die area | 9,836,180 um2 | 9,836,180 um2 | 9,836,180 um2 (4,605.60 x 2,135.70 um) | S38 |
+| Labeler run cost (merge queues) | the specification's cost, no drop at the stated spacing | the stated cost only where a root record held the label; case arch: 29 runs dropped at depth 4, 16 at depth 16 | the stated cost in every case; cases main, chain, union and arch drop no run at depths 4 and 16 | `make merge-cost` |
+| AHB transfer at the `hresetn` release | served, or the two-cycle ERROR | two-cycle ERROR at the first and second edge | two-cycle ERROR at the first and second edge | bench run `resets` |
+| Partition clock latency range, slow | 0.40 ns | 0.253 ns (mean 1.783 ns) | 0.253 ns (mean 1.783 ns) | `make part-latency-flow` |
+| Clock-pin transition | 0.4 ns tree, 150 ps typical at sinks | partition 0.150 ns and 45 ps, top 0.298 ns and 118 ps | partition 0.150 ns and 45 ps, top 0.348 ns and 106 ps | `make clock-slew` |
+| Partition pin spread at the top | 0.10 ns | 0.015 ns | 0.009 ns | `clock-targets` in `make signoff` |
+| Flat clock range, both levels | 0.60 ns | 0.268 ns (top 2.846 to 3.043 ns in 2.802 to 3.070 ns) | 0.262 ns, every top register inside the partitions' window (2.920 to 3.132 ns in 2.872 to 3.134 ns) | `clock-targets` in `make signoff` |
+| Mean arrival at the top's registers | 4.0 ns | 2.954 ns | 3.012 ns | `clock-targets` in `make signoff` |
+| Partition utilization | 53% within one point | 53.47% | 53.47%, spares included | `make utilization` |
+| Spare cells | one group within 150 um of every cell, four with a clock gate beside each register bank | partition 31 groups, top 82 groups | partition 31 groups, top 92 groups, every unit and bank served | `make part-check`, `make top-check` |
+| Idle and partial-load standard-cell power, slow | 15% and 40% of full load | 5.6% and 29.3% of 103.496 mW | 7.5% and 30.7% of 105.513 mW | `power-figures` in `make signoff` |
+| IR drops of both levels added | 2% at 1.25 times full load | 1.068% | 1.063% | `ir-sum` in `make signoff` |
+| Flops behind clock gates | 90% | 98.63% (11,216 of 11,372) | 98.79% (12,734 of 12,890) | `make gated-flops` |
+| Run latency, last pixel to merge queue | 12 cycles | 10 cycles (63 runs) | 10 cycles (63 runs) | `make probe` |
+| Scan chains | every flop on a chain | every chain out after exactly its length | every chain of both levels out after exactly its length; the top's four clk chains hold 1,186, 1,186, 1,186 and 1,184 flops (release 2.0: 801) | `scan-shift` in `make signoff` |
+| Cells, all levels (estimate 78,000) | reported | 87,206 in sign-off's synthesis count: 17,186 in each partition, 18,462 in the top | 92,392 in sign-off's synthesis count (buffers included): 17,186 in each partition, 23,648 in the top | S37, S38 |
 
 ## Release 2.0
 
@@ -34,9 +94,9 @@ in the metal layers alone, and it mends two faults of release 1.1.
   states whenever a record of current roots beside the list scan holds its
   label (the last joined entry of each partition, the slot-63 run of each
   region and a table of eight recent demotions); otherwise a lookup in
-  `u_uf` remains (What is open). Release 1.1 stopped the list scan for a
-  lookup and took 10 cycles instead of 6, so runs at the stated spacing were
-  dropped and objects split (`make merge-cost`). The records are read as
+  `u_uf` remained, which release 2.1 removes. Release 1.1 stopped the list
+  scan for a lookup and took 10 cycles instead of 6, so runs at the stated
+  spacing were dropped and objects split (`make merge-cost`). The records are read as
   they stand, beside the union's compare, and the demoted and in-use flags
   are selected by labels decoded to one-hot as the memories' read data is
   registered, which keeps the labeler within the cycle at the slow corner.
@@ -62,34 +122,6 @@ in the metal layers alone, and it mends two faults of release 1.1.
 - Flow: the routed repair stages time the nets that they add by placement
   estimates instead of the wire-load model (EST-0027), and hold is repaired
   to +0.05 ns and more.
-
-Figures of the release run against release 1.1, each from the run named.
-The bench's twelve runs ran on the RTL and on both levels' netlists in S35
-and S36.
-
-| Target | Limit | Release 1.1 | Release 2.0 release run | Run |
-|---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (S30) | SIGNOFF PASS, 29 checks | S35 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (S32, ECO top) | SIGNOFF PASS, 30 checks | S36 |
-| Partition setup and hold | 0 ns | +0.169 ns, +0.031 ns | +0.157 ns, +0.061 ns | S35 |
-| Top setup and hold | 0 ns | +0.104 ns, +0.034 ns | +0.194 ns, +0.070 ns | S36 |
-| Flat timing across both levels | 0 ns | +0.104 ns, hold +0.031 ns | setup +0.157 ns, hold +0.061 ns (func); setup +1.206 ns, hold +0.061 ns (shift) | `flat-timing` in `make signoff` |
-| Top die area | 9,836,180 um2 | 9,836,180 um2 | 9,836,180 um2 (4,605.60 x 2,135.70 um) | S36 |
-| Labeler run cost (merge queues) | the specification's cost, no drop at the stated spacing | 10 cycles for a run of cost 6, 12 runs dropped | the stated cost where a root record holds the label, at both ends of the queue depths; 4 cycles more for each lookup in `u_uf` otherwise (What is open) | `make merge-cost` |
-| AHB transfer at the `hresetn` release | served, or the two-cycle ERROR | zero-wait OKAY with no effect | two-cycle ERROR at the first and second edge | bench run `resets` |
-| Partition clock latency range, slow | 0.40 ns | 0.565 ns | 0.253 ns (mean 1.783 ns, release 1.1: 2.363 ns) | `make part-latency-flow` |
-| Clock-pin transition | 0.4 ns tree, 150 ps typical at sinks | 0.362 ns, sinks not read | partition 0.150 ns and 45 ps, top 0.298 ns and 118 ps | `make clock-slew` |
-| Partition pin spread at the top | 0.10 ns | 0.432 ns | 0.015 ns | `clock-targets` in `make signoff` |
-| Flat clock range, both levels | 0.60 ns | 1.147 ns | 0.268 ns, every top register inside the partitions' window (2.846 to 3.043 ns in 2.802 to 3.070 ns) | `clock-targets` in `make signoff` |
-| Mean arrival at the top's registers | 4.0 ns | 4.762 ns | 2.954 ns | `clock-targets` in `make signoff` |
-| Partition utilization | 53% within one point | 53.22% | 53.47%, spares included | `make utilization` |
-| Spare cells | one group within 150 um of every cell, four with a clock gate beside each register bank | none | partition 31 groups, top 82 groups, every unit and bank served | `make part-check`, `make top-check` |
-| Idle and partial-load standard-cell power, slow | 15% and 40% of full load | 7.2% and 30.6% | 5.6% and 29.3% of 103.496 mW | `power-figures` in `make signoff` |
-| IR drops of both levels added | 2% at 1.25 times full load | 1.264% | 1.068% | `ir-sum` in `make signoff` |
-| Flops behind clock gates | 90% | 98.61% | 98.63% (11,216 of 11,372) | `make gated-flops` |
-| Run latency, last pixel to merge queue | 12 cycles | 10 cycles | 10 cycles (63 runs) | `make probe` |
-| Scan chains | every flop on a chain | every chain out after its length | every chain of both levels out after exactly its length | `scan-shift` in `make signoff` |
-| Cells, all levels (estimate 78,000) | reported | 75,249 logic cells | 87,206 in sign-off's synthesis count (buffers included): 17,186 in each partition, 18,462 in the top | S35, S36 |
 
 ## Release 1.1 targets and results
 
@@ -134,12 +166,13 @@ The `eco-` make targets named here are those of commit 2eea5c9.
 | Testbench, mutants, coverage | every run, 85% and 70%, 90% | every run; mutants 93.3% and 90.0% (partition), 96.7% and 100% (top); lines 100% at both levels, branches 100% (partition) and 99.8% (top) | S30, S32 |
 
 The run records are in `runs/` (`runs/runs.rst` is the table), and
-`runs/signoff.csv` holds the figures that release 2.0's release run
-recorded (S35, S36). The routed layouts are drawn in
+`runs/signoff.csv` holds the figures that release 2.1's release run
+recorded (S37, S38). The routed layouts are drawn in
 `runs/fbd_part_routed.png`, `runs/fbd_top_routed.png` (release 1.0),
 `runs/fbd_top_eco1_routed.png` (release 1.1), `runs/p39_fbd_part_routed.png`
-and `runs/release2_fbd_top_routed.png` (release 2.0, with its clock tree in
-`runs/release2_fbd_top_clock_tree.png`), and `runs/fbd_top_eco1_marked.png`
+(the partition of releases 2.0 and 2.1), `runs/release2_fbd_top_routed.png`
+(release 2.0, with its clock tree in `runs/release2_fbd_top_clock_tree.png`)
+and `runs/release21_fbd_top_routed.png` (release 2.1), and `runs/fbd_top_eco1_marked.png`
 marks the cells that the ECO of release 1.1 added (red) and removed (blue).
 
 ## Release 1.0 and release 1.1
@@ -181,19 +214,23 @@ from a report, a review or a failing test, written in its commit. Release
 2.0 has six such changes: the AHB slave's refusal of transfers at the
 `hresetn` release (c7e1553) and the labeler's root records (d105c5f,
 d44b72b), each from a failing test, and three that keep the labeler within
-the cycle, each from a timing report (296b475, 654e082, 0b5a69c).
+the cycle, each from a timing report (296b475, 654e082, 0b5a69c). Release
+2.1 has five: the root map (7d7a62d), from the failing arch case of
+`make merge-cost`, then its gates on the free clock (6aed0e4) from a
+clock tree report, and three from the trials' timing and congestion
+reports (834394c, 77c7b8f, 19366af).
 
 ## What is open
 
-- The labeler still looks a demoted label up in `u_uf` when none of its
-  root records holds it (older than the last eight demotions and lookups,
-  and neither the partition's last joined entry nor a slot-63 run). Such a
-  run costs 4 cycles more than the specification states, and 2 more for
-  each further step, so the specification's run cost does not hold in
-  every case. The bench's labels run reaches this lookup in the flattening
-  only; in 90 dense random scenes of a scratch bench one run in the run
-  phase did. Holding every demoted label's root in registers would take
-  2,048 flops in the spine band, which is at 45% density.
+- `make handoff` has not been run on release 2.1, and the integration
+  notes' figures of the top (clock insertion, scan chains, spare tables,
+  routing lengths, tap currents, static drop, hand-off views) are still
+  release 2.0's, which they name. Release 2.1's top differs from 2.0's in
+  the labeler and its root map, its spare groups (92) and its scan chains.
+- The floorplan's band is at 63.0% of its placed estimate against the
+  stage's stop at 65%, raised from 50% for the root map (design review
+  G4); the placer puts the map east of the SRAM row, and the map's nets to
+  the labeler cross the band over that row.
 - The clock trim judges each stage on placement estimates of the nets that
   it changes, which erred by up to 0.07 ns against the next round's
   extraction; the window's margins (0.02 ns, and 0.05 ns at the late end
@@ -201,22 +238,17 @@ the cycle, each from a timing report (296b475, 654e082, 0b5a69c).
   reported, and the tree stage still aims the taps from placement
   estimates.
 - Bench: the top's mutant `free_found` never reset survives (no port shows
-  it); a `hold_region` stuck at 1 in the labeler's fallback lookup passes
-  the bench, and is believed equal to `s2_region` whenever it is used, which
-  is not proved; `LABEL_DROPS`'s reset is tested only by the all-ones start.
-  The labels run reaches the in-use select with a freed label at 228 and
-  the parent select through label 193 only, the two bits that sign-off's
-  mutant draw hit; the other bits of the three flag selects are not each
-  shown to be reached. A pending demotion is reached through the slot-63
-  record and the table, not the partition's last joined entry, which
-  cannot hold it. The bench's simulation exits with 0 after `BENCH FAIL`,
-  and sign-off reads its log.
+  it); `LABEL_DROPS`'s reset is tested only by the all-ones start. The
+  labels run reaches the in-use select with a freed label at 228 only, the
+  bit that sign-off's mutant draw hit; the other bits of the in-use select
+  and of the root map's select are not each shown to be reached. The
+  bench's simulation exits with 0 after `BENCH FAIL`, and sign-off reads
+  its log.
   The case generator's end-of-line estimate leaves out edge runs and the
   flattening, which its 300 cycles of margin cover for closing but not for
   queue overflow.
 - A software write to `u_uf` or the run lists between two runs of an open
-  line is not seen by the labeler's root records, as it was not by the
-  demoted-label vector before them.
+  line is not seen by the labeler's root map.
 - The AHB slave's two refusal flops have no reset, so at power-up with
   `hclk` stopped through the whole reset, `cfg_hreadyout` and `cfg_hresp`
   are undefined until the first edges (interface document).
