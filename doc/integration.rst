@@ -20,8 +20,9 @@ P42, sign-off runs S36 and S35, at commit eb551f3), and so are the routing
 layers, the supply taps' currents, the static drop, the TopMetal2 check and
 the hand-off views.
 Release 2.1 (T57, sign-off S38) changes only the top's labeler, which now
-holds a root map; the top's figures in these notes have not yet been taken
-from its run, and the partition is the same as release 2.0's.
+holds a root map. Its spare tables, pin map (unchanged) and hand-off views
+come from its release run; the top's other figures in these notes are
+still release 2.0's, and the partition is the same as release 2.0's.
 The runs are listed in *Bianca-FBD runs*.
 
 Outline and orientation
@@ -620,8 +621,10 @@ fix (specification, Spare cells). Every group holds a NAND2, a NOR2, two
 inverters, an AND-OR (``sg13g2_a21o_1``), an XOR2, a 2:1 mux, a
 ``sg13g2_buf_4`` and two scan flops with reset (``sg13g2_sdfrbp_1``). A group
 within 150 um of a register bank also holds a scan clock gate
-(``sg13g2_slgcp_1``). Each partition holds 31 groups and the top 82, and
-every standard cell of a level lies within 150 um of a group.
+(``sg13g2_slgcp_1``). Each partition holds 31 groups and the top 92
+(release 2.1; 82 in release 2.0), and every standard cell of a level lies
+within 150 um of a group. The group tables are written from release 2.1's
+release run (T57 with P43).
 
 Every spare instance is named ``spare_<group>_<kind>``, with the kinds
 ``nand2``, ``nor2``, ``inv_0``, ``inv_1``, ``andor``, ``xor2``, ``mux2``,

@@ -30,6 +30,8 @@ What changes for integration
   unchanged.
 - The partition is rebuilt from unchanged sources and equals release
   2.0's.
+- ``make handoff`` wrote both levels' views from the release run's build
+  and read them back (manifest release 2.1).
 
 Release 2.0
 -----------

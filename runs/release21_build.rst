@@ -175,10 +175,13 @@ behind gates 98.79%; every scan chain out after its length (the top's four
 clk chains 1,186, 1,186, 1,186 and 1,184 flops); ``make merge-cost`` with
 the arch case at both depths.
 
-Not done in this build: ``make handoff`` for release 2.1, and the
-integration notes' figures of the top (clock insertion, scan chains, spare
-tables, routing lengths, tap currents, static drop, hand-off views), which
-remain release 2.0's and name its run.
+After the run, ``make handoff`` in the same clone wrote both levels' views
+and read them back (manifest release 2.1 at 19366af, 04:33 to 04:35 UTC),
+and ``make pin-map spare-table`` wrote the pin map (unchanged) and the
+spare tables (the top's 92 groups). Not done: the integration notes'
+other figures of the top (clock insertion, scan chains, routing lengths,
+tap currents, static drop, instance counts), which remain release 2.0's
+and name its run.
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,8 @@ and the top (S38), and every own check passing (run record
 same command at commit 77c7b8f in the same build folder, whose partition
 sources and scripts are the same, so make rebuilt only the top; the top was
 built from its synthesis on.
-`make handoff` has not been run on release 2.1 (What is open).
+`make handoff` then wrote release 2.1's views from that build and read them
+back (manifest release 2.1 at 19366af).
 
 ## Release 2.1
 
@@ -222,11 +223,12 @@ reports (834394c, 77c7b8f, 19366af).
 
 ## What is open
 
-- `make handoff` has not been run on release 2.1, and the integration
-  notes' figures of the top (clock insertion, scan chains, spare tables,
-  routing lengths, tap currents, static drop, hand-off views) are still
-  release 2.0's, which they name. Release 2.1's top differs from 2.0's in
-  the labeler and its root map, its spare groups (92) and its scan chains.
+- The integration notes' figures of the top (clock insertion, scan
+  chains, routing lengths, tap currents, static drop, instance counts) are
+  still release 2.0's, which they name; the spare tables, the pin map and
+  the hand-off views are release 2.1's. Release 2.1's top differs from
+  2.0's in the labeler and its root map, its spare groups (92) and its scan
+  chains.
 - The floorplan's band is at 63.0% of its placed estimate against the
   stage's stop at 65%, raised from 50% for the root map (design review
   G4); the placer puts the map east of the SRAM row, and the map's nets to
