@@ -176,7 +176,7 @@ clk chains 1,186, 1,186, 1,186 and 1,184 flops); ``make merge-cost`` with
 the arch case at both depths.
 
 After the run, ``make handoff`` in the same clone wrote both levels' views
-and read them back (manifest release 2.1 at 19366af, 04:33 to 04:35 UTC),
+and read them back (manifest release 2.1 at 19366af, 04:32:54 to 04:35:11 UTC),
 and ``make pin-map spare-table`` wrote the pin map (unchanged) and the
 spare tables (the top's 92 groups). Not done: the integration notes'
 other figures of the top (clock insertion, scan chains, routing lengths,
