@@ -305,7 +305,7 @@ project's own checks (the gate-enable proof, the four-state simulation, the
 latency and SRAM-enable probe, the gated-flop count, and the utilization,
 clock-slew and spare-cell checks on databases that must fail them, and the
 merge cost check). A clean checkout with an empty build folder passed it in
-10 min 25 s (commit fba61dc).
+17 min 2 s (commit 1cf1757).
 
 Make targets by stage:
 
