@@ -45,10 +45,10 @@ nothing else that the ports show.
   word and only a new root's or a union's is merged, and a union is written
   into `u_uf` a cycle later from the demotion registers. No run takes a
   cycle more.
-- Top: about 118,000 um2 more cells (synthesis 403,258 um2 with the demoted
-  vector, release 2.0 285,654 um2). The floorplan's band estimate rose from
-  44.3% to 63.0%, and the floorplan stage now stops above 65%. The outline
-  is unchanged.
+- Top: about 118,000 um2 more cells (synthesis 403,258 um2 in T57 with the
+  demoted vector, release 2.0's T52 285,654 um2). The floorplan's band
+  estimate rose from 44.3% (T52) to 63.0% (T57), and the floorplan stage
+  now stops above 65%. The outline is unchanged.
 - Bench: the labels case sweeps every label from 1 to 255 through the map
   (joined as a root, demoted, reached as demoted and freed), and the merge
   cost check has the arch case.
