@@ -12,18 +12,15 @@ slave. The behaviour is given in the specification (*Bianca-FBD
 specification*) and every port and register in the interface document
 (*Bianca-FBD interface*).
 
-Every figure in these notes comes from the release 1.0 build (T37 with P31,
-sign-off runs S29 and S28, ``make signoff`` from an empty build folder at
-commit 700ed18) unless it names another run. The clock insertion, the scan
-chains and the spare groups are those of release 2.0's release run (T52 with
-P42, sign-off runs S36 and S35, at commit eb551f3), and so are the routing
-layers, the supply taps' currents, the static drop, the TopMetal2 check and
-the hand-off views.
-Release 2.1 (T57, sign-off S38) changes only the top's labeler, which now
-holds a root map. Its spare tables, pin map (unchanged) and hand-off views
-come from its release run; the top's other figures in these notes are
-still release 2.0's, and the partition is the same as release 2.0's.
-The runs are listed in *Bianca-FBD runs*.
+Every figure in these notes is of release 2.1 and comes from its release
+run: ``make signoff`` at commit 19366af, which built the top T57 over the
+partition P43 and signed them off in S38 and S37. The figures were read
+from that run's signed-off databases, sign-off exports and hand-off views,
+by the project's own measuring targets where it has one (run record
+"Release 2.1 build", section Integration figures). The partition P43 has
+the same netlist and layout as release 2.0's partition, so every figure of
+the partition in these notes is also release 2.0's. The runs are listed in
+*Bianca-FBD runs*.
 
 Outline and orientation
 -----------------------
@@ -50,8 +47,8 @@ chip.
      - y = 449.82 um
    * - SRAM row, lower edge
      - y = 98.28 um
-   * - Utilization of the core, macros included
-     - 90.2%
+   * - Utilization of the core, partitions and SRAMs included
+     - 90.2% at the floorplan, 93.0% routed
 
 The four partitions are placed unrotated (``R0``) with 1.44 um channels
 between them, and the four top SRAMs are mirrored (``MX``) so that their pins
@@ -111,15 +108,17 @@ and none lies beside the partitions.
 Sizes
 ~~~~~
 
-The floorplan script (``flow/fbd_top/floorplan.tcl``) sizes the die from the
-partition's abstract and the top's synthesized netlist. The partitions are
-spaced a whole number of their strap pitches apart, so that one grid of
-TopMetal2 straps lies over the straps of all four, and the step is rounded to
-the 0.48 um track pitch to keep every partition pin on the top's Metal4
-tracks. Partition *p* then sits *p* x 0.24 um off the strap grid, which the
-10 um straps cover. The logic band above the SRAM row holds the top's cells
-at 40% average density, because the labeler and the pins of all four SRAMs
-crowd its west half.
+The outline is fixed at RTL freeze. The floorplan script
+(``flow/fbd_top/floorplan.tcl``) spaces the partitions from the partition's
+abstract, gives the spine the rows that the outline leaves under them, and
+stops if the top's cells, with their scan twins and 18% for the tree and
+repair, would fill the logic band above 65%. The partitions are spaced a
+whole number of their strap pitches apart, so that one grid of TopMetal2
+straps lies over the straps of all four, and the step is rounded to the
+0.48 um track pitch to keep every partition pin on the top's Metal4 tracks.
+Partition *p* then sits *p* x 0.24 um off the strap grid, which the 10 um
+straps cover. The logic band above the SRAM row holds the top's cells at
+63.0% average density by the script's estimate.
 
 .. list-table::
    :header-rows: 1
@@ -133,15 +132,18 @@ crowd its west half.
    * - Partition step (15 strap pitches, on the track grid)
      - 1,134.24 um
    * - Synthesized standard cells of the top
-     - 255,379 um²
+     - 403,258 um²
    * - Scan twins, extra
-     - 40,991 um²
+     - 67,728 um²
    * - Placed cells, with 18% growth for the tree and repair
-     - 349,716 um²
-   * - Logic band at 40% over the core width
-     - 192.77 um
-   * - Spine: SRAM row (136.97 um), band and two 10.08 um keep-outs, in rows
+     - 555,763 um²
+   * - Spine: the rows under the partitions
      - 351.54 um
+   * - Logic band: the spine less the SRAM row (136.97 um) and two 10.08 um
+       keep-outs
+     - 194.41 um
+   * - Average density of the placed cells over the band and the core width
+     - 63.0%
    * - Supply zone at the north and south edges
      - 98.28 um
    * - Margin at the west and east edges
@@ -159,9 +161,9 @@ Outlines for the limits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 These are the outlines of both levels at RTL freeze, with the partition at
-its 53% utilization (53.9% of cells and macros over the core on the routed
-partition). They are the figures for the outline to join each level's
-limits.
+its 53% utilization (53.47% of cells and macros over the core on the routed
+partition, by ``make utilization``). They are the figures for the outline to
+join each level's limits.
 
 .. list-table::
    :header-rows: 1
@@ -204,24 +206,22 @@ inside the block. The port budgets are those of the top's functional
 constraints, counted from the mean clock arrival at the top's registers (see
 Clocks).
 
-Each input pin's net reaches gates inside the block, and each output is
-driven by a buffer. Both levels are routed with the kit's antenna ratios held
+Each input pin's net reaches gates inside the block, but for the three
+unread AHB inputs (Antenna figures), and each output is driven by a
+buffer. Both levels are routed with the kit's antenna ratios held
 to 80%, so every net that comes within 20% of the cumulative limit of 200 by
 the router's count has a diode, and every SRAM input pin over a ratio of 75
 by that count has a diode beside the SRAM; in the partition that diode takes
 a slot in the first row beside the bank's pins, which placement keeps free.
 Sign-off's antenna check passes. A stricter copy of the kit's deck, which
 counts only a diode joined on or below the charged layer, marks no gate over
-200 at either level, in release 1.0's layout (run record of the guard slots)
-and in release 2.0's (run record of its third build).
-The hand-off abstract gives the gate area
-that each input reaches and the diffusion area behind each output (see
-Hand-off views), so that the chip's router and antenna check can judge the
-wires that it adds to the block's pins.
+200 at either level. The hand-off abstract gives the gate area that each
+input reaches and the diffusion area behind each output (see Hand-off
+views), so that the chip's router and antenna check can judge the wires
+that it adds to the block's pins.
 
-The tables below are written from the final database of T37 by
-``scripts/pin_map.tcl`` (``make pin-map``). Written again from T52, they
-came out the same.
+The tables below are written from the final database of T57 by
+``scripts/pin_map.tcl`` (``make pin-map``).
 
 .. include:: pin_map.rst
 
@@ -230,8 +230,8 @@ Routing layers
 
 The top routes its signals on Metal1 to TopMetal1, with Metal1 used only for
 pin access, and the partitions route on Metal2 to Metal5. TopMetal2 carries
-only the supply. The lengths below are from the sign-off runs S36 and S35, and
-the partition's are for one copy.
+only the supply. The lengths below are sign-off's (S38 and S37), and the
+partition's are for one copy.
 
 .. list-table::
    :header-rows: 1
@@ -243,32 +243,32 @@ the partition's are for one copy.
      - Supply
    * - Metal1
      - horizontal
-     - 5,508
+     - 5,571
      - 0
      - rails along the rows
    * - Metal2
      - vertical
-     - 378,504
+     - 529,541
      - 314,474
      -
    * - Metal3
      - horizontal
-     - 1,041,613
+     - 1,428,415
      - 430,117
      -
    * - Metal4
      - vertical
-     - 246,843
+     - 396,826
      - 296,821
      - SRAM supply pins
    * - Metal5
      - horizontal
-     - 997,106
+     - 1,270,179
      - 236,278
      - straps over every SRAM and bank
    * - TopMetal1
      - vertical
-     - 16,439
+     - 14,850
      - 0
      - straps in the spine and the partitions
    * - TopMetal2
@@ -288,7 +288,7 @@ layer, and on TopMetal2 its straps run from edge to edge at a pitch of
 such a gap would have to keep 5 um from the 10 um straps wherever it runs
 beside them for over 50 um (the kit's TM2.bR), and the block's extraction,
 timing and spacing check saw no such wire. ``make top-tm2-spacing`` passes on
-the layout of T52.
+the layout of T57.
 
 Supply
 ------
@@ -318,74 +318,75 @@ straps above.
      - Edge
      - x (um)
      - y (um)
-     - S36 analysis (mA)
+     - S38 analysis (mA)
      - 1.25 times full load (mA)
    * - VDD
      - north
      - 783.32
      - 2,134.70
-     - 33.89
+     - 34.05
      - 64.52
    * - VDD
      - north
      - 2,295.32
      - 2,134.70
-     - 36.62
-     - 69.72
+     - 36.82
+     - 69.77
    * - VDD
      - north
      - 3,807.32
      - 2,134.70
-     - 34.38
-     - 65.45
+     - 35.35
+     - 66.98
    * - VDD
      - south
      - 1,161.32
      - 1.00
-     - 21.15
-     - 40.26
+     - 21.24
+     - 40.25
    * - VDD
      - south
      - 3,429.32
      - 1.00
-     - 19.52
-     - 37.16
+     - 20.21
+     - 38.30
    * - VSS
      - north
      - 745.52
      - 2,134.70
-     - 24.52
-     - 46.68
+     - 24.64
+     - 46.69
    * - VSS
      - north
      - 2,333.12
      - 2,134.70
-     - 29.30
-     - 55.78
+     - 29.45
+     - 55.80
    * - VSS
      - north
      - 3,845.12
      - 2,134.70
-     - 24.34
-     - 46.34
+     - 24.96
+     - 47.30
    * - VSS
      - south
      - 1,123.52
      - 1.00
-     - 35.49
-     - 67.56
+     - 35.66
+     - 67.57
    * - VSS
      - south
      - 3,467.12
      - 1.00
-     - 31.91
-     - 60.75
+     - 32.96
+     - 62.46
 
 The analysis column is the current of sign-off's IR analysis, at the power
 of its whole workload run (``make tap-currents``); the last column scales it
-by 1.523, the ratio of the full-load window to the whole run at the slow
-corner in the project's power figures, and by 1.25. At 1.25 times full load
-each rail carries 277.1 mA, and no tap more than 69.7 mA. Size the chip's straps to the taps for these currents.
+by 1.516, the ratio of the full-load window to the whole run at the slow
+corner in the project's power figures (``make power-figures``), and by 1.25.
+At 1.25 times full load each rail carries 279.8 mA, and no tap more than
+69.8 mA. Size the chip's straps to the taps for these currents.
 
 Static drop
 ~~~~~~~~~~~
@@ -409,19 +410,19 @@ and the whole design's) before it adds the levels.
    * - Partition, sign-off's power
      - 0.106%
      - 0.6%
-     - S35
+     - S37
    * - Top with the partitions' power, sign-off's power
-     - 0.445%
+     - 0.443%
      - 1.0%
-     - S36
+     - S38
    * - Both levels added, full load
-     - 0.854%
+     - 0.851%
      -
-     - ``make ir-sum`` on S35 and S36
+     - ``make ir-sum`` on S37 and S38
    * - Both levels added, 1.25 times full load
-     - 1.068%
+     - 1.063%
      - 2%
-     - ``make ir-sum`` on S35 and S36
+     - ``make ir-sum`` on S37 and S38
 
 Clocks
 ------
@@ -455,10 +456,10 @@ Insertion delay
 
 The table gives the clock arrival after the clock pin at the registers of
 both levels, timed flat in the functional mode with the wires that sign-off
-extracted in release 2.0's release run (S36 for the top, S35 for each
-partition). An arrival is the mean of the early and late arrival of a
-register's rising edge, as sign-off takes it. ``scripts/clock_insertion.tcl``
-(``make clock-insertion``) measured them, one session a corner.
+extracted (S38 for the top, S37 for each partition). An arrival is the mean
+of the early and late arrival of a register's rising edge, as sign-off takes
+it. ``scripts/clock_insertion.tcl`` (``make clock-insertion``) measured
+them, one session a corner.
 
 .. list-table::
    :header-rows: 1
@@ -467,38 +468,38 @@ register's rising edge, as sign-off takes it. ``scripts/clock_insertion.tcl``
      - Pins
      - Slow, mean (range) (ns)
      - Fast, mean (range) (ns)
-   * - ``clk``, top registers
-     - 3,204
-     - 2.954 (2.846 to 3.043)
-     - 1.295 (1.233 to 1.380)
+   * - ``clk``, top registers, the merge queues' included
+     - 4,742
+     - 3.012 (2.920 to 3.132)
+     - 1.297 (1.237 to 1.378)
    * - ``clk``, merge queues ``u_mq0`` to ``u_mq3``
      - 4 x 134
-     - 2.892 to 2.978
-     - 1.251 to 1.276
+     - 3.018 to 3.099
+     - 1.311 to 1.319
    * - ``clk``, top SRAMs
      - 7
-     - 2.904 (2.884 to 2.930)
-     - 1.248 (1.238 to 1.263)
+     - 2.952 (2.935 to 2.968)
+     - 1.251 (1.242 to 1.261)
    * - ``clk``, partition pins (root clock gates)
      - 4
-     - 1.139 to 1.154
-     - 0.487 to 0.502
+     - 1.209 to 1.218
+     - 0.515 to 0.524
    * - ``clk``, partition flops
      - 4 x 2,118
-     - 2.895 to 2.910 (2.853 to 3.070)
-     - 1.274 to 1.290 (1.249 to 1.363)
+     - 2.965 to 2.974 (2.923 to 3.134)
+     - 1.303 to 1.312 (1.278 to 1.385)
    * - ``clk``, partition banks
      - 4 x 8
-     - 2.857 to 2.872 (2.802 to 2.927)
-     - 1.248 to 1.264 (1.223 to 1.288)
+     - 2.926 to 2.935 (2.872 to 2.990)
+     - 1.276 to 1.285 (1.251 to 1.310)
    * - ``hclk``, registers
      - 108
-     - 0.848 (0.788 to 0.870)
-     - 0.368 (0.339 to 0.380)
+     - 0.842 (0.794 to 0.873)
+     - 0.366 (0.342 to 0.380)
 
 For groups of several instances the mean is given as the range of their
-means. Over every register on ``clk`` the arrival lies between 2.802 and
-3.070 ns at the slow corner and between 1.223 and 1.380 ns at the fast one.
+means. Over every register on ``clk`` the arrival lies between 2.872 and
+3.134 ns at the slow corner and between 1.237 and 1.385 ns at the fast one.
 The partition flops include the spare flops.
 
 The top drives the four partition pins from a balanced trunk and taps the
@@ -508,12 +509,12 @@ partitions' window (specification, "Top clock distribution"). Leaf buffers
 take at most 8 sinks.
 
 Every port budget of the block counts from the mean arrival at the top's
-registers (2.954 ns slow, 1.295 ns fast), not from the ``clk`` pin. An input
+registers (3.012 ns slow, 1.297 ns fast), not from the ``clk`` pin. An input
 delay of 5.4 ns on ``det_data`` therefore means 5.4 ns after the clock edge
 reaches the block's registers. Balance the chip's tree so that the block's
 ``clk`` pin is reached that much ahead of the chip registers which face the
 block's ports, or time the ports with these figures as the block's clock
-latency. The same holds for ``hclk`` with 0.848 ns and 0.368 ns.
+latency. The same holds for ``hclk`` with 0.842 ns and 0.366 ns.
 
 Transition limits
 ~~~~~~~~~~~~~~~~~
@@ -523,11 +524,11 @@ every data pin at most 1.5 ns, in both modes and at every corner, as derived
 in the specification (Transition limits). The SRAM pins keep the tighter
 0.595 ns of their own views. The trees are sized to 0.3 ns at the slow
 corner, and ``make clock-slew`` reads every pin of both trees on the final
-layouts. In the release run the worst pins were at 0.362 ns in the
-partition (``wire10621/A``) and at 0.226 ns in the top
-(``delaybuf_59_clk/A``), both at the slow corner. Drive ``clk`` and ``hclk`` with at most 0.4 ns of
-transition at the pin, and the inputs no slower than the ``sg13g2_buf_4``
-with which they were timed.
+layouts. The worst pins are at 0.150 ns in the partition
+(``clkdelay_8/A``) and at 0.348 ns in the top (``clock_root/A``, the
+buffer that the ``clk`` pin drives), both at the slow corner. Drive ``clk``
+and ``hclk`` with at most 0.4 ns of transition at the pin, and the inputs
+no slower than the ``sg13g2_buf_4`` with which they were timed.
 
 Resets
 ------
@@ -571,9 +572,8 @@ Every flop of both levels is a scan flop, and every clock gate opens on
 stitched by location after global placement. Each chain stays in one clock
 domain, so no chain needs a lockup latch, and a synchronizer's first stage is
 always followed by its own second stage, so no chain ends on it. The lengths
-were traced on the sign-off netlists of release 2.0's release run (S35 and
-S36) by ``make scan-shift``, which also shifted a pattern through every
-chain.
+were traced on the sign-off netlists (S37 and S38) by ``make scan-shift``,
+which also shifted a pattern through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +589,7 @@ chain.
    * - ``scan_in[16]`` to ``scan_in[19]``, ``scan_out`` alike
      - the top's own, from west to east
      - ``clk``
-     - 801 each
+     - 1,186, 1,186, 1,186, 1,184
    * - ``scan_in[20]``, ``scan_out[20]``
      - the top's own
      - ``hclk``
@@ -621,10 +621,8 @@ fix (specification, Spare cells). Every group holds a NAND2, a NOR2, two
 inverters, an AND-OR (``sg13g2_a21o_1``), an XOR2, a 2:1 mux, a
 ``sg13g2_buf_4`` and two scan flops with reset (``sg13g2_sdfrbp_1``). A group
 within 150 um of a register bank also holds a scan clock gate
-(``sg13g2_slgcp_1``). Each partition holds 31 groups and the top 92
-(release 2.1; 82 in release 2.0), and every standard cell of a level lies
-within 150 um of a group. The group tables are written from release 2.1's
-release run (T57 with P43).
+(``sg13g2_slgcp_1``). Each partition holds 31 groups and the top 92, and
+every standard cell of a level lies within 150 um of a group.
 
 Every spare instance is named ``spare_<group>_<kind>``, with the kinds
 ``nand2``, ``nor2``, ``inv_0``, ``inv_1``, ``andor``, ``xor2``, ``mux2``,
@@ -650,17 +648,16 @@ To take a spare in a metal-only fix:
 #. Join the scan chain again around a flop that you take, from the flop
    before it to the flop after it, so that the chain's length drops by one.
    Each flop shifts to the scan output named in the tables. With the spare
-   flops the chains of release 2.0 hold 530, 530, 530 and 528 flops in each
-   partition and 801 on each of the top's four own ``clk`` chains, against
-   514 and about 680 in release 1.0 (Scan).
+   flops the chains hold 530, 530, 530 and 528 flops in each partition, and
+   1,186, 1,186, 1,186 and 1,184 on the top's four own ``clk`` chains and
+   108 on its ``hclk`` chain (Scan).
 #. Take a clock gate's ``CLK`` as it is (a leaf of the register clock),
    join its ``SCE`` to the nearest ``scan_en`` net, as every clock gate is
    test-enabled, and connect its ``GATE`` and ``GCLK``.
 
 The tables below are written by ``scripts/spare_table.tcl``
-(``make spare-table``) from the final databases of release 2.0's release run
-(P42 and T52), as their first lines say. Each group's position is the
-centre of its cells.
+(``make spare-table``) from the final databases P43 and T57, as their first
+lines say. Each group's position is the centre of its cells.
 
 .. include:: spares_fbd_part.rst
 
@@ -674,9 +671,10 @@ levels, each ``*_BIST_*`` input is tied low and ``A_DLY`` and ``B_DLY`` are
 tied high. On the two-port macros the bit masks are tied high, and the write
 enable of the read port and the read enable of the write port are tied low.
 The single-port ``u_blobs`` takes its bit mask from the labeler's write mask.
-Each tied pin has a tie cell of its own beside the macro: 256 on each
-partition bank (1,024 in a partition), 254 on each run list, 142 on ``u_uf``
-and 142 on ``u_blobs``. The macro arrays are on no scan chain. Test the SRAMs
+The tie cells stand beside the macro. In the top each tied pin has one of
+its own: 254 on each run list, 142 on ``u_uf`` and 142 on ``u_blobs``. In
+the partition the 256 tied pins of each bank share 61 tie cells, at most
+eight pins to a cell. The macro arrays are on no scan chain. Test the SRAMs
 through the memory windows of the interface document (Memory windows), which
 reach every word of every SRAM.
 
@@ -691,8 +689,8 @@ signed-off file is missing, if the sign-off run was made on another final
 database, or if sign-off's extracted wires differ from the flow's in anything
 but the date and the hierarchy divider. The views are build outputs in
 ``build/handoff/fbd_part`` and ``build/handoff/fbd_top`` and are never
-committed. Release 2.0's were written from its release run (manifest
-release 2.0).
+committed. Release 2.1's were written from its release run (manifest
+release 2.1).
 
 Folder contents
 ~~~~~~~~~~~~~~~
@@ -773,14 +771,14 @@ The top's Liberty files are written one OpenROAD session per corner, from
 the functional constraints without their driving cells, with ``scan_en``
 left free so that the shift paths are modelled too, and with a source
 latency of 0. The partitions are timed with their own views. The physical
-netlist lists 91,118 instances.
+netlist lists 88,045 instances.
 
 Antenna figures
 ~~~~~~~~~~~~~~~
 
-The figures are summed over the routed layout of release 2.0, from the kit's
-LEF figures of each cell pin on the port's net inside the level, as the
-hand-off abstracts of its release run carry them.
+The figures are summed over the routed layouts, from the kit's LEF figures of
+each cell pin on the port's net inside the level, as the hand-off abstracts
+carry them.
 
 .. list-table::
    :header-rows: 1
@@ -795,8 +793,8 @@ hand-off abstracts of its release run carry them.
      - 2.0154 to 4.0308 on every input
      - 1.4136 (``sg13g2_buf_4``, 67 outputs)
    * - ``fbd_top``
-     - 0 to 3.1148 (245 inputs)
-     - 2.0154 to 8.0616 on 124 inputs
+     - 0 to 2.9016 (245 inputs)
+     - 2.0154 to 10.0770 on 115 inputs
      - 0.7086 (151 outputs)
 
 An input carries ``ANTENNAGATEAREA``, the sum of the gate areas that its
@@ -814,9 +812,10 @@ Constraints
 Sign-off times each corner in a session of its own, and its port delays
 count from the register nearest the mean clock arrival at that corner. The
 register differs between corners, so each corner has its own constraint
-file. Timed at the fast corner with the slow corner's file, the top's hold
-slack falls from +0.026 ns to -0.000 ns. Use the file of the corner that you
-time.
+file. Timed at the fast corner with the slow corner's file, the top's port
+paths move by up to 8 ps: the hold slack at ``eject_pos[12]`` falls from
++0.183 to +0.175 ns, and the worst setup slack from +1.749 to +1.740 ns.
+Use the file of the corner that you time.
 
 Sign-off writes its constraints with loads in fF and no ``set_units``
 line. The hand-off files give the loads in pF, the kit's unit, and times in
@@ -976,12 +975,15 @@ to east the groups are:
    ``pix_data[31:16]``, toward the east strip.
 
 The root clock gate ``u_gate`` is fixed two rows above the ``clk`` pin, and
-``clk`` goes straight to it. Every signal input drives a ``sg13g2_buf_4``
-beside its pin and every output leaves through one, so that the top sees one
-small load or one known drive at each pin. On 77 inputs, whose minimum input
-delay is 0, hold repair has put a ``sg13g2_dlygate4sd3_1`` between the pin
-and its buffer. A ``sg13g2_antennanp`` diode sits beside each input pin,
-because the abstract carries no antenna figures.
+``clk`` goes straight to it. Every output leaves through a
+``sg13g2_buf_4``, and each of the other inputs drives one cell, so that the
+top sees one small load or one known drive at each pin: a ``sg13g2_buf_4``
+on 105 inputs, and on 79 a ``sg13g2_dlygate4sd3_1`` that hold repair put
+there, which drives the buffer on 6 of them and the input register itself
+on 73. ``rst_n`` drives a ``sg13g2_buf_2`` and ``scan_en`` a
+``sg13g2_buf_8``, each the root of its fan-out. A ``sg13g2_antennanp``
+diode sits beside each input pin, because the abstract carries no antenna
+figures.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1061,8 +1063,8 @@ three trunks lead to tap trees, which delay stages at their roots balance
 (specification, "Partition clock tree"). Each leaf buffer drives at most
 eight sinks, because the kit's fanout limit of 8 also binds clock nets.
 
-The table gives the latency from the ``clk`` pin on the routed partition of
-release 2.0 (P42), with the wires extracted by its sign-off run S35, as
+The table gives the latency from the ``clk`` pin on the routed partition
+(P43), with the wires extracted by its sign-off run S37, as
 ``scripts/part_latency.tcl`` (``make part-latency``) measures it, one session
 a corner.
 

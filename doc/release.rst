@@ -59,9 +59,10 @@ What changes for integration
   before the second edge is gone.
 - The labeler keeps the run cost that the specification states when a run
   joins a blob that an earlier run of the same line has joined under
-  another root, so runs at the stated spacing are no longer dropped and
-  objects no longer split there. Release 1.1 took 10 cycles for such a run
-  instead of 6.
+  another root, where one of the labeler's root records holds the label
+  (release 2.1 keeps it in every case). There, runs at the stated spacing
+  are no longer dropped and objects no longer split. Release 1.1 took 10
+  cycles for such a run instead of 6.
 - Both levels hold spare groups for metal-only fixes. The integration notes
   list them (Spare cells), with the class of fix that they cover in the
   specification.

@@ -178,10 +178,8 @@ the arch case at both depths.
 After the run, ``make handoff`` in the same clone wrote both levels' views
 and read them back (manifest release 2.1 at 19366af, 04:32:54 to 04:35:11 UTC),
 and ``make pin-map spare-table`` wrote the pin map (unchanged) and the
-spare tables (the top's 92 groups). Not done: the integration notes'
-other figures of the top (clock insertion, scan chains, routing lengths,
-tap currents, static drop, instance counts), which remain release 2.0's
-and name its run.
+spare tables (the top's 92 groups). The integration notes' other figures
+were measured on the same build afterwards (section Integration figures).
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +208,183 @@ and name its run.
      - -0.431 ns
      - -0.001 ns
      - +0.104 ns
+
+Integration figures
+-------------------
+
+The integration notes' figures of both levels were taken afterwards from
+the release run's build folder (T57 over P43, with the exports of S38 and
+S37), in a clean clone of commit 7899693, whose scripts and make files are
+those of 19366af (the later commits change documents and run records
+only). No flow or sign-off stage ran. The project's targets, from 05:46 to
+05:53 UTC on 2026-12-28 at four threads or fewer:
+
+- ``make clock-insertion`` (slow and fast corners, flat, on sign-off's
+  netlists and wires): the top's 4,742 ``clk`` registers at a mean of
+  3.012 ns (2.920 to 3.132) slow and 1.297 ns (1.237 to 1.378) fast, the
+  partition pins at 1.209 to 1.218 ns slow, ``hclk`` at 0.842 ns slow;
+  every ``clk`` register of both levels between 2.872 and 3.134 ns slow.
+- ``make part-latency``: the partition's latency table is release 2.0's to
+  the picosecond (slow mean 1.783 ns, 1.690 to 1.942 ns over all sinks).
+- ``make scan-shift``: 530, 530, 530 and 528 flops in each partition;
+  1,186, 1,186, 1,186 and 1,184 on the top's own ``clk`` chains and 108
+  on ``hclk``; every chain out after exactly its length.
+- ``make tap-currents``: each rail carries 147.67 mA at sign-off's power
+  (177.20 mW), the largest tap 36.82 mA. The notes' last column is the same
+  script with ``--scale 1.8949``, 1.25 times the slow corner's ratio of the
+  full-load window to the whole run in the release run's power figures
+  (219.571 over 144.844 mW, 1.516): 279.8 mA a rail, at most 69.77 mA a tap.
+- ``make ir-sum``: 0.106% (S37) and 0.443% (S38), 0.851% at full load and
+  1.063% at 1.25 times.
+- ``make pin-map``: ``doc/pin_map.rst`` came out unchanged.
+
+Read from the run's files: the wire lengths of each layer from sign-off's
+reports (top 3,645,382 um in all; the partition's equal release 2.0's), the
+instance counts of the physical netlists from the hand-off logs (88,045 in
+the top, 81,127 in the partition), the clock transitions from the release
+run's ``make clock-slew`` (worst 0.150 ns at ``clkdelay_8/A`` in the
+partition, 0.348 ns at ``clock_root/A`` in the top, slow corner),
+``make top-tm2-spacing``'s report on T57 (PASS), the floorplan log (cells
+403,258 um2, scan growth 67,728 um2, placed estimate 555,763 um2, band
+194.41 um at 63.0%, 90.2% of the core at the floorplan) and the final
+stage's log (8,177,552 um2, 93.0% of the core routed).
+
+The stricter copy of the kit's antenna deck (the recipe in the sign-off
+command's ``help closing``, which counts only a diode joined on or below
+the charged layer) ran on both final GDS files as a probe, not a project
+check: no item in the partition (05:53 to 05:56 UTC) and none in the top
+with the partition merged (05:53 to 06:02 UTC).
+
+Four figures have no target and were measured with the short scripts
+below, kept here so that they can be run again from the clone's root:
+
+- The antenna ranges of the hand-off abstracts. On release 2.0's abstracts
+  the script gives the figures that the notes carried for release 2.0; on
+  release 2.1's: partition unchanged, top inputs 0 to 2.9016 um2 of gate
+  (245 inputs, 0 on the three unread ones), diodes of 2.0154 to
+  10.0770 um2 on 115 inputs, 0.7086 um2 of diffusion on all 151 outputs.
+- The top's slack at the fast corner with the slow corner's constraints
+  (hand-off views): setup +1.7486 ns with its own file, +1.7399 ns with
+  the slow one; worst hold +0.0700 ns with either (an ``hclk`` path); at
+  ``eject_pos[12]`` the hold slack falls from +0.1829 to +0.1750 ns.
+- The cells at the partition's ports (final netlist): 105 inputs drive a
+  ``sg13g2_buf_4``, 79 a ``sg13g2_dlygate4sd3_1`` (which drives the buffer
+  on 6 and the input register on 73), ``clk`` the root gate, ``rst_n`` a
+  ``sg13g2_buf_2`` and ``scan_en`` a ``sg13g2_buf_8``; all 67 outputs
+  leave through a ``sg13g2_buf_4``.
+- The tie cells on the SRAM pins (final netlists): in the top 142, 254, 254
+  and 142 pins each with a tie cell of its own; in the partition 256 tied
+  pins a bank on 61 tie cells, at most eight pins to a cell.
+
+The last two corrected statements that the notes had carried over from
+release 1.0's partition (every input with a ``sg13g2_buf_4``, 77 of them
+behind a delay cell; a tie cell for each of a bank's 256 pins); neither is
+true of the partition of release 2.0 or 2.1.
+
+::
+
+    # lef_antenna.py ABSTRACT: ranges of the antenna figures on its signal pins
+    import re, sys
+    text = open(sys.argv[1]).read()
+    gate, idiode, odiff = [], [], []
+    for name, body in re.findall(r"\n\s*PIN (\S+)(.*?)\n\s*END \1", text, re.S):
+        d = re.search(r"DIRECTION (\w+)", body)
+        if not d or name in ("VDD", "VSS"):
+            continue
+        g = [float(x) for x in re.findall(r"ANTENNAGATEAREA ([\d.]+)", body)]
+        a = [float(x) for x in re.findall(r"ANTENNADIFFAREA ([\d.]+)", body)]
+        if d.group(1) == "INPUT":
+            gate.append(sum(g))
+            if a:
+                idiode.append(sum(a))
+        else:
+            odiff.append(sum(a))
+    print(f"inputs {len(gate)}: gate {min(gate):.4f} to {max(gate):.4f}; "
+          f"diode on {len(idiode)}: {min(idiode):.4f} to {max(idiode):.4f}")
+    print(f"outputs {len(odiff)}: diffusion {min(odiff):.4f} to {max(odiff):.4f}")
+
+::
+
+    # sdc_swap.tcl: CORNER=fast SDC_CORNER=slow openroad -no_init -exit sdc_swap.tcl
+    source flow/common/kit.tcl
+    set folder build/handoff/fbd_top
+    set part_folder build/handoff/fbd_part
+    set corner $::env(CORNER)
+    set sdc_corner $::env(SDC_CORNER)
+    set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+    read_lef $kit_dir/lef/sg13g2_tech.lef
+    read_lef $kit_dir/lef/sg13g2_stdcell.lef
+    foreach macro $macros { read_lef $sram_dir/lef/$macro.lef }
+    read_lef $part_folder/fbd_part.lef
+    define_corners $corner
+    lassign [dict get $corner_views $corner] cell_ending sram_ending
+    read_liberty -corner $corner $kit_dir/lib/sg13g2_stdcell_$cell_ending.lib
+    foreach macro $macros { read_liberty -corner $corner $sram_dir/lib/${macro}_$sram_ending.lib }
+    read_liberty -corner $corner $part_folder/fbd_part_$corner.lib
+    read_verilog $folder/fbd_top.v
+    link_design fbd_top
+    read_sdc $folder/fbd_top_$sdc_corner.func.sdc
+    read_spef $folder/fbd_top_$corner.spef
+    puts [format "swap: func at %s with the %s constraints: setup %.4f ns, hold %.4f ns" \
+        $corner $sdc_corner [worst_slack -max] [worst_slack -min]]
+    report_checks -from [all_inputs] -path_delay min -format end -group_path_count 2 -digits 4
+    report_checks -to [all_outputs] -path_delay min -format end -group_path_count 2 -digits 4
+
+::
+
+    # port_cells.py NETLIST: the cells that each input drives and that drive each output
+    import re, sys
+    from collections import Counter
+    mod = open(sys.argv[1]).read()
+    insts = re.findall(r"\n\s*(sg13g2_\w+|fbd_part|RM_\w+)\s+(\S+)\s*\((.*?)\);", mod, re.S)
+    drv, loads = {}, {}
+    for cell, name, conns in insts:
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", conns):
+            net = net.strip().lstrip('\\').strip()
+            if pin in ('X', 'Y', 'Q', 'GCLK', 'Q_N'):
+                drv[net] = (cell, name)
+            elif pin != 'DIODE':
+                loads.setdefault(net, []).append((cell, name, pin))
+    ports = {'input': [], 'output': []}
+    for m in re.finditer(r"\b(input|output)\s+(\[\d+:\d+\]\s+)?([^;]+);", mod):
+        rng = m.group(2)
+        for n in [x.strip() for x in m.group(3).split(',')]:
+            if rng:
+                hi, lo = map(int, re.findall(r"\d+", rng))
+                ports[m.group(1)] += [f"{n}[{i}]" for i in range(min(lo,hi), max(lo,hi) + 1)]
+            else:
+                ports[m.group(1)].append(n)
+    first = Counter()
+    for p in ports['input']:
+        cells = sorted({c for c, _, _ in loads.get(p, []) if c != 'sg13g2_antennanp'})
+        first[tuple(cells)] += 1
+    print(len(ports['input']), 'inputs, cells they drive:', dict(first))
+    print(len(ports['output']), 'outputs, drivers:', dict(Counter(drv.get(p, ('none',))[0] for p in ports['output'])))
+    second = Counter()
+    for p in ports['input']:
+        for cell, name, _ in loads.get(p, []):
+            if cell.startswith('sg13g2_dlygate'):
+                outs = [n for n, (c, i) in drv.items() if i == name]
+                second[tuple(sorted({c for o in outs for c, _, _ in loads.get(o, []) if c != 'sg13g2_antennanp'}))] += 1
+    print('behind the delay cells:', dict(second))
+
+::
+
+    # tie_cells.py NETLIST: tie cells on the pins of each SRAM
+    import re, sys
+    mod = open(sys.argv[1]).read()
+    insts = re.findall(r"\n\s*(\w+)\s+(\S+)\s*\((.*?)\);", mod, re.S)
+    def bits(text):
+        text = text.strip()
+        if text.startswith('{'):
+            text = text[1:-1]
+        return [n.strip().lstrip('\\').strip() for n in text.split(',')]
+    tie_of = {}
+    for cell, name, conns in insts:
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", conns):
+            if pin in ('L_LO', 'L_HI'):
+                tie_of[bits(net)[0]] = name
+    for cell, name, conns in insts:
+        if cell.startswith('RM_'):
+            tied = [b for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", conns) for b in bits(net) if b in tie_of]
+            print(f"{name.lstrip(chr(92))}: {len(tied)} tied pins, {len({tie_of[b] for b in tied})} tie cells")

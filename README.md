@@ -223,12 +223,6 @@ reports (834394c, 77c7b8f, 19366af).
 
 ## What is open
 
-- The integration notes' figures of the top (clock insertion, scan
-  chains, routing lengths, tap currents, static drop, instance counts) are
-  still release 2.0's, which they name; the spare tables, the pin map and
-  the hand-off views are release 2.1's. Release 2.1's top differs from
-  2.0's in the labeler and its root map, its spare groups (92) and its scan
-  chains.
 - The floorplan's band is at 63.0% of its placed estimate against the
   stage's stop at 65%, raised from 50% for the root map (design review
   G4); the placer puts the map east of the SRAM row, and the map's nets to
@@ -268,6 +262,11 @@ reports (834394c, 77c7b8f, 19366af).
   trunk's short vertical runs are on Metal4, not TopMetal1.
 - `flow/common/kit.tcl` sets eight threads, whatever `openroad -threads`
   gives.
+- `make tap-currents` labels each tap's current "at full load", but sign-off's
+  IR analysis runs at the power of the whole workload run; the integration
+  notes' last column runs the script with its scale set to 1.25 times the
+  power figures' full-load ratio (run record of the release 2.1 build,
+  Integration figures).
 - The clock network power was measured in the top clock trial (T42) by
   `scripts/clock_power.tcl` with release 1.1's activity file, which leaves
   the new tree's buffers without activity, so its figure is an upper bound;
