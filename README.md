@@ -304,7 +304,7 @@ project's own checks (the gate-enable proof, the four-state simulation, the
 latency and SRAM-enable probe, the gated-flop count, and the utilization,
 clock-slew and spare-cell checks on databases that must fail them, and the
 merge cost check). A clean checkout with an empty build folder passed it in
-17 min 2 s (commit 1cf1757).
+14 min 45 s (commit 552a562).
 
 Make targets by stage:
 
