@@ -255,14 +255,20 @@ the charged layer) ran on both final GDS files as a probe, not a project
 check: no item in the partition (05:53 to 05:56 UTC) and none in the top
 with the partition merged (05:53 to 06:02 UTC).
 
-Four figures have no target and were measured with the short scripts
-below, kept here so that they can be run again from the clone's root:
+The antenna figures of the hand-off abstracts are those that ``make
+handoff`` printed as it wrote them (``flow/handoff/abstract_pins.py``):
+top inputs 0 to 2.9016 um2 of gate area (245 inputs, 0 on the three unread
+ones) and 0.7086 um2 of diffusion on all 151 outputs; the partition's as
+release 2.0's.
 
-- The antenna ranges of the hand-off abstracts. On release 2.0's abstracts
-  the script gives the figures that the notes carried for release 2.0; on
-  release 2.1's: partition unchanged, top inputs 0 to 2.9016 um2 of gate
-  (245 inputs, 0 on the three unread ones), diodes of 2.0154 to
-  10.0770 um2 on 115 inputs, 0.7086 um2 of diffusion on all 151 outputs.
+Four figures have no target and were measured with the short scripts
+below, kept here so that they can be run again from the clone's root (the
+two netlist scripts read the netlists with ``scripts/netlist.py``):
+
+- The diodes on the inputs of the hand-off abstracts: in the top 2.0154 to
+  10.0770 um2 on 115 inputs, in the partition 2.0154 to 4.0308 um2 on all
+  187. On release 2.0's abstracts the script gives the figures that the
+  notes carried for release 2.0 (124 inputs, up to 8.0616 um2).
 - The top's slack at the fast corner with the slow corner's constraints
   (hand-off views): setup +1.7486 ns with its own file, +1.7399 ns with
   the slow one; worst hold +0.0700 ns with either (an ``hclk`` path); at
@@ -283,25 +289,12 @@ true of the partition of release 2.0 or 2.1.
 
 ::
 
-    # lef_antenna.py ABSTRACT: ranges of the antenna figures on its signal pins
+    # input_diodes.py ABSTRACT: diode area on the input pins of a hand-off abstract
     import re, sys
-    text = open(sys.argv[1]).read()
-    gate, idiode, odiff = [], [], []
-    for name, body in re.findall(r"\n\s*PIN (\S+)(.*?)\n\s*END \1", text, re.S):
-        d = re.search(r"DIRECTION (\w+)", body)
-        if not d or name in ("VDD", "VSS"):
-            continue
-        g = [float(x) for x in re.findall(r"ANTENNAGATEAREA ([\d.]+)", body)]
-        a = [float(x) for x in re.findall(r"ANTENNADIFFAREA ([\d.]+)", body)]
-        if d.group(1) == "INPUT":
-            gate.append(sum(g))
-            if a:
-                idiode.append(sum(a))
-        else:
-            odiff.append(sum(a))
-    print(f"inputs {len(gate)}: gate {min(gate):.4f} to {max(gate):.4f}; "
-          f"diode on {len(idiode)}: {min(idiode):.4f} to {max(idiode):.4f}")
-    print(f"outputs {len(odiff)}: diffusion {min(odiff):.4f} to {max(odiff):.4f}")
+    PIN_PATTERN = re.compile(r"^  PIN (\S+)\n(.*?)^  END \1\n", re.S | re.M)  # as in flow/handoff/abstract_pins.py
+    areas = [float(diode.group(1)) for name, body in PIN_PATTERN.findall(open(sys.argv[1]).read())
+             if "DIRECTION INPUT ;" in body and (diode := re.search(r"ANTENNADIFFAREA (\S+)", body))]
+    print(f"{len(areas)} inputs with a diode: {min(areas):.4f} to {max(areas):.4f} um2")
 
 ::
 
@@ -333,58 +326,48 @@ true of the partition of release 2.0 or 2.1.
 ::
 
     # port_cells.py NETLIST: the cells that each input drives and that drive each output
-    import re, sys
+    import sys
     from collections import Counter
-    mod = open(sys.argv[1]).read()
-    insts = re.findall(r"\n\s*(sg13g2_\w+|fbd_part|RM_\w+)\s+(\S+)\s*\((.*?)\);", mod, re.S)
-    drv, loads = {}, {}
-    for cell, name, conns in insts:
-        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", conns):
-            net = net.strip().lstrip('\\').strip()
-            if pin in ('X', 'Y', 'Q', 'GCLK', 'Q_N'):
-                drv[net] = (cell, name)
-            elif pin != 'DIODE':
-                loads.setdefault(net, []).append((cell, name, pin))
-    ports = {'input': [], 'output': []}
-    for m in re.finditer(r"\b(input|output)\s+(\[\d+:\d+\]\s+)?([^;]+);", mod):
-        rng = m.group(2)
-        for n in [x.strip() for x in m.group(3).split(',')]:
-            if rng:
-                hi, lo = map(int, re.findall(r"\d+", rng))
-                ports[m.group(1)] += [f"{n}[{i}]" for i in range(min(lo,hi), max(lo,hi) + 1)]
-            else:
-                ports[m.group(1)].append(n)
-    first = Counter()
-    for p in ports['input']:
-        cells = sorted({c for c, _, _ in loads.get(p, []) if c != 'sg13g2_antennanp'})
-        first[tuple(cells)] += 1
-    print(len(ports['input']), 'inputs, cells they drive:', dict(first))
-    print(len(ports['output']), 'outputs, drivers:', dict(Counter(drv.get(p, ('none',))[0] for p in ports['output'])))
-    second = Counter()
-    for p in ports['input']:
-        for cell, name, _ in loads.get(p, []):
-            if cell.startswith('sg13g2_dlygate'):
-                outs = [n for n, (c, i) in drv.items() if i == name]
-                second[tuple(sorted({c for o in outs for c, _, _ in loads.get(o, []) if c != 'sg13g2_antennanp'}))] += 1
-    print('behind the delay cells:', dict(second))
+    sys.path.insert(0, "scripts")
+    import netlist
+    OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+    module = next(iter(netlist.read_netlist(sys.argv[1]).values()))
+    driver, loads = {}, {}
+    for cell, name, connections in module.instances:
+        for pin, nets in connections.items():
+            for net in nets:
+                if pin in OUTPUT_PINS:
+                    driver[net] = (cell, name)
+                elif cell != "sg13g2_antennanp":
+                    loads.setdefault(net, []).append((cell, name))
+    def cells_on(net):
+        return tuple(sorted({cell for cell, _ in loads.get(net, [])}))
+    inputs = [bit for bit, direction in module.port_bits() if direction == "input"]
+    outputs = [bit for bit, direction in module.port_bits() if direction == "output"]
+    print(len(inputs), "inputs, cells they drive:", dict(Counter(cells_on(bit) for bit in inputs)))
+    print(len(outputs), "outputs, drivers:", dict(Counter(driver.get(bit, ("none",))[0] for bit in outputs)))
+    outputs_of = {}
+    for net, (cell, name) in driver.items():
+        outputs_of.setdefault(name, []).append(net)
+    behind = Counter()
+    for bit in inputs:
+        for cell, name in loads.get(bit, []):
+            if cell.startswith("sg13g2_dlygate"):
+                behind[tuple(sorted({c for net in outputs_of.get(name, []) for c in cells_on(net)}))] += 1
+    print("behind the delay cells:", dict(behind))
 
 ::
 
     # tie_cells.py NETLIST: tie cells on the pins of each SRAM
-    import re, sys
-    mod = open(sys.argv[1]).read()
-    insts = re.findall(r"\n\s*(\w+)\s+(\S+)\s*\((.*?)\);", mod, re.S)
-    def bits(text):
-        text = text.strip()
-        if text.startswith('{'):
-            text = text[1:-1]
-        return [n.strip().lstrip('\\').strip() for n in text.split(',')]
-    tie_of = {}
-    for cell, name, conns in insts:
-        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", conns):
-            if pin in ('L_LO', 'L_HI'):
-                tie_of[bits(net)[0]] = name
-    for cell, name, conns in insts:
-        if cell.startswith('RM_'):
-            tied = [b for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", conns) for b in bits(net) if b in tie_of]
-            print(f"{name.lstrip(chr(92))}: {len(tied)} tied pins, {len({tie_of[b] for b in tied})} tie cells")
+    import sys
+    from collections import Counter
+    sys.path.insert(0, "scripts")
+    import netlist
+    module = next(iter(netlist.read_netlist(sys.argv[1]).values()))
+    tie_of = {nets[0]: name for cell, name, connections in module.instances
+              for pin, nets in connections.items() if pin in ("L_HI", "L_LO")}
+    for cell, name, connections in module.instances:
+        if cell.startswith("RM_"):
+            pins_of_tie = Counter(tie_of[net] for nets in connections.values() for net in nets if net in tie_of)
+            print(f"{name}: {sum(pins_of_tie.values())} tied pins, {len(pins_of_tie)} tie cells, "
+                  f"at most {max(pins_of_tie.values())} pins to a cell")
