@@ -301,11 +301,20 @@ the model cannot see and refuses it otherwise:
 * ``STATUS`` is read in full only after ``QUIET``. While a line may be open,
   only ``LEARNED`` and a low ``LINE_READY`` are checked.
 
-Unspecified bits are masked out of every read. These are the bits above the
-fields of the configuration registers and counters, the bits above
-``[25:0]`` of a run list entry and ``[8:0]`` of a ``u_uf`` entry, and
-``[31:30]`` of a blob entry's high word. ``IDLE_CLOSE`` is read in full,
-because its bits [31:20] are specified to read 0.
+A tape compares each read under the mask that the model gives. The mask
+leaves out the bits above the fields of the configuration registers and
+counters, the bits above ``[25:0]`` of a run list entry and ``[8:0]`` of a
+``u_uf`` entry, and ``[31:30]`` of a blob entry's high word. ``IDLE_CLOSE``
+is read in full.
+
+The bench itself checks every read that ends with OKAY, from a tape or from
+its own sequences, for the bits that the interface document specifies to
+read 0 (sections Configuration and status registers, and Memory windows).
+These are the bits outside a register's listed fields, every bit of an
+unlisted address and bits 31 to 16 of a ``u_uf`` read. The other window
+bits outside the fields keep what a window write gives them, so they are
+not checked. At the end of each case the bench prints how many reads it
+checked.
 
 Reset checks
 ~~~~~~~~~~~~
@@ -701,8 +710,8 @@ No test of the ports can catch these survivors:
   are cleared by the first edge, while the rest of ``part_mem`` is still in
   reset and before any request can cross the handshake.
 
-Coverage reaches 100% of the lines (1,008 of 1,008) and 99.8% of the
-branches (470 of 471). The branch that is never taken is the ``scan_mode``
+Coverage reaches 100% of the lines (1,035 of 1,035) and 99.8% of the
+branches (469 of 470). The branch that is never taken is the ``scan_mode``
 bypass in ``reset_sync``. The bench checks the functional mode and holds
 ``scan_mode`` at 0 in every run, so the bypass is left to the scan shift
 simulation. No code is excluded from coverage.
@@ -743,3 +752,22 @@ run. The release 1.0 runs that fail are ``regs`` and ``resets``, which read
      - ``regs``, ``resets``, ``idlewrite``
    * - Count running on past ``IDLE_CLOSE`` instead of stopping
      - ``idlewrite`` (the held count)
+
+The drawn mutants need not touch the bits that read 0, so the runs were
+also checked against a 1 planted in one such bit at a time, each in a copy
+of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Runs that fail
+   * - ``STATUS`` bit 3 reads 1
+     - all twelve
+   * - ``CTRL`` bit 2 reads 1
+     - ``learn,protocol``, ``overload``, ``regs``, ``resets``
+   * - ``K_LOW`` bit 16 reads 1
+     - ``overload``, ``regs``, ``resets``
+   * - ``u_uf`` read bit 16 is 1
+     - ``labels``, ``regs``

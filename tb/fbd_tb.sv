@@ -487,6 +487,34 @@ module fbd_tb;
     end
   end
 
+  // Bits that may read 1 at each address. A window word also counts the bits
+  // outside its fields that keep what a window write gives them.
+  function automatic logic [31:0] listed_bits(input logic [15:0] address);
+
+    // memory windows
+    if (address >= 16'h8000) return 32'hFFFF_FFFF;
+    if (address >= 16'h5000 && address < 16'h5800) return 32'hFFFF_FFFF;
+    if (address >= 16'h4800 && address < 16'h4C00) return 32'h0000_FFFF;
+    if (address >= 16'h4000 && address < 16'h4800) return 32'hFFFF_FFFF;
+
+    // registers and unlisted addresses
+    case (address)
+      REG_ID, REG_VAR_INIT, REG_VAR_MIN, REG_LINE_COUNT: return 32'hFFFF_FFFF;
+      REG_CTRL: return 32'h0000_0003;
+      REG_STATUS: return 32'h0000_0037;
+      REG_K_LOW, REG_K_HIGH, REG_MIN_AREA: return 32'h0000_FFFF;
+      REG_SHIFT_INIT: return 32'h0000_000F;
+      REG_EJECT_COUNT, REG_LABEL_DROPS, REG_ERR_SOL, REG_ERR_STRAY, REG_ERR_MISSING: return 32'h0000_FFFF;
+      REG_IDLE_CLOSE: return 32'h000F_FFFF;
+      REG_RUN_DROPS, REG_RUN_DROPS + 16'd4, REG_RUN_DROPS + 16'd8, REG_RUN_DROPS + 16'd12: return 32'h0000_FFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // reads of the current case
+  int reads_completed = 0;
+  int reads_checked = 0;
+
   // AHB-Lite master
   real ahb_started_ns = 0.0;
   int ahb_last_taken_edge = 3;
@@ -583,6 +611,15 @@ module fbd_tb;
     outcome = (cfg_hresp === 1'b0) ? AHB_OKAY : AHB_ERROR;
     ahb_finished_ns = $realtime;
     ahb_done_cycle = cycle;
+
+    // check the bits outside the listed fields
+    if (!write) reads_completed++;
+    if (!write && outcome == AHB_OKAY) begin
+      reads_checked++;
+      if ((rdata & ~listed_bits(address)) !== 32'h0)
+        fail($sformatf("read 0x%04h returned 0x%08h, bits 0x%08h outside its fields must read 0", address, rdata,
+                       rdata & ~listed_bits(address)));
+    end
 
     // The slave leaves reset at the second edge after hresetn rises and refuses what it takes at either edge.
     if (taken_edge <= 2) ahb_refusals_checked++;
@@ -1174,6 +1211,8 @@ module fbd_tb;
     last_sol_sent = -100000;
     last_beat_sent = -100000;
     last_close_start = -100000;
+    reads_completed = 0;
+    reads_checked = 0;
   endtask
 
   // main sequence
@@ -1259,6 +1298,10 @@ module fbd_tb;
         core_reset_counters();
       end
       if (test_name == "resets") reset_tests();
+
+      // report the reads checked
+      progress($sformatf("%0d register reads checked for zeros outside their fields, %0d more ended with ERROR",
+                         reads_checked, reads_completed - reads_checked));
     end
 
     if (failures == 0) $display("BENCH PASS");
