@@ -1521,3 +1521,43 @@ the last column.
      - 0
      - 93%
      - release21_build
+   * - P44
+     - part
+     - make signoff at 1ad340d from an empty build folder, partition final, figures equal to P43
+     - +0.157
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 53.47%
+     - s39_bench_zero_bits
+   * - S39
+     - part
+     - sign-off of P44, PASS (29 checks)
+     - +0.157
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 53.47%
+     - s39_bench_zero_bits
+   * - T58
+     - top
+     - make signoff at 1ad340d, top final, figures equal to T57
+     - +0.104
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 93%
+     - s39_bench_zero_bits
+   * - S40
+     - top
+     - sign-off of T58, PASS (30 checks)
+     - +0.104
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 93%
+     - s39_bench_zero_bits

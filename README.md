@@ -22,6 +22,11 @@ sources and scripts are the same, so make rebuilt only the top; the top was
 built from its synthesis on.
 `make handoff` then wrote release 2.1's views from that build and read them
 back (manifest release 2.1 at 19366af).
+The bench has since gained a check of every bit that reads 0. `make signoff`
+at commit 1ad340d, from an empty build folder, ended in `signoff: PASS` with
+that bench on the RTL and both levels' netlists (S39, S40) and every figure
+that sign-off records equal to S37 and S38 (run record
+`runs/s39_bench_zero_bits.rst`). `make handoff` was not run after it.
 
 ## Release 2.1
 
