@@ -662,9 +662,9 @@ project's root:
 
 In CI at commit 1ad340d, with a ``make signoff`` sharing the machine, the
 twelve runs took 28.0 s of simulation together (sign-off's figure
-``rtl_simulation_s``), of which the three idle-closing runs took 7.4 s. The partition has no bench of its
-own, so its mutants are judged by the same runs through the top, with every
-instance of ``fbd_part`` mutated. The partition is the same in both
+``rtl_simulation_s``), of which the three idle-closing runs took 7.4 s.
+The partition has no bench of its own, so its mutants are judged by the
+same runs through the top, with every instance of ``fbd_part`` mutated. The partition is the same in both
 releases, and its figures below are those of release 1.0.
 
 .. list-table::
