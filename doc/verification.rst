@@ -660,9 +660,9 @@ project's root:
    signoff run signoff/fbd_part.toml --only lock,design,bench,mutants -j 4
    signoff run signoff/fbd_top.toml --only coverage -j 4
 
-In CI at commit 1ad340d, with a ``make signoff`` sharing the machine, the
-twelve runs took 28.0 s of simulation together (sign-off's figure
-``rtl_simulation_s``), of which the three idle-closing runs took 7.4 s.
+In CI at commit 89148b9 the twelve runs took 22.4 s of simulation together
+(sign-off's figure ``rtl_simulation_s``), of which the three idle-closing
+runs took 6.0 s. Repeated bench runs on the same machine gave 16 to 22 s.
 The partition has no bench of its own, so its mutants are judged by the
 same runs through the top, with every instance of ``fbd_part`` mutated. The partition is the same in both
 releases, and its figures below are those of release 1.0.

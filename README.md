@@ -309,8 +309,7 @@ project's own checks (the gate-enable proof, the four-state simulation, the
 latency and SRAM-enable probe, the gated-flop count, and the utilization,
 clock-slew and spare-cell checks on databases that must fail them, and the
 merge cost check). A clean checkout with an empty build folder passed it in
-14 min 45 s (commit 552a562), and in 23 min 36 s at commit 1ad340d with a
-`make signoff` running beside it.
+14 min 45 s (commit 552a562), and in 21 min 24 s at commit 89148b9.
 
 Make targets by stage:
 
