@@ -664,8 +664,9 @@ In CI at commit 89148b9 the twelve runs took 22.4 s of simulation together
 (sign-off's figure ``rtl_simulation_s``), of which the three idle-closing
 runs took 6.0 s. Repeated bench runs on the same machine gave 16 to 22 s.
 The partition has no bench of its own, so its mutants are judged by the
-same runs through the top, with every instance of ``fbd_part`` mutated. The partition is the same in both
-releases, and its figures below are those of release 1.0.
+same runs through the top, with every instance of ``fbd_part`` mutated.
+The partition is the same in both releases, and its figures below are those
+of release 1.0.
 
 .. list-table::
    :header-rows: 1

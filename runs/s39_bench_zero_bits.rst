@@ -4,9 +4,9 @@ Release run with the bench's zero-bit check (P44, S39, T58, S40)
 The bench now checks every read that ends with OKAY for the bits that the
 interface specifies to read 0 (*Bianca-FBD verification*, section Exact
 cases). The check changes what the twelve runs judge, and sign-off runs
-them on both levels' netlists as well as on the RTL, so the whole design was
-rebuilt and signed off again with it. The RTL, constraints and flow are those of
-release 2.1.
+them on both levels' netlists as well as on the RTL, so the whole design
+was rebuilt and signed off again with it. The RTL, constraints and flow are
+those of release 2.1.
 
 The run was ``make signoff`` at commit 1ad340d in a fresh clone whose build
 folder was empty, at 8 threads, 15:11:59 to 18:20:05 UTC (3 h 8 min). CI ran
